@@ -1,0 +1,23 @@
+# Duckweed-OPA tile: the specification's limits for one opa_tile partition.
+kind = "block"
+kit = "asap7"
+cells = 74000
+
+[limits]
+ir_drop_pct = 1.0
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 0.904
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.027]
