@@ -1,0 +1,150 @@
+Duckweed-OPA design review
+==========================
+
+The plan was reviewed before any design work by readers who had only the
+requirements and the plan. They worked concrete cases through it in three
+passes, on ordinary operation, on limits, errors and mode changes, and on
+budgets, and reported only faults they could show. A second review of the
+same kind found SR-1 to SR-3. Every fix below is in the specification. Cases
+that were worked and found sound include the three-multiply identities, the
+systolic alignment, the two-cycle accumulate loop, the drain capacity, the
+tile and die sizes, the port budgets and the 1% and 2% IR-drop split.
+
+Runs named "first full pass" need a routed layout and have not been run.
+The testbench runs are selected by their plusarg.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 32 30 24
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - DR-1
+     - high
+     - A load beat taken in a free cycle writes all four x SRAMs at once
+       while row 1's x SRAMs, read one cycle late, are being read. With all
+       SRAMs read together instead, the eastward y write reaches u_ybuf_1
+       and u_ybuf_3 in read cycles. A read or a write is lost.
+     - One pipelined access path delays reads and writes alike, row r by r
+       cycles and column c by c cycles, so every write lands in its SRAM's
+       free cycle.
+     - +test=load_during_command
+   * - DR-2
+     - high
+     - A drain as a control word of its own costs an update slot. K = 8
+       gives 2.25 cycles per update and K = 256 gives 2.008, printed 2.01,
+       against the limit of 2.00.
+     - The drain is a flag on the last update of a tile, read through a
+       second accumulator read port.
+     - +test=workload_k8, +test=workload_k256
+   * - DR-3
+     - high
+     - Commands of one to three updates start drains four to six cycles
+       apart. The second drain overwrites the first on the drain chain (four
+       of eight words lost at K = 1).
+     - The sequencer spaces drain flags at least eight cycles apart and
+       stalls issue for short commands.
+     - +test=short_commands
+   * - DR-4
+     - medium
+     - Row 1's drain stream lags row 0's by one cycle, so the result port
+       finds seven joint free cycles for eight beats at K = 8. The drain
+       SRAMs fill after about 250 tiles and the rate falls to 2.13 to 2.29
+       cycles per update.
+     - Row 0's stream is delayed by one register, so both drain SRAMs are
+       written in the same eight cycles.
+     - +test=drain_full_rate
+   * - DR-5
+     - medium
+     - x = +inf, y = 1, rotation 90, first update. p_im is the canonical NaN,
+       the rotation's exact negation gives 0xFFC00000, and copying r into
+       the bank stores it.
+     - The first update adds r to -0, which returns r exactly and makes a
+       NaN canonical.
+     - tests/test_model.py, +test=random_ops
+   * - DR-6
+     - medium
+     - rst_n falls 300 ps after an edge while ld_valid and the registered
+       ld_ready are high. The source retires the beat at the next edge while
+       the load logic resets and drops it. res_valid and the AXI handshakes
+       fail in the same way under aresetn.
+     - Every handshake output is ANDed after its register with its domain's
+       synchronizer output.
+     - +test=reset_midtraffic, +test=reset_first_access
+   * - DR-7
+     - high
+     - Tiles were hold-fixed for a 50 ps lead while 120 ps of skew was
+       allowed. At FF a 70 ps neighbour lead plus about 25 ps of OCV makes
+       about 1,000 x, drain and scan nets across the cell-free vertical
+       channels miss hold by about 30 ps, and only a new tile can fix them.
+     - Neighbouring tile clock pins within 20 ps at SS and FF. Tile inputs
+       hold-fixed inside the tile for a 50 ps lead that includes OCV.
+     - First full pass: flat timing at SS and FF on every neighbour path,
+       and the clock tree script at both corners
+   * - DR-8
+     - medium
+     - A textbook FP32 adder in the two-cycle accumulate loop needs about
+       1.9 ns at SS against about 1.48 ns usable, and the loop cannot take a
+       third stage.
+     - Near and far path adder with leading-zero anticipation and rounding
+       folded into a compound add, SLVT allowed, synthesized and timed on
+       its own first.
+     - +test=random_ops for its results. Placed timing of the accumulate
+       unit at SS before the tile, then placed tile timing.
+   * - DR-9
+     - medium
+     - Each of the 740 SRAM inputs needs 55 ps of hold plus uncertainty,
+       about five BUFx2 each, which is 5.9% of the top's cell area before
+       scan and crossing hold. The 7% limit fails.
+     - SRAM clocks about 40 ps ahead of their input registers, HB delay
+       cells allowed for hold, hold-buffer area counted for each level.
+     - First full pass: hold-buffer area of each level on the routed
+       layout
+   * - DR-10
+     - medium
+     - Port registers must lie within 5% of the period or 30 ps of the mean
+       arrival at every corner, but the 544 passing-bus entry registers span
+       400 um of the north band and the plan targeted only 120 ps of skew at
+       SS.
+     - Port registers balanced into sign-off's window at every corner.
+     - First full pass: sign-off's clock check at the top, and the clock
+       tree script's port-register report at SS and FF
+   * - SR-1
+     - high
+     - rst_n asserts asynchronously 100 ps before a clk edge. The
+       synchronizer output reaches the synchronous resets and the handshake
+       ANDs at an untimed moment, so some registers clear at that edge and
+       others one edge later, and ld_ready can fall inside the source's
+       setup window. aresetn changes aclk registers between edges, and the
+       clk side samples them across the unsynchronized crossing, which is
+       timed only from aclk edges.
+     - The synchronizers pass assertion as well as release through both
+       flops, so the logic and the ports of a domain enter reset on the
+       same timed clock edge. The handshake ANDs stay.
+     - +test=reset_midtraffic, +test=reset_minimum
+   * - SR-2
+     - medium
+     - The crossing is timed as synchronous with 8 ps of hold uncertainty,
+       but nothing limits the difference between clk and aclk at the
+       block's ports. With aclk arriving 40 ps after clk, a clk to aclk path
+       with 30 ps of hold slack fails in silicon while the block's sign-off
+       passes.
+     - The chip delivers clk and aclk within 30 ps of each other at every
+       corner, as the integration notes state. The 30 ps are added to the
+       setup and hold uncertainty of both crossing directions.
+     - No testbench run can see it. First full pass: flat timing at SS and
+       FF on the crossing paths with the added uncertainty
+   * - SR-3
+     - medium
+     - The top's IR-drop analysis loads the top's cells and the ten SRAMs
+       but none of the eight tiles. Their current flows through the top's
+       grid to the tiles' straps, so a top that meets 2% without it can
+       exceed 2% in use, and the 1% and 2% split no longer bounds the drop
+       at a tile's cells.
+     - Rule: the top's analysis loads every tile's supply connections with
+       the tile power measured under the sustained workload, and fails if
+       any opa_tile instance has no load.
+     - First full pass: static IR drop of the top with the tile loads

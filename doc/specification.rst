@@ -1,0 +1,1011 @@
+Duckweed-OPA specification
+==========================
+
+Duckweed-OPA is the complex floating-point outer-product engine of a DSP
+core's matrix extension, built as an ASAP7 hard macro that runs at
+1105.92 MHz (904 ps). It holds a 4 x 4 tile of complex FP32 accumulators in
+each of four banks and performs rank-one updates
+
+    C = C + rot(op_x(x) * op_y(y)^T)
+
+where x and y are vectors of four complex elements read from on-chip operand
+buffers, op is identity or conjugation per operand, and rot is a rotation by
+0, 90, 180 or 270 degrees. The engine sustains one update, which is 16
+complex multiply-accumulates, every two clk cycles. The work is spread over
+eight identical tiles in two rows of four. Each tile holds one complex cell
+that serves two elements of C on alternate cycles.
+
+What software and the DSP core see at the ports and registers is given in
+the Duckweed-OPA interface document. This document describes how the block
+produces it.
+
+Arithmetic
+----------
+
+An operand element is complex, x = a + bi and y = c + di. An operand buffer
+entry holds it either as two FP32 values (real part in bits 31:0, imaginary
+part in bits 63:32) or as two FP16 values (real part in bits 15:0, imaginary
+part in bits 31:16, bits 63:32 ignored). The command chooses FP32 or FP16
+for x and for y separately when the entry is read.
+
+Products use the three-multiply form. Every step in the table below is one
+FP32 operation with its own rounding, and the steps are carried out in this
+order and no other. The results are bit-exact against the reference model,
+which works on integer bit patterns rather than on the host's floating
+point.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 72
+
+   * - Step
+     - Unit
+     - Operations
+   * - widening
+     - feeder
+     - With FP16 selected, each half becomes the FP32 value it stands for
+   * - conjugation
+     - feeder
+     - b = -b with CONJ_X, d = -d with CONJ_Y
+   * - pre-sums
+     - feeder
+     - s = a + b, t = c + d, u = d - c
+   * - products
+     - tile
+     - k1 = s * c, k2 = a * u, k3 = b * t
+   * - post-adds
+     - tile
+     - p_re = k1 - k3, p_im = k1 + k2
+   * - rotation
+     - tile
+     - 0: (p_re, p_im), 90: (-p_im, p_re), 180: (-p_re, -p_im),
+       270: (p_im, -p_re)
+   * - accumulate
+     - tile
+     - C_re = C_re + r_re, C_im = C_im + r_im, where (r_re, r_im) is the
+       rotated product
+
+The identities behind the products are k1 - k3 = ac - bd and
+k1 + k2 = ad + bc. Note that the three-multiply form does not round like
+the four-multiply form, so a model that computes ac - bd directly is not a
+reference for this block.
+
+Rounding, flushing and NaN
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The pre-sums, products, post-adds and accumulate adds follow these rules.
+
+* Rounding is to nearest, ties to even.
+* A subnormal FP32 input is taken as a zero of the same sign before the
+  operation. The feeder may pass subnormal values of a, b, c and d to the
+  tiles unflushed, because each operation flushes its inputs.
+* Tininess is detected after rounding. The exact result is rounded to a
+  24-bit significand with an unbounded exponent. If that rounded value is
+  below 2^-126 in magnitude, the result is a zero with the sign of the exact
+  result. Otherwise the rounded value is the result.
+* A result that overflows after rounding is an infinity with the sign of the
+  exact result.
+* Every NaN result is the canonical 0x7FC00000. This includes a NaN input,
+  inf - inf and 0 * inf.
+* An exact zero sum of two operands of opposite sign is +0. (-0) + (-0) is
+  -0 and (+0) + (-0) is +0. The sign of a zero product is the exclusive OR
+  of the operands' signs.
+
+Three operations are not rounded at all:
+
+* FP16 widening is exact. Normal and subnormal FP16 values become the same
+  value in FP32 (an FP16 subnormal is an FP32 normal, so widening never
+  flushes). Zeros and infinities keep their sign, and any FP16 NaN becomes
+  0x7FC00000. Widening happens before conjugation.
+* Conjugation flips the sign bit of b or d, also when the value is a NaN or
+  a zero.
+* Rotation swaps the halves and flips sign bits exactly, also of a NaN, so
+  a rotated product can carry 0xFFC00000.
+
+The first update of a tile (the first update of a command with CLEAR) adds
+the rotated product to -0 (0x80000000) in both halves instead of to the
+bank's contents. -0 + r returns r exactly for any number that the
+post-adds can produce, including both zeros, and it turns a negated NaN back
+into 0x7FC00000. A bank therefore holds only canonical NaNs.
+
+Examples:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Case
+     - Result
+   * - 0x3F7FFFFE * 0x00800001 (product (1 - 2^-46) * 2^-126)
+     - 0x00800000. The value rounds up to 2^-126, so it is not tiny. A
+       check of tininess before rounding would give +0 here.
+   * - 0x3F7FFFFF * 0x00800000 (product (1 - 2^-24) * 2^-126)
+     - +0. The value needs no rounding and is below 2^-126.
+   * - x = +inf + 0i, y = 1 + 0i, rotation 90, first update
+     - s = inf, t = 1, u = -1, k1 = inf, k2 = -inf, k3 = 0, p_re = inf,
+       p_im = 0x7FC00000. The rotation gives (0xFFC00000, inf) and the add
+       to -0 stores (0x7FC00000, 0x7F800000).
+   * - a positive subnormal, b = +0, y = +inf
+     - a is taken as +0, so k2 = 0 * (-inf) gives 0x7FC00000.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 26 10 46
+
+   * - Unit
+     - Module
+     - Level
+     - Contents
+   * - Operand buffers
+     - opa_sram_256x64, 8 instances
+     - top
+     - x SRAM i holds element x[i] of all x vectors and y SRAM j element
+       y[j] of all y vectors, 256 vectors a set
+   * - Load port and access path
+     - opa_load, opa_access
+     - top
+     - the load port's register and two-beat buffer, and the pipelined path
+       that carries command reads and load writes to the eight operand SRAMs
+       in the west and north bands
+   * - Feeders
+     - opa_xfeed (2, one per tile row), opa_yfeed (4, one per column)
+     - top
+     - FP16 widening, conjugation, pre-sums and the 96-bit broadcasts
+       {s, b, a} and {u, t, c}
+   * - Tile
+     - opa_tile, 8 instances
+     - tile
+     - input registers and feedthroughs, the k1 to k3 multipliers, post-adds,
+       rotation, the accumulator bank and one stage of the drain chain and
+       of the passing bus
+   * - Accumulator bank
+     - inside opa_tile
+     - tile
+     - two sets of four complex FP32 accumulators, acc[element][bank], with
+       one real and one imaginary accumulate adder
+   * - Drain
+     - opa_drain, plus the chain through the tiles
+     - both
+     - a westward drain chain per tile row, the two drain SRAMs and the
+       result port
+   * - Sequencer
+     - opa_seq
+     - top
+     - command queue (four commands), buffer read addresses, drain spacing
+       and drain buffer accounting, clk domain
+   * - Registers
+     - opa_regs
+     - top
+     - AXI4-Lite slave, registers and irq, aclk domain
+   * - Floating-point operators
+     - opa_fp32_mul, opa_fp32_add, opa_fp16_widen
+     - both
+     - one adder design for the pre-sums, post-adds and accumulate
+   * - Wrappers
+     - opa_sram_256x64, opa_clock_gate, opa_reset_sync
+     - both
+     - the only modules that instantiate SRAM macros, clock-gate cells and
+       reset synchronizer flops
+
+opa_fp32_mul and opa_fp32_add take their inputs from the caller's registers,
+compute the first half, load one internal register (on enable, without
+reset) and compute the second half, whose result the caller registers. An
+operation is therefore two cycles from the caller's input registers to its
+output register. opa_fp32_add is a near and far path adder with leading-zero
+anticipation and rounding folded into a compound add, because a textbook
+adder (align, add, count leading zeros, normalize, round) needs about 1.9 ns
+at SS against about 1.48 ns of logic in two stages. It may use SLVT cells and
+is synthesized and timed on its own before the rest of the tile.
+
+In each cell the real half (k3, p_re, C_re) and the imaginary half (k2,
+p_im, C_im) are placed side by side with the k1 multiplier between them.
+k1's output register is duplicated, one copy in each half, so the shared
+product crosses between the halves as a whole-cycle register path. The
+rotation crosses the halves once more, from the registered post-add outputs.
+
+Pipeline
+--------
+
+Buffer access
+~~~~~~~~~~~~~
+
+The command's reads and the load port's writes share one pipelined access
+path. In each cycle the path's origin carries one operation, a read for one
+update or a write for one load beat, never both. Row 0's x SRAMs and column
+0's y SRAM perform the operation in the cycle it is at the origin, row r's
+x SRAMs (2r and 2r + 1) r cycles later and column c's y SRAM c cycles later.
+The write data of each SRAM travels with its operation.
+
+.. list-table:: Operation at the origin in cycle o
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - SRAM
+     - Cycle of its access
+     - Instances
+   * - x SRAMs of row 0
+     - o
+     - u_xbuf_0, u_xbuf_1
+   * - x SRAMs of row 1
+     - o + 1
+     - u_xbuf_2, u_xbuf_3
+   * - y SRAM of column c
+     - o + c
+     - u_ybuf_0 to u_ybuf_3
+
+A command puts one read at the origin for each update, and reads are at
+least two cycles apart. In steady state the origin alternates between a
+read and a free cycle, and a load beat can take any free cycle. Because
+reads and writes are delayed alike, each SRAM sees the same alternation
+shifted by its own delay, and a write always lands in a cycle in which that
+SRAM is not read. Operands can therefore be loaded at half the port's rate
+while a command runs, into entries that the command does not read.
+
+The load port registers each beat at the pins and holds up to two beats in
+a buffer while the origin is busy with reads. A beat taken at edge m has at
+most two beats ahead of it, each of which needs a free cycle, so it is at
+the origin by cycle m + 6. Operations keep their order along the path, so a
+read that is at the origin after a beat sees that beat in every SRAM. This
+is what makes a beat taken eight cycles ahead of a CMD_GO visible to the
+whole command.
+
+Feeders
+~~~~~~~
+
+Each feeder receives the read data of its SRAMs together with the read's
+control word (valid, bank, rotation, first, drain, conj_x, conj_y, fp16_x,
+fp16_y), which the access path delays with the read. Row r's x feeder works
+on x[2r] and x[2r + 1] and column c's y feeder on y[c]. With A the cycle in
+which the feeder's SRAMs are read (o + r for row r, o + c for column c):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Cycle
+     - x feeder of row r
+     - y feeder of column c
+   * - A
+     - address at the SRAM pins
+     - address at the SRAM pins
+   * - A + 1
+     - read data out, widening, conjugation, into the W register
+     - the same
+   * - A + 2
+     - pre-sum of element 0, first half
+     - t and u, first half
+   * - A + 3
+     - element 0 second half, element 1 first half
+     - t and u second half
+   * - A + 4
+     - output register holds {s, b, a} of x[2r]
+     - output register holds {u, t, c} of y[c]
+   * - A + 5
+     - output register holds {s, b, a} of x[2r + 1]
+     - output register holds the same {u, t, c}
+
+Element 1 waits in the W register for its turn at the single pre-sum adder.
+The feeder output drives x_in_data and x_in_ctrl of tile (r, 0), or
+y_in_data and y_in_valid of tile (0, c), with y_in_valid at 1 in both
+cycles.
+
+Systolic alignment
+~~~~~~~~~~~~~~~~~~
+
+Each tile registers its x and y inputs once and forwards the registered
+copy, so x moves one tile east and y one tile south per cycle. For an update
+read at the origin in cycle o, x[2r] reaches the inputs of tile (r, c) in
+cycle o + 4 + r + c, because row r's feeder starts r cycles late and the x
+broadcast passes c tiles. y[c] reaches tile (r, c) in the same cycle, because
+column c's feeder starts c cycles late and the y broadcast passes r tiles.
+With t0 = o + 4, tile (r, c) sees matching x and y in cycle t0 + r + c for
+element 0 (C[2r][c]) and in t0 + r + c + 1 for element 1 (C[2r + 1][c]).
+
+Tile pipeline
+~~~~~~~~~~~~~
+
+Each stage is named by the cycle at whose end its register is loaded. For
+element 0 of an update, T0 is cycle t0 + r + c of tile (r, c). Element 1
+follows one cycle behind.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - Stage
+     - Work in the cycle, and the register loaded at its end
+   * - T0
+     - x_in and y_in into the input registers x_q and y_q, which also drive
+       x_out and y_out
+   * - T1
+     - multiplier first half, into the multipliers' internal registers
+   * - T2
+     - multiplier second half, into k1 (one copy in each half), k2 and k3
+   * - T3
+     - post-add first half, into the adders' internal registers
+   * - T4
+     - post-add second half, into p_re and p_im
+   * - T5
+     - rotation and accumulate first half, reading acc[element][bank] (or
+       -0 with first), into the accumulate adders' internal registers
+   * - T6
+     - accumulate second half, writing acc[element][bank]
+
+The accumulate loop is fixed at two cycles. Accumulator (e, b) is read at
+the start of T5 and written at the end of T6, and the next update of element
+e enters T5 two cycles later, so the loop has exactly two register
+boundaries and no bypass. Elements 0 and 1 alternate, so each accumulator is
+read at most every other cycle and the three multipliers and four adders of
+a cell are busy in each cycle. The block has no multicycle paths.
+
+If placed timing needs it, the products may take a third stage. Every later
+stage then moves one cycle, and the drain timing below, which counts from
+T5, stays as it is.
+
+Drain
+~~~~~
+
+The last update of a command with DRAIN carries the drain flag. A drain
+costs no update slot. With n the cycle in which element 0 of the flagged
+update is in T5 at tile (r, c):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Cycle
+     - Tile (r, c)
+   * - n
+     - element 0 in T5
+   * - n + 1
+     - element 1 in T5, element 0 written at the end of the cycle
+   * - n + 2
+     - second read port reads acc[0][bank] into dr_out, element 1 written
+       at the end of the cycle
+   * - n + 3
+     - second read port reads acc[1][bank] into dr_out, which holds
+       C[2r][c]
+   * - n + 4
+     - dr_out holds C[2r + 1][c]
+
+The drain reads come after the flagged update's last writes and before the
+first write of the next command, which enters T5 at n + 2 at the earliest
+and writes at the end of n + 3. In a cycle in which a tile is not
+draining its own bank, dr_out_data and dr_out_valid take dr_in_data and
+dr_in_valid from the tile to the east, so a row's chain is a westward shift
+register. Column 3's dr_in is tied to zero.
+
+Tile c sees the drain flag one cycle after tile c - 1, and its words reach
+the west edge one tile per cycle later, so a row's eight words leave tile
+(r, 0) in eight consecutive cycles without arbitration. For an update read
+at the origin in cycle o, word w (w = 0 to 7) of row r is in dr_out of tile
+(r, 0) in cycle o + 12 + r + w, and it is element C[2r + (w mod 2)][w div 2]
+(real part in bits 31:0, imaginary part in bits 63:32). The stream of row 0
+is C[0][0], C[1][0], C[0][1], C[1][1] and so on to C[1][3].
+
+Row 1's stream is one cycle behind row 0's, so row 0's stream passes one
+register in the west band. Both drain SRAMs are then written with word w in
+cycle o + 13 + w, u_drain_0 with row 0 and u_drain_1 with row 1, at entry
+8 * slot + w, where slot (0 to 31) is the tile's place in the drain buffers.
+Without this register the result port would find only seven joint free
+cycles for its eight beats at K = 8.
+
+A row's chain is busy for eight cycles per drain. The sequencer therefore
+puts drain-flagged reads at least eight cycles apart at the origin, which
+stalls issue only when commands with DRAIN have fewer than four updates.
+
+Result port
+~~~~~~~~~~~
+
+The result port reads both drain SRAMs at the same entry and sends the two
+words as one 128-bit beat, eight beats per finished tile. Drain writes win
+the SRAM port and result reads use the other cycles. A tile of K updates
+therefore occupies max(2K, 16) cycles of the drain SRAMs' time, and the
+stated throughput holds for K of 8 or more. Read data is valid in the cycle
+after the read, so the port keeps a small output queue and issues a read
+only when the queue has room for its data. This keeps res_data and res_last
+unchanged while res_ready is 0.
+
+The drain SRAMs hold 32 finished tiles (256 entries, eight to a tile). The
+sequencer counts the tiles held and those whose drain has been issued, and
+holds a command with DRAIN before its first update while that count is 32.
+The commands behind it wait too.
+
+Sequencer
+~~~~~~~~~
+
+Commands run in queue order with no gap between them. Update k of a command
+reads x entry (X_ADDR + k) mod 256 and y entry (Y_ADDR + k) mod 256 and
+carries first = CLEAR and k = 0, and drain = DRAIN and k = K - 1. Issue
+stalls only for the drain spacing and the drain buffer count above. A
+command is complete when its last update has been written in all tiles
+(T6 of element 1 at tile (1, 3), cycle o + 15 for its last read at o) and,
+with DRAIN, when word 7 of its tile has been written to the drain SRAMs
+(cycle o + 20).
+
+Passing bus
+~~~~~~~~~~~
+
+The 512-bit vector load return bus and its 32 control bits cross the block
+from north to south on their way to the neighbouring vector unit. Column c
+of the bus, pb_*_data[128c + 127:128c] with pb_*_ctrl[8c + 7:8c], passes
+through column c's tiles on pb_in and pb_out, with the data in bits 127:0
+and the control in bits 135:128. The bus has three register stages from
+port to port: one in the north band, one in tile row 0 and one in tile row
+1, which drives pb_out_data and pb_out_ctrl at the south edge. The stages
+have no reset and no clock gate, because the bus's encoding is not the
+block's to know.
+
+Memories
+--------
+
+The block uses ten fakeram_256x64 macros from the ASAP7 platform, each
+wrapped in opa_sram_256x64 and instantiated directly in duckweed_opa.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Instances
+     - Contents
+   * - u_xbuf_0 to u_xbuf_3
+     - element x[i] of x vectors 0 to 255
+   * - u_ybuf_0 to u_ybuf_3
+     - element y[j] of y vectors 0 to 255
+   * - u_drain_0, u_drain_1
+     - finished tiles of tile row 0 and row 1, 32 tiles of eight words
+
+Each macro is 16.72 x 42 um and single-ported (clk, ce_in, we_in,
+addr_in[7:0], wd_in[63:0], rd_out[63:0]). Its signal pins are on M4 along
+one 42 um edge. Its supply pins are M4 stripes that run across the macro's
+width, and it has obstructions on M1 to M4, so M5 and above cross it and the
+power grid reaches its supply stripes from M5. Read data is valid in the
+cycle after a read with ce = 1 and must not be used otherwise.
+
+The macro has a typical Liberty view only (clock to output 218 ps, setup
+and hold 50 ps). Sign-off derates it by 10%, and any timing figure that
+rests on it is an estimate. The kit's simulation model ORs a write into the
+old word. No logic and no model may rely on that, and the project keeps a
+behavioural model that overwrites the word.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 76
+
+   * - Clock
+     - Period
+     - Domain
+   * - clk
+     - 904 ps
+     - everything except the register block
+   * - aclk
+     - 1808 ps
+     - AXI4-Lite slave, registers and irq (opa_regs)
+
+aclk is clk's source divided by two outside the block, with its rising edges
+on every second rising edge of clk. The two are related clocks, and paths
+between them are timed as synchronous paths of 904 ps, from a clk edge to
+the next aclk edge and from an aclk edge to the next clk edge. There are no
+synchronizers between them. The aclk tree is balanced to clk's insertion
+delay, so the crossing sees the same skew budget as any other path.
+
+The chip must deliver the two clocks to the block's ports within 30 ps of
+each other at every corner. That difference is added to the setup and hold
+uncertainty of both crossing directions, which gives 57 ps for setup and
+38 ps for hold on those paths.
+
+The crossing follows these rules.
+
+* Every signal that crosses leaves a register of its source domain.
+* The clk side sees each aclk register value for two clk cycles, so a
+  request from aclk must be taken once. A CMD_GO crosses as a change of a
+  toggle register. The clk side keeps a copy that follows the toggle in
+  each cycle and queues a command when the two differ, so each change is
+  taken once. It does so at the first clk edge after the aclk edge that
+  made the change, before the write response can be taken at the next aclk
+  edge, so the command is in the queue by the time the response is taken.
+* The aclk side samples clk values at its own edges and can miss a value
+  that lasts one clk cycle. Status therefore crosses as levels and counts
+  (STATUS fields, DONE_COUNT and the clk domain's reset), never as a pulse.
+  IRQ_STATUS.DONE is set when the sampled DONE_COUNT differs from the aclk
+  side's copy, which then follows it.
+* The register block judges QUEUE_FULL and CLK_RESET, for STATUS and for
+  refusing a CMD_GO, from the same sampled values, which trail the clk
+  domain by at most one aclk cycle.
+* While either domain is in reset, the clk side's copy follows the toggle
+  without queuing anything, so no request is seen when a reset ends.
+
+Resets
+------
+
+rst_n resets the clk domain and aresetn the aclk domain. Each port feeds an
+opa_reset_sync of its own domain, two plain flops (u_stage_0, u_stage_1)
+without an asynchronous clear, which pass assertion as well as release. A
+change at the port reaches the synchronizer output at the second rising edge
+of its clock, or at the third when the change falls in the first edge's
+setup window and the first flop resolves to the old value. The logic and the
+ports of a domain therefore enter and leave reset on one timed edge, and the
+other domain only ever samples registers that change on that edge. These
+four flops are the only flops without scan, and test_mode = 1 bypasses them
+(the output follows the port).
+
+Below, E is the edge at which a synchronizer output falls and R the edge at
+which it rises.
+
+* Handshake outputs. Every handshake output (ld_ready, res_valid, every AXI
+  ready and valid, irq) is its register ANDed with its domain's synchronizer
+  output. It is 0 from E, one edge before its register could clear, so no
+  transfer is taken at E + 1 or later while the logic behind it is in reset.
+  A transfer at E itself is taken by logic that is not yet in reset.
+* Top logic. Registers with a reset take their reset value at E + 1 and
+  every edge up to and including R. The logic runs again from R + 1.
+* Tiles. The top registers the clk synchronizer output once more, in one
+  register per tile, and drives each tile's rst_n from it. The tile
+  registers its rst_n pin again, because a tile input may reach only one
+  register. Tile registers with a reset take their reset value from E + 3
+  and run again from R + 3. No update can reach a tile before then, because
+  an update reaches the first tile four cycles after its read is at the
+  origin, and the origin carries nothing before R + 1.
+* Ready after reset. The registers behind ld_ready and the AXI ready outputs
+  reset to 1, so these outputs are 1 from R and a transfer at R + 1 is
+  taken. res_valid and the AXI valid outputs reset to 0.
+
+Every valid bit, state machine, pointer, counter, queue entry and handshake
+register has a synchronous reset. Data registers, the floating-point units'
+internal registers, the passing bus, the accumulator banks and the SRAM
+contents have none. The access path's stages behind the origin have none
+either, and the reset flushes them. An operation that has left the origin
+before the reset takes effect therefore finishes in all its SRAMs, so a load
+beat is written to all its SRAMs or to none, and a read lands in a feeder
+that is held in reset and is dropped.
+
+What each reset alone does:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Reset
+     - Effect
+   * - rst_n alone
+     - The command queue, the running command, the load port, the drain
+       buffer pointers and the result port are cleared, and DONE_COUNT
+       returns to 0. Beats that have not reached the origin are dropped and
+       bank contents become undefined. The register block goes on answering
+       AXI accesses. STATUS reads CLK_RESET = 1 with every other field 0, a
+       CMD_GO is refused, and no IRQ_STATUS bit is set by the reset itself,
+       because the aclk side's copy of DONE_COUNT follows the clk side's
+       while CLK_RESET is seen. A CMD_GO accepted just before CLK_RESET is
+       seen may have answered OKAY and is cleared with the queue. Operand
+       buffer contents, CTRL, IRQ_STATUS, CMD_ADDR, CMD_MODE and the
+       passing bus are kept.
+   * - aresetn alone
+     - CTRL, IRQ_STATUS, CMD_ADDR and CMD_MODE are cleared and any AXI
+       transfer in progress is dropped. Queued and running commands go on
+       and their results come out of the result port. A CMD_GO whose write
+       response had not been taken may or may not have reached the queue.
+       The aclk side's copy of DONE_COUNT follows the clk side's while
+       aresetn is asserted, so a completion during the reset sets no
+       IRQ_STATUS bit after it.
+
+Note that DONE_COUNT clears one edge after the clk synchronizer output
+falls, and the aclk side can sample the cleared count in the same cycle as
+the reset itself. The comparison that sets IRQ_STATUS.DONE must use
+CLK_RESET from the same sample, to avoid setting DONE on a clk reset.
+
+Minimum lengths
+~~~~~~~~~~~~~~~
+
+The Duckweed-OPA interface document ("Resets") gives the minimum lengths as
+16 clk cycles for rst_n and 8 aclk cycles for aresetn, with both clocks
+running. They suffice for the following reasons.
+
+For rst_n, a port held low for N clk cycles keeps the synchronizer output
+low for N cycles, or N - 1 when the first sample resolves late, and the
+tiles see the same length two edges later. One edge of reset clears all
+registers that have a reset. The longest flush is the access path. The last
+operation at the origin, the one there in the cycle after E, reaches column
+3's y SRAM three cycles later, and its read data reaches the feeder's W
+register at E + 5, so the top must still be in reset then (five edges). On
+the crossing, a CMD_GO accepted at the aclk edge that coincides with E
+changes the toggle, and the clk side's copy must follow that change while
+still in reset, at E + 1. The tiles' two extra registers move their reset
+later but do not shorten it. Six cycles at the port would therefore do,
+and 16 cycles leave ten of margin. 16 clk cycles are also the same time as
+8 aclk cycles.
+
+For aresetn, the aclk registers clear at the first aclk edge after E,
+including the command toggle, and the clk side's copy follows the cleared
+toggle at its next clk edge. Two aclk edges of reset cover that, three with
+a late first sample, so 8 aclk cycles leave five cycles of margin.
+
+The two resets can be asserted and released in any order and at any time
+relative to each other. A reset of one domain leaves the other running,
+and the crossing rules above keep either side from seeing a request when
+the other side's reset ends.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 14 60
+
+   * - Mode
+     - scan_en
+     - test_mode
+     - Clocks
+   * - func
+     - 0
+     - 0
+     - clk 904 ps, aclk 1808 ps
+   * - shift
+     - 1
+     - 1
+     - clk and aclk at 10 ns each (100 MHz)
+
+Functional behaviour is defined only in func. Constraints and sign-off
+exist for both modes.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 28 24 20
+
+   * - Level
+     - Module
+     - Sign-off configuration
+     - Instances
+     - Own cells, estimate
+   * - tile
+     - opa_tile
+     - signoff/opa_tile.toml
+     - u_tile_r0_c0 to u_tile_r1_c3
+     - 37,000
+   * - top
+     - duckweed_opa
+     - signoff/duckweed_opa.toml
+     - one
+     - 32,000, plus 8 tiles and 10 SRAMs
+
+The tile is hardened once and placed eight times. The limits of both
+levels are the specification's, kept in signoff/opa_tile.limits.toml and
+signoff/duckweed_opa.limits.toml. The tile is tested where it stands, by
+the top's testbench, as dut.u_tile_r0_c0.
+
+Every tile output comes straight from a register through at most a buffer,
+and every input reaches a register through at most a buffer, a mux or hold
+delay cells. An input and the output that forwards it sit on the same track
+on opposite edges. The tiles are placed unmirrored on the routing grid, so
+each tile-to-tile net is one straight wire across its channel. The outputs
+that lead nowhere (x_out of column 3, y_out of row 1) are left unconnected
+at the top.
+
+.. list-table:: Tile ports and edges
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - Group
+     - Ports
+     - Edges
+   * - clock, reset
+     - clk, rst_n
+     - W, clk at the middle of the edge
+   * - x broadcast
+     - x_in_data[95:0], x_in_ctrl[7:0] to x_out_data, x_out_ctrl
+     - W in, E out
+   * - y broadcast
+     - y_in_data[95:0], y_in_valid to y_out_data, y_out_valid
+     - N in, S out
+   * - passing bus
+     - pb_in[135:0] to pb_out[135:0]
+     - N in, S out
+   * - drain
+     - dr_in_data[63:0], dr_in_valid to dr_out_data, dr_out_valid
+     - E in, W out
+   * - test
+     - scan_en, test_mode, scan_in[3:0] to scan_out[3:0]
+     - W in, E out
+
+x_in_data is {s, b, a} with a in bits 31:0, and y_in_data is {u, t, c} with
+c in bits 31:0. x_in_ctrl is {drain, first, rotation[1:0], bank[1:0],
+element, valid} from bit 7 down to bit 0.
+
+Floorplan
+---------
+
+The figures below are the first estimate, to be replaced by the first
+placement.
+
+The die is a rectangle. A band along the west edge holds the ports,
+opa_regs, opa_seq, both x feeders, the four x SRAMs (row r's pair beside row
+r) and the two drain SRAMs with the result logic. A band along the north
+edge holds the four y feeders and y SRAMs, each above its column, the
+passing-bus entry registers and the pipelined y half of the load path. The
+2 x 4 tile array fills the south-east corner. Each SRAM is placed with its
+pin edge toward the logic it serves and away from the tiles' M4 pin faces.
+
+Tile. 37,000 cells at about 0.12 um2 are 4,440 um2. Adding 20% for scan,
+the clock tree and repair gives 5,330 um2, and at 64% utilization the tile
+needs 8,330 um2, about 91 x 91 um. We plan with 90 x 90 um, and the outline
+is fixed at RTL freeze.
+
+Array. Four columns and three vertical channels of at most 10 um give
+4 x 91 + 3 x 10 = 394 um, and two rows with one horizontal channel give
+2 x 91 + 10 = 192 um, so the array is about 390 x 190 um. The vertical
+channels carry only tile-to-tile wires and straps and no cells, since their
+rows are too short for taps. The horizontal channel and the bands hold the
+top's buffers for the tiles' clock, reset and scan enable.
+
+Bands. A band is about 60 um deep. The depth is set by an SRAM and the
+logic in front of its pins rather than by cell area. The top's own 32,000
+cells need about 7,200 um2 at 64% with the same 20%, and the ten SRAMs
+7,020 um2, while the two bands offer about 60 x 260 + 60 x 400 = 39,600 um2,
+so the bands start at about 36% and have room for repair and buffering.
+
+Die. 60 + 394 um by 60 + 192 um, with a few microns at the east and south
+edges for the edge rows and pins, gives a die of about 460 x 260 um.
+
+Pins per tile edge are far below the track count. The north and south
+edges each carry 233 pins (y broadcast and passing bus) on M5, which has
+about 1,900 tracks along a 90 um edge. The west edge carries 177 pins and
+the east edge 173, on M4 and M6.
+
+.. list-table:: Layers
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Layer
+     - Tile
+     - Top
+   * - M1 to M3
+     - cells, rails, local routing
+     - the same
+   * - M4, M6
+     - west and east pins, routing, M6 power straps
+     - routing, west edge ports
+   * - M5
+     - north and south pins, routing
+     - routing, north and south edge ports
+   * - M7
+     -
+     - top signals, straps joined to the tiles' M6 straps
+   * - M8, M9
+     -
+     - power mesh only
+
+.. list-table:: Top ports and edges
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - Group
+     - Edge
+     - Ports
+   * - clocks, resets
+     - W
+     - clk, aclk, rst_n, aresetn
+   * - load, result
+     - W
+     - ld_*, res_*
+   * - registers
+     - W
+     - s_axi_*, irq
+   * - test
+     - W
+     - scan_en, test_mode, scan_in[15:0], scan_out[15:0]
+   * - passing bus in
+     - N
+     - pb_in_data, pb_in_ctrl, column c's pins over column c
+   * - passing bus out
+     - S
+     - pb_out_data, pb_out_ctrl, column c's pins under column c
+
+Timing budgets
+--------------
+
+Setup and hold are signed off at SS (0.63 V, 100 C) and hold also at FF,
+with 5% OCV, 27 ps of setup and 8 ps of hold uncertainty. The usable
+period is 904 - 27 = 877 ps.
+
+Tile boundary. The tile constraints put 60% of the period (542 ps) on every
+tile input and output as external delay, so each tile keeps 362 ps of its
+own on each side. A path from one tile to the next uses 2 x 362 = 724 ps
+inside the two tiles, and the remaining 180 ps (20%) cover the channel wire,
+the 20 ps between neighbouring tile clock pins and the uncertainty.
+
+Tile hold. Tile inputs are hold-fixed inside the tile for a launching clock
+that leads by 50 ps. This covers the 20 ps between neighbouring tile pins
+and about 25 ps of OCV on the unshared clock paths below the common node.
+With 5% late on one side and 5% early on the other, the 50 ps hold as long
+as each unshared path stays under about 300 ps. No hold cell can go in the
+vertical channels, so the tile must carry this margin itself.
+
+Ports. Before uncertainty, the load and result ports keep 904 - 407 =
+497 ps inside the block, the passing bus 904 - 362 = 542 ps and the AXI
+ports 1808 - 904 = 904 ps. The passing bus takes three cycles port to port,
+one register in the north band and one in each tile row, so no stage needs
+more than one period.
+
+SRAMs. Read paths start from a clock-to-output of 218 ps plus 10%, about
+240 ps, which the early SRAM clock reduces to about 200 ps measured from the
+registers' clock, leaving about 670 ps for widening and conjugation into the
+W register. Paths into the SRAM pins lose the 40 ps of early clock and the
+55 ps of derated setup and still have about 780 ps.
+
+Clock tree
+----------
+
+Each clock has one tree from its west port. The tile's own tree starts at
+its clk pin with insertion delay T_tile, and the top drives each tile's clk
+pin T_tile earlier than its own registers. The top drives the eight tile
+clock pins from one balanced node. aclk's registers get the same insertion
+delay as clk's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Target
+     - Limit
+   * - Insertion delay of every clk and aclk register, top and tile, flat
+       at SS
+     - at most 646 ps
+   * - Skew between those registers
+     - at most 120 ps
+   * - Difference between neighbouring tile clock pins, SS and FF
+     - at most 20 ps
+   * - SRAM clock pins against the registers that drive their inputs
+     - about 40 ps early
+   * - Registers on port paths (load, result, AXI, both passing-bus ends),
+       every corner
+     - within 30 ps of their mean arrival
+   * - clk and aclk arrival at the ports (chip's side)
+     - within 30 ps at every corner
+
+Each SRAM input needs 50 ps of hold plus derate and uncertainty (about
+63 ps), while its write and address paths have setup to spare. The early
+SRAM clock turns most of that hold into setup, which keeps hold buffers at
+the SRAM inputs within the hold-area limit. Sign-off's window for port
+registers is 5% of the period or 30 ps on ASAP7, and the tree is built for
+30 ps. A project script measures each row of this table from flat timing
+at SS and FF.
+
+Hold repair may use the HB delay cells and buffers. Hold-buffer area is
+counted for each level and must stay under 7% of that level's cell area.
+The main consumers are the SRAM inputs, the scan shift paths, the tile
+inputs and the clk to aclk crossing.
+
+Power and IR drop
+-----------------
+
+The static IR-drop limit of 3% a rail is shared between the levels, because
+their drops add at a tile's cells. The tile gets 1% from its M6 straps to
+its cells, and the top 2% from its supply to the tiles' straps and to its
+own cells. The top is fed at modelled bump sites on M9, not over each
+strap, and each SRAM is counted at 3 mW.
+
+The top's analysis must load each tile's supply connections with the tile
+power measured under the sustained workload, taking the higher of the two
+workload runs (K = 8 and K = 256). The analysis fails if any opa_tile
+instance has no load, because a top grid that carries no tile current
+passes its 2% without testing it.
+
+Scan and clock gating
+---------------------
+
+Every flop except the four synchronizer flops becomes an SDFH scan flop (QN
+output, no asynchronous reset). The RTL ties scan_out to 0 and leaves
+scan_in unread, and the flow inserts the chains.
+
+Each tile has four chains. They are joined along the tile row through the
+west and east scan pins, with a lockup latch at each tile exit, so these
+nets also line up across the channels. The top's chains are numbered as
+follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Chain
+     - Contents
+   * - 4r + j (0 to 7)
+     - chain j of every tile in row r, from tile (r, 0) to tile (r, 3),
+       returning to scan_out[4r + j] at the west edge through the top
+   * - 8 to 14
+     - the top's clk flops
+   * - 15
+     - the top's aclk flops
+
+Clock gates are opa_clock_gate instances (ICGx1_ASAP7_75t_R behind the
+wrapper) on each register group that has an enable, with scan_en on each
+gate's test enable. The passing-bus stages are not gated.
+
+Size
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 25 25
+
+   * - Level
+     - Instances
+     - Cells, estimate
+     - First synthesis
+   * - opa_tile
+     - 8
+     - 37,000 each, 296,000 in all
+     - to be measured
+   * - duckweed_opa, own logic
+     - 1
+     - 32,000
+     - to be measured
+   * - whole block
+     -
+     - 328,000 plus 10 SRAMs
+     - to be measured
+
+Test plan
+---------
+
+The self-checking top-level testbench is written from this document and the
+Duckweed-OPA interface document and compares each result beat with the
+reference model. Each run is selected by a plusarg.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Run
+     - What it covers
+   * - +test=workload_k8
+     - Sustained workload at K = 8 with a drain after each tile. Prints
+       FIGURE cycles_per_update, measured at the ports over at least 1,024
+       updates in steady state, to two decimals. The limit is 2.00.
+   * - +test=workload_k256
+     - The same at K = 256. The two workload runs give the activity for
+       power.
+   * - +test=drain_full_rate
+     - 300 tiles at K = 8 with res_ready held high, cycles_per_update at
+       most 2.00 after the drain buffers would have filled without the
+       row alignment
+   * - +test=random_ops
+     - Random commands with special values (zeros of both signs, subnormals,
+       infinities, NaNs, values near 2^-126 and near overflow), FP16 operands,
+       conjugation and all four rotations, on the first update and later ones
+   * - +test=load_during_command
+     - Loads in every free cycle while a command runs on other entries,
+       then a command on the newly loaded entries
+   * - +test=short_commands
+     - Back-to-back commands of K = 1, 2 and 3 with DRAIN on alternating
+       banks
+   * - +test=backpressure
+     - res_ready held low until the drain buffers hold 32 tiles and
+       commands wait, then released, with all results in order
+   * - +test=reset_midtraffic
+     - Each reset alone in mid-traffic, and each reset asserted during a
+       transfer on each port, checking that no handshake completes while
+       its domain is in reset
+   * - +test=reset_first_access
+     - An access on each port in the first cycle after each reset ends
+   * - +test=reset_minimum
+     - Both resets at minimum length, alone and together, from a random
+       start state, and asserted in each cycle of a clk to aclk transfer
+
+The model's own tests (tests/test_model.py) cover the rounding order, the
+flush rule with tininess after rounding, canonical NaN, FP16 widening and
+the rotations with NaN and -0 products on the first update and later ones.
+
+Outside the testbench, project scripts check what sign-off does not
+measure: pin alignment across the channels, flat timing across the
+hierarchy on every neighbour path, the clock tree table above, tile
+utilization, SLVT share (at most 32% of cells), hold-buffer area, a scan
+shift through each chain and a four-state simulation in which no control
+output is unknown after reset.
