@@ -1,42 +1,42 @@
-// Exact FP16 to FP32 conversion. FP16 subnormals become FP32 normals, so the
-// subnormal significand is normalized by its leading-zero count, and every
-// NaN becomes the canonical one.
+// Exact FP16 to FP32 conversion. FP16 subnormals become FP32 normals and every
+// NaN becomes the canonical one. The subnormal shift is a one-hot select on
+// the leading one rather than a count and a shifter, because this sits right
+// behind the SRAM's read data in the feeders.
 module opa_fp16_widen (
     input  logic [15:0] half,
     output logic [31:0] single
 );
 
-    logic       sign;
-    logic [4:0] exp;
-    logic [9:0] frac;
-    logic [3:0] leading_zeros;
-    logic [9:0] normalized;
+    logic [4:0] exponent;
+    logic [9:0] fraction;
+    logic [9:0] lead;
+    logic [9:0] sub_fraction;
+    logic [7:0] sub_exponent;
 
-    assign sign = half[15];
-    assign exp = half[14:10];
-    assign frac = half[9:0];
+    assign exponent = half[14:10];
+    assign fraction = half[9:0];
 
     // subnormal normalization
     always_comb begin
-        leading_zeros = 4'd9;
-        for (int i = 0; i < 10; i++) begin
-            if (frac[i]) begin
-                leading_zeros = 4'(9 - i);
-            end
+        for (int p = 0; p < 10; p++) begin
+            lead[p] = fraction[p] & ((fraction >> (p + 1)) == 10'b0);
+        end
+        sub_fraction = 10'b0;
+        sub_exponent = 8'b0;
+        for (int p = 0; p < 10; p++) begin
+            sub_fraction = sub_fraction | ((fraction << (10 - p)) & {10{lead[p]}});
+            sub_exponent = sub_exponent | (8'(103 + p) & {8{lead[p]}});
         end
     end
 
-    assign normalized = frac << (leading_zeros + 4'd1);
-
+    // pack
     always_comb begin
-        if (exp == 5'h1f) begin
-            single = (frac == 10'd0) ? {sign, 8'hff, 23'd0} : 32'h7fc00000;
-        end else if (exp != 5'd0) begin
-            single = {sign, 3'd0, exp, frac, 13'd0} + 32'h38000000;
-        end else if (frac != 10'd0) begin
-            single = {sign, 8'd112 - {4'd0, leading_zeros}, normalized, 13'd0};
+        if (exponent == 5'h1f) begin
+            single = (fraction == 10'd0) ? {half[15], 8'hff, 23'd0} : 32'h7fc00000;
+        end else if (exponent != 5'd0) begin
+            single = {half[15], 8'(exponent) + 8'd112, fraction, 13'd0};
         end else begin
-            single = {sign, 31'd0};
+            single = {half[15], sub_exponent, sub_fraction, 13'd0};
         end
     end
 

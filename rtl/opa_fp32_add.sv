@@ -7,6 +7,7 @@
 module opa_fp32_add (
     input  logic        clk,
     input  logic        enable,
+    input  logic        test_enable,
     input  logic [31:0] a,
     input  logic [31:0] b,
     input  logic        subtract,
@@ -147,24 +148,32 @@ module opa_fp32_add (
     logic        near_sign_q;
     logic        near_cancel_q;
 
-    always_ff @(posedge clk) begin
-        if (enable) begin
-            nan_q <= special_nan;
-            zero_q <= special_zero;
-            pass_q <= special_pass;
-            zero_sign_q <= zero_sign;
-            big_exp_q <= big_exp;
-            big_sign_q <= big_sign;
-            big_frac_q <= big_frac;
-            far_operand_q <= far_operand;
-            effective_subtract_q <= effective_subtract;
-            exp_equal_q <= exp_equal;
-            exp_adjacent_q <= a_next | b_next;
-            near_mag_q <= near_mag;
-            near_count_q <= near_count;
-            near_sign_q <= near_sign;
-            near_cancel_q <= near_cancel;
-        end
+    // stage register, clock gated
+    logic stage_clk;
+
+    opa_clock_gate u_stage_gate (
+        .clk         (clk),
+        .enable      (enable),
+        .test_enable (test_enable),
+        .gated_clk   (stage_clk)
+    );
+
+    always_ff @(posedge stage_clk) begin
+        nan_q <= special_nan;
+        zero_q <= special_zero;
+        pass_q <= special_pass;
+        zero_sign_q <= zero_sign;
+        big_exp_q <= big_exp;
+        big_sign_q <= big_sign;
+        big_frac_q <= big_frac;
+        far_operand_q <= far_operand;
+        effective_subtract_q <= effective_subtract;
+        exp_equal_q <= exp_equal;
+        exp_adjacent_q <= a_next | b_next;
+        near_mag_q <= near_mag;
+        near_count_q <= near_count;
+        near_sign_q <= near_sign;
+        near_cancel_q <= near_cancel;
     end
 
     // We add 2, half a unit in the last place of a left-normalized result, so

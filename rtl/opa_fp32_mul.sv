@@ -6,6 +6,7 @@
 module opa_fp32_mul (
     input  logic        clk,
     input  logic        enable,
+    input  logic        test_enable,
     input  logic [31:0] a,
     input  logic [31:0] b,
     output logic [31:0] product
@@ -99,23 +100,31 @@ module opa_fp32_mul (
     logic        inf_q;
     logic        zero_q;
 
-    always_ff @(posedge clk) begin
-        if (enable) begin
-            tree_sum_q <= tree_sum[47:5];
-            tree_carry_high_q <= tree_carry[47:7];
-            tree_carry_5_q <= tree_carry[5];
-            exp_q <= exp_sum[7:0];
-            tiny_low_q <= tiny_low;
-            tiny_high_q <= tiny_high;
-            overflow_low_q <= overflow_low;
-            overflow_high_q <= overflow_high;
-            tie_high_q <= tie_high;
-            tie_low_q <= tie_low;
-            sign_q <= a[31] ^ b[31];
-            nan_q <= a_nan | b_nan | (a_inf & b_zero) | (a_zero & b_inf);
-            inf_q <= a_inf | b_inf;
-            zero_q <= a_zero | b_zero;
-        end
+    // stage register, clock gated
+    logic stage_clk;
+
+    opa_clock_gate u_stage_gate (
+        .clk         (clk),
+        .enable      (enable),
+        .test_enable (test_enable),
+        .gated_clk   (stage_clk)
+    );
+
+    always_ff @(posedge stage_clk) begin
+        tree_sum_q <= tree_sum[47:5];
+        tree_carry_high_q <= tree_carry[47:7];
+        tree_carry_5_q <= tree_carry[5];
+        exp_q <= exp_sum[7:0];
+        tiny_low_q <= tiny_low;
+        tiny_high_q <= tiny_high;
+        overflow_low_q <= overflow_low;
+        overflow_high_q <= overflow_high;
+        tie_high_q <= tie_high;
+        tie_low_q <= tie_low;
+        sign_q <= a[31] ^ b[31];
+        nan_q <= a_nan | b_nan | (a_inf & b_zero) | (a_zero & b_inf);
+        inf_q <= a_inf | b_inf;
+        zero_q <= a_zero | b_zero;
     end
 
     // The low sum carries half a unit of the lower normalization and the high

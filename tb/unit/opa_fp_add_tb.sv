@@ -18,12 +18,13 @@ module opa_fp_add_tb;
     logic [127:0] vector;
 
     opa_fp32_add dut (
-        .clk      (clk),
-        .enable   (enable),
-        .a        (a),
-        .b        (b),
-        .subtract (subtract),
-        .sum      (sum)
+        .clk         (clk),
+        .enable      (enable),
+        .test_enable (1'b0),
+        .a           (a),
+        .b           (b),
+        .subtract    (subtract),
+        .sum         (sum)
     );
 
     initial begin

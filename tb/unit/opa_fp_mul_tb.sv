@@ -17,11 +17,12 @@ module opa_fp_mul_tb;
     logic [95:0] vector;
 
     opa_fp32_mul dut (
-        .clk      (clk),
-        .enable   (enable),
-        .a        (a),
-        .b        (b),
-        .product  (product)
+        .clk         (clk),
+        .enable      (enable),
+        .test_enable (1'b0),
+        .a           (a),
+        .b           (b),
+        .product     (product)
     );
 
     initial begin
