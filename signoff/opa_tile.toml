@@ -20,3 +20,35 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, chains and lockup latches are added by the flow after synthesis"
+
+# Port budgets of the tile, which its limits leave to the implementation.
+# Neighbour inputs keep 60% of the period for the other tile and the
+# channel, and may arrive 50 ps early (a leading neighbour clock with OCV).
+# Scan leaves through a lockup latch that opens at the falling edge, so
+# scan_out gets 35% and scan_in 70%, with 5% for channel and skew.
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [-0.05, 0.633]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.316]
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [-0.05, 0.542]
+output_ns = [0.0, 0.542]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0

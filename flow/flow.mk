@@ -1,0 +1,126 @@
+# Stage rules, the same for every level
+#
+# A level is declared after tools/tools.mk is included:
+#
+#   opa_tile_RTL = rtl/opa_tile.sv ...
+#   opa_tile_SDC = constraints/opa_tile.func.sdc
+#   $(eval $(call flow_level,opa_tile,build/opa_tile))
+#
+# Optional per level: _BLACKBOX (modules kept as macros), _MACRO_LEFS,
+# _MACRO_LIBS_SLOW, _MACRO_LIBS_FAST, _MACRO_LIBS_TYPICAL, _DEPENDS (files
+# to build before synthesis, such as a hardened block's views) and
+# _ABSTRACT_SOURCE (the checkpoint the views are written from) and _FLOW_DIR
+# (the level's own scripts and settings, flow/LEVEL by default) and _LIMITS
+# (the limits file that the placement check reads).
+#
+# Each stage depends on a content stamp, which is rewritten only when the
+# sha256 of the stage's inputs, or its words, change. A stage is then redone
+# for a change of content, never for a date alone.
+
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+SYNTH_EFFORT ?= medium
+SIGNOFF ?= signoff
+VIEW_CORNERS = slow fast typical
+
+.PHONY: FORCE
+FORCE:
+
+# $(call content_stamp,FILES,WORDS)
+define content_stamp
+	@mkdir -p $(@D)
+	@{ echo '$(strip $(2))'; sha256sum $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "changed: $@"; fi
+endef
+
+# $(call run_stage,LEVEL,BUILD,SCRIPT,LOG,EXTRA_ENV)
+define run_stage
+	@mkdir -p $(2)/logs $(2)/reports
+	$(call level_env,$(1),$(2)) $(5) $(RUN_PNR) flow/common/$(3).tcl > $(2)/logs/$(4).log 2>&1 \
+	    || { tail -40 $(2)/logs/$(4).log; exit 1; }
+endef
+
+define level_env
+DESIGN=$(1) BUILD_DIR=$(2) FLOW_DIR=$($(1)_FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
+SDC_FILE=$($(1)_SDC) THREADS=$(THREADS) \
+MACRO_LEFS="$($(1)_MACRO_LEFS)" MACRO_LIBS_SLOW="$($(1)_MACRO_LIBS_SLOW)" \
+MACRO_LIBS_FAST="$($(1)_MACRO_LIBS_FAST)" MACRO_LIBS_TYPICAL="$($(1)_MACRO_LIBS_TYPICAL)"
+endef
+
+LOAD_INPUTS = flow/common/load.tcl flow/common/kit.tcl
+
+define flow_level
+$(1)_ABSTRACT_SOURCE ?= 4_place
+$(1)_FLOW_DIR ?= flow/$(1)
+$(1)_LIMITS ?= signoff/$(1).limits.toml
+$(1)_SIGNOFF_CONFIG ?= signoff/$(1).toml
+$(1)_LEVEL_INPUTS = $$($(1)_FLOW_DIR)/settings.tcl $$($(1)_SDC) $$($(1)_MACRO_LEFS) \
+    $$($(1)_MACRO_LIBS_SLOW) $(LOAD_INPUTS)
+
+# synthesis
+$(2)/stamps/1_synth: FORCE | $$($(1)_DEPENDS)
+	$$(call content_stamp,$$($(1)_RTL) $$($(1)_SDC) $$($(1)_MACRO_LIBS_SLOW) $$($(1)_MACRO_LEFS) \
+	    tools/synth.tcl flow/common/kit.tcl,$$(TOOL_VERSIONS) $$($(1)_BLACKBOX) $$(SYNTH_EFFORT))
+
+$(2)/1_synth.v: $(2)/stamps/1_synth
+	@mkdir -p $(2)/logs $(2)/reports
+	$$(call level_env,$(1),$(2)) SYNTH_NETLIST=$$@ SYNTH_REPORTS=$(2)/reports \
+	    SYNTH_RTL="$$($(1)_RTL)" SYNTH_SDC=$$($(1)_SDC) SYNTH_BLACKBOX="$$($(1)_BLACKBOX)" \
+	    SYNTH_MACRO_LIBS="$$($(1)_MACRO_LIBS_SLOW)" SYNTH_MACRO_LEFS="$$($(1)_MACRO_LEFS)" \
+	    SYNTH_EFFORT=$$(SYNTH_EFFORT) $$(RUN_SYNTH) > $(2)/logs/1_synth.log 2>&1 \
+	    || { tail -40 $(2)/logs/1_synth.log; exit 1; }
+	@cat $(2)/reports/synth_summary.txt
+
+# floorplan, pins, taps and scan swap
+$(2)/stamps/2_floorplan: FORCE | $(2)/1_synth.v
+	$$(call content_stamp,$(2)/1_synth.v $$($(1)_LEVEL_INPUTS) flow/common/floorplan.tcl \
+	    flow/common/scan_swap.tcl $$($(1)_FLOW_DIR)/floorplan.tcl $$($(1)_FLOW_DIR)/pins.tcl \
+	    $$(wildcard $$($(1)_FLOW_DIR)/macros.tcl),$$(TOOL_VERSIONS))
+
+$(2)/2_floorplan.odb: $(2)/stamps/2_floorplan
+	$$(call run_stage,$(1),$(2),floorplan,2_floorplan)
+
+# power grid
+$(2)/stamps/3_pdn: FORCE | $(2)/2_floorplan.odb
+	$$(call content_stamp,$(2)/2_floorplan.odb $$($(1)_LEVEL_INPUTS) flow/common/pdn.tcl \
+	    $$($(1)_FLOW_DIR)/pdn.tcl,$$(TOOL_VERSIONS))
+
+$(2)/3_pdn.odb: $(2)/stamps/3_pdn
+	$$(call run_stage,$(1),$(2),pdn,3_pdn)
+
+# placement, scan stitch and repair
+$(2)/stamps/4_place: FORCE | $(2)/3_pdn.odb
+	$$(call content_stamp,$(2)/3_pdn.odb $$($(1)_LEVEL_INPUTS) flow/common/place.tcl \
+	    flow/common/scan_stitch.tcl flow/common/timing_report.tcl $$($(1)_FLOW_DIR)/place.tcl,$$(TOOL_VERSIONS) $$(THREADS))
+
+$(2)/4_place.odb: $(2)/stamps/4_place
+	$$(call run_stage,$(1),$(2),place,4_place)
+
+$(2)/2_floorplan.def: $(2)/2_floorplan.odb ;
+$(2)/3_pdn.def: $(2)/3_pdn.odb ;
+$(2)/4_place.def: $(2)/4_place.odb ;
+
+# abstract views
+$(2)/stamps/views: FORCE | $(2)/$$($(1)_ABSTRACT_SOURCE).odb
+	$$(call content_stamp,$(2)/$$($(1)_ABSTRACT_SOURCE).odb $$($(1)_LEVEL_INPUTS) \
+	    $$($(1)_MACRO_LIBS_FAST) $$($(1)_MACRO_LIBS_TYPICAL) flow/common/abstract.tcl,$$(TOOL_VERSIONS) $$($(1)_ABSTRACT_SOURCE))
+
+$(2)/views/$(1).lef: $(2)/stamps/views
+	$$(call run_stage,$(1),$(2),abstract,views_lef,VIEW=lef ABSTRACT_SOURCE=$$($(1)_ABSTRACT_SOURCE))
+
+$(2)/views/$(1)_%.lib: $(2)/stamps/views
+	$$(call run_stage,$(1),$(2),abstract,views_$$*,VIEW=$$* ABSTRACT_SOURCE=$$($(1)_ABSTRACT_SOURCE))
+
+# targets by name
+.PHONY: $(notdir $(2))-synth $(notdir $(2))-floorplan $(notdir $(2))-pdn $(notdir $(2))-place \
+    $(notdir $(2))-views $(notdir $(2))-check $(notdir $(2))-early
+$(notdir $(2))-synth: $(2)/1_synth.v
+$(notdir $(2))-floorplan: $(2)/2_floorplan.odb
+$(notdir $(2))-pdn: $(2)/3_pdn.odb
+$(notdir $(2))-place: $(2)/4_place.odb
+$(notdir $(2))-views: $(2)/views/$(1).lef $(foreach corner,$(VIEW_CORNERS),$(2)/views/$(1)_$(corner).lib)
+$(notdir $(2))-check: $(2)/4_place.def
+	python3 scripts/flow_check.py --level $(1) --def $(2)/4_place.def --flow $$($(1)_FLOW_DIR) \
+	    --limits $$($(1)_LIMITS) --platform $(PLATFORM_DIR) $$(foreach lef,$$($(1)_MACRO_LEFS),--lef $$(lef))
+$(notdir $(2))-early: $(2)/4_place.def
+	$(SIGNOFF) run $$($(1)_SIGNOFF_CONFIG) --early $(2)/4_place.def --out $(2)/early -j $(THREADS)
+endef
