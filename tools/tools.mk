@@ -26,3 +26,30 @@ tools-versions:
 	@$(PNR_EXE) --version
 	@$(SIM_EXE) --version
 	@$(EQUIV_EXE) --version
+
+# Equivalence of a level's last netlist with its RTL. The reference is the
+# RTL as word-level cells, with the scan outputs taken off both sides, since
+# the RTL ties them low and the chains exist only in the layout; scan_en and
+# test_mode are held at 0. The checker refuses paths through a link and
+# inputs in its working folder, so it runs in the real folder with the inputs
+# one folder below.
+EQUIV_LIBS = $(foreach flavour,LVT RVT SLVT,$(foreach group,INVBUF SIMPLE AO OA SEQ, \
+    $(firstword $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(flavour)_SS_nldm_2*.lib*)))))
+
+# $(call equiv_level,LEVEL,BUILD,STAGE,CLOCKS,CONSTANTS)
+define equiv_level
+.PHONY: $(1)-equiv
+$(1)-equiv: $(2)/$(3).odb
+	rm -rf $(2)/equiv
+	mkdir -p $(2)/equiv/in
+	$$(PYTHON) scripts/netlist_drop_ports.py $(2)/$(3).v $(2)/equiv/in/net.v --top $(1) --port scan_out
+	$(SYNTH_EXE) ref --top $(1) $$(foreach lib,$$(EQUIV_LIBS) $$($(1)_MACRO_LIBS_SLOW),--lib $$(lib)) \
+	    $$(foreach box,$$($(1)_BLACKBOX),--blackbox $$(box)) --remove-port scan_out \
+	    -o $(2)/equiv/in/ref.v --findings $(2)/equiv/in/findings.txt $$($(1)_RTL) > $(2)/equiv/ref.log 2>&1 \
+	    || { tail -20 $(2)/equiv/ref.log; exit 1; }
+	$$(PYTHON) tools/equiv_job.py --top $(1) $$(foreach clock,$(4),--clock $$(clock)) \
+	    $$(foreach constant,$(5),--constant $$(constant)) $$(foreach lib,$$(EQUIV_LIBS) $$($(1)_MACRO_LIBS_SLOW),--lib $$(abspath $$(lib))) \
+	    --threads $(THREADS) > $(2)/equiv/job.yaml
+	cd $$$$(readlink -f $(2)/equiv) && $(EQUIV_EXE) --config job.yaml > run.log 2>&1; status=$$$$?; \
+	    grep -m1 Verdict run.log || tail -5 run.log; exit $$$$status
+endef
