@@ -62,4 +62,5 @@ if {[info exists layout_dont_use] && [llength $layout_dont_use]} {
 proc save_stage {name} {
     write_db $::build_dir/$name.odb
     write_def $::build_dir/$name.def
+    write_verilog $::build_dir/$name.v
 }
