@@ -439,12 +439,13 @@ def check(arguments):
         return ("PIN", port) in behind(net)
 
     chains = [tcl_words(chain) for chain in tcl_words(settings.get("scan_chains", ""))]
+    exit_latch = settings.get("scan_exit_latch", "1") != "0"
     on_chain = {}
     lengths = []
     broken = []
     for chain in chains:
         scan_in, scan_out = chain[0], chain[1]
-        if len(chain) > 2 and chain[2] == "through":
+        if len(chain) > 2 and chain[2] in ("through", "wired"):
             block_in, block_out = tcl_words(chain[4])
             net = net_of.get(("PIN", scan_in))
             for block in tcl_words(chain[3]):
@@ -453,7 +454,12 @@ def check(arguments):
                     break
                 net = net_of.get((block, block_out))
             else:
-                if not drives_port(net, scan_out):
+                # the top may end a chain that leaves a block in one flop of its own
+                tail = [instance for instance in loads(net, "SI") if instance in flops]
+                if not drives_port(net, scan_out) and len(tail) == 1 \
+                        and drives_port(net_of.get((tail[0], "QN")), scan_out):
+                    on_chain[tail[0]] = scan_in
+                elif not drives_port(net, scan_out):
                     broken.append(f"{scan_in} does not reach {scan_out}")
             lengths.append(0)
             continue
@@ -467,8 +473,11 @@ def check(arguments):
             net = net_of.get((current[0], "QN"))
             following = loads(net, "SI")
             latch = [instance for instance in loads(net, "D") if instance in latches]
-            if not following and len(latch) == 1:
+            if not following and exit_latch and len(latch) == 1:
                 ended = drives_port(net_of.get((latch[0], "Q")), scan_out)
+                break
+            if not following and not exit_latch:
+                ended = drives_port(net, scan_out)
                 break
             current = following
         lengths.append(count)
@@ -476,7 +485,7 @@ def check(arguments):
             broken.append(f"{scan_in} after {count} flops")
     missing = len(scanned) - len(on_chain)
     report.item(bool(chains) and not broken and missing == 0, "scan chains",
-                f"{len(chains)} chains of {lengths} flops, each to a lockup latch, {missing} scan flops on none"
+                f"{len(chains)} chains of {lengths} flops, " + ("each to a lockup latch, " if exit_latch else "") + f"{missing} scan flops on none"
                 + (f"; broken: {broken}" if broken else ""))
 
     # scan enable reaches every scan flop and clock gate, through buffers or inverter pairs

@@ -11,6 +11,9 @@ set_routing_layers -signal $routing_layers -clock $clock_routing_layers
 global_placement -timing_driven -density $place_density
 
 source flow/common/scan_stitch.tcl
+if {[file exists $flow_dir/scan_tail.tcl]} {
+    source $flow_dir/scan_tail.tcl
+}
 
 # repair at placement
 estimate_parasitics -placement

@@ -2,15 +2,21 @@
 #
 # The flops of each clock domain are shared among that domain's chains in
 # bands by height, and each band is stitched in columns from west to east,
-# up one column and down the next. A chain enters at its scan_in port and
-# leaves through a lockup latch (DLLx1, transparent while the clock is low)
-# to its scan_out port, so the next chain's first flop gets half a cycle
-# of hold margin whatever the skew between the two.
+# up one column and down the next. A chain enters at its scan_in port. In a
+# hardened block (scan_exit_latch 1) it leaves through a lockup latch (DLLx1,
+# transparent while the clock is low) to its scan_out port, so the next
+# block's first flop gets half a cycle of hold margin whatever the skew
+# between the two. At the top the scan_out ports go to the tester, and the
+# last flop drives its port directly.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set link_count 0
+set lockup_count 0
+if {![info exists scan_exit_latch]} {
+    set scan_exit_latch 1
+}
 
 # The port that clocks a net, through buffers and clock gates
 proc clock_root {net} {
@@ -96,7 +102,8 @@ proc free_output {name} {
 }
 
 # Chains that only pass through hardened blocks, which hold their own
-# flops and lockup latches: {in out through {blocks} {block_in block_out}}
+# flops and lockup latches: {in out through {blocks} {block_in block_out}}.
+# Kind wired is the same chain already wired in the RTL, which is left as it is.
 foreach chain $scan_chains {
     lassign $chain scan_in scan_out kind blocks pins
     if {$kind ne "through"} {
@@ -177,13 +184,24 @@ dict for {root flops} $domains {
             set previous [output_net $inst QN]
         }
 
-        set latch [odb::dbInst_create $block $latch_master scan_lockup_$j]
-        [$latch findITerm D] connect $previous
-        [$latch findITerm CLK] connect [port_net $root]
-        [$latch findITerm Q] connect [free_output $scan_out]
-        set pin_y [centre_y [$block findBTerm $scan_out]]
-        $latch setLocation [expr {[$core xMax] - [$latch_master getWidth]}] $pin_y
-        $latch setPlacementStatus PLACED
+        set out_net [free_output $scan_out]
+        if {$scan_exit_latch} {
+            set latch [odb::dbInst_create $block $latch_master scan_lockup_[incr lockup_count]]
+            [$latch findITerm D] connect $previous
+            [$latch findITerm CLK] connect [port_net $root]
+            [$latch findITerm Q] connect $out_net
+            set pin_y [centre_y [$block findBTerm $scan_out]]
+            set pin_x [[[$block findBTerm $scan_out] getBBox] xMin]
+            set west [expr {$pin_x < ([$core xMin] + [$core xMax]) / 2}]
+            $latch setLocation [expr {$west ? [$core xMin] : [$core xMax] - [$latch_master getWidth]}] $pin_y
+            $latch setPlacementStatus PLACED
+        } else {
+            # the port joins the last flop's output net, functional loads and all
+            set bterm [$block findBTerm $scan_out]
+            $bterm disconnect
+            odb::dbNet_destroy $out_net
+            $bterm connect $previous
+        }
 
         puts $report "$scan_in $scan_out $root [llength $order] [[lindex $order 0] getName] [[lindex $order end] getName]"
         incr stitched [llength $order]

@@ -40,6 +40,7 @@ set scan_chains {
     {scan_in[3] scan_out[3] clk}
 }
 set scan_exclude {}
+set scan_exit_latch 1
 set scan_column 6.0
 
 # checks on the placed layout
