@@ -1,0 +1,67 @@
+# duckweed_opa settings, by stage
+
+# floorplan
+# floorplan.tcl derives the die from the tile and SRAM LEFs and these sizes.
+# A row stub beside a macro gets no tap below 14 um, so no strip of logic
+# between macros is narrower than that inside its halos.
+set channel_max 10.0
+set macro_halo {2.0 2.0}
+set tap_strip 14.0
+set feeder_strip 20.0
+set port_strip 16.0
+# 2.16 um is 40 sites and 8 rows, so the core starts on the site grid.
+set core_margin 2.16
+set tap_distance 25
+# Tiles and SRAMs take about 64% of the core, and the top's own cells, the tree
+# and hold repair must stay within the rest of this.
+set floorplan_utilization 0.72
+set macro_orientations {N FN}
+
+# pins
+set pin_layer_west_east M4
+set pin_layer_north_south M5
+set pin_sides {
+    west {clk aclk rst_n aresetn ld_* res_* s_axi_* irq scan_* test_mode}
+    north {pb_in_*}
+    south {pb_out_*}
+}
+set pin_pairs {pb_in_data pb_out_data pb_in_ctrl pb_out_ctrl}
+
+# power grid
+set strap_m7 {width 0.544 spacing 4.856 pitch 10.8 offset 2.0}
+set strap_m8 {width 1.6 spacing 9.2 pitch 21.6 offset 4.0}
+set strap_m9 {width 1.6 spacing 9.2 pitch 21.6 offset 4.0}
+set sram_m5 {width 0.12 spacing 0.072 pitch 2.16 offset 1.0}
+set sram_m6 {width 0.288 spacing 0.096 pitch 4.32 offset 1.0}
+
+# placement
+set place_density 0.55
+set place_setup_margin 0
+set routing_layers M2-M7
+set clock_routing_layers M4-M7
+set clock_wire_layer M5
+
+# scan: chains 0 to 7 run through the tile rows and are wired in the RTL
+# (kind wired: checked, not stitched); the top's own registers take chains
+# 8 to 14 (clk) and 15 (aclk)
+set scan_chains {
+    {scan_in[0] scan_out[0] wired {u_tile_r0_c0 u_tile_r0_c1 u_tile_r0_c2 u_tile_r0_c3} {scan_in[0] scan_out[0]}}
+    {scan_in[1] scan_out[1] wired {u_tile_r0_c0 u_tile_r0_c1 u_tile_r0_c2 u_tile_r0_c3} {scan_in[1] scan_out[1]}}
+    {scan_in[2] scan_out[2] wired {u_tile_r0_c0 u_tile_r0_c1 u_tile_r0_c2 u_tile_r0_c3} {scan_in[2] scan_out[2]}}
+    {scan_in[3] scan_out[3] wired {u_tile_r0_c0 u_tile_r0_c1 u_tile_r0_c2 u_tile_r0_c3} {scan_in[3] scan_out[3]}}
+    {scan_in[4] scan_out[4] wired {u_tile_r1_c0 u_tile_r1_c1 u_tile_r1_c2 u_tile_r1_c3} {scan_in[0] scan_out[0]}}
+    {scan_in[5] scan_out[5] wired {u_tile_r1_c0 u_tile_r1_c1 u_tile_r1_c2 u_tile_r1_c3} {scan_in[1] scan_out[1]}}
+    {scan_in[6] scan_out[6] wired {u_tile_r1_c0 u_tile_r1_c1 u_tile_r1_c2 u_tile_r1_c3} {scan_in[2] scan_out[2]}}
+    {scan_in[7] scan_out[7] wired {u_tile_r1_c0 u_tile_r1_c1 u_tile_r1_c2 u_tile_r1_c3} {scan_in[3] scan_out[3]}}
+    {scan_in[8] scan_out[8] clk}
+    {scan_in[9] scan_out[9] clk}
+    {scan_in[10] scan_out[10] clk}
+    {scan_in[11] scan_out[11] clk}
+    {scan_in[12] scan_out[12] clk}
+    {scan_in[13] scan_out[13] clk}
+    {scan_in[14] scan_out[14] clk}
+    {scan_in[15] scan_out[15] aclk}
+}
+set scan_exclude {*u_stage_0* *u_stage_1*}
+set scan_exit_latch 0
+set scan_column 6.0
