@@ -754,6 +754,18 @@ so the bands start at about 36% and have room for repair and buffering.
 Die. 60 + 394 um by 60 + 192 um, with a few microns at the east and south
 edges for the edge rows and pins, gives a die of about 460 x 260 um.
 
+First placement. The first synthesis of the tile gave 16,123 cells and
+2,085 um2 (see "Size"), so the same rule of 20% on top of the cell area at
+64% gives 3,910 um2. Snapped to the placement sites and tracks this is a tile
+of 65.664 x 64.800 um, which the tile's settings now fix. The array becomes
+4 x 65.664 + 3 x 9.984 = 292.6 um by 2 x 64.8 + 9.984 = 139.6 um. A tile row
+is then shorter than two x SRAMs stacked (2 x 42 um plus their halo), so each
+row's pair stands side by side with the row's x feeder between them, and the
+west band widens to 85.4 um. The north band keeps one SRAM height plus its
+feeder logic. The die is 382.374 x 204.120 um, and the top's cells take 21%
+of the free core area. These figures replace the estimate above until RTL
+freeze, when the outline is fixed.
+
 Pins per tile edge are far below the track count. The north and south
 edges each carry 233 pins (y broadcast and passing bus) on M5, which has
 about 1,900 tracks along a 90 um edge. The west edge carries 177 pins and
@@ -942,16 +954,27 @@ Size
    * - opa_tile
      - 8
      - 37,000 each, 296,000 in all
-     - to be measured
+     - 16,123 each, 128,984 in all
    * - duckweed_opa, own logic
      - 1
      - 32,000
-     - to be measured
+     - 29,687
    * - whole block
      -
      - 328,000 plus 10 SRAMs
-     - to be measured
+     - 158,671 plus 10 SRAMs
 
+The tile comes out at 44% of its estimate. The area per cell is as planned
+(0.129 um2 against 0.12 um2), but the arithmetic is far smaller than the
+estimate assumed: the radix-4 Booth multiplier synthesizes to about 1,830
+cells and the near and far path adder to about 1,620, so the three
+multipliers and four adders of a tile take about 12,000 cells, and its 1,930
+registers and the accumulator selects most of the rest. Nothing was left out
+of the tile to get there, and nothing is added to reach the estimate. The
+top's own logic is within 8% of its estimate. Both levels stay far below the
+locked planned sizes (74,000 and 64,000 cells). Later syntheses of the tile,
+after RTL changes, gave 14,683 cells, and the runs record each count with
+its run.
 Test plan
 ---------
 
