@@ -1,0 +1,91 @@
+Runs
+====
+
+Every run that decided something has a record in this folder, and this
+table lists them with their main figures. Timing is at the slow corner
+(SS, 0.63 V, 100 C) with 5% OCV and 27 ps of setup uncertainty. Until the
+clock trees are built, every figure uses ideal clocks and placement
+parasitics, and the top's figures rest on the views of the placed tile, so
+figures that cross a tile pin are estimates. Figures that rest on the SRAMs
+use their typical-only Liberty with a 10% derate and are estimates too.
+Empty cells were not measured.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - fp_trial
+     - accumulate loop alone
+     - placement
+     - +70.3
+     - 0
+     -
+     -
+     -
+     - 399
+     - fp_units_trial.rst
+   * - tile_first
+     - opa_tile
+     - placement
+     - +18.4
+     - 0
+     -
+     -
+     -
+     - 2,085 (synthesis)
+     - tile_trial.rst
+   * - tile_clean
+     - opa_tile
+     - placement
+     - +9.1
+     - 0
+     - -57.1
+     -
+     -
+     - 2,189
+     - tile_trial.rst
+   * - top_tail
+     - duckweed_opa
+     - placement
+     - -10.2
+     - -69
+     - -6.8
+     - 2 edges (trial global route)
+     -
+     -
+     - top_trial.rst
+   * - place_94c597e
+     - opa_tile
+     - placement
+     - +9.1
+     - 0
+     - -57.1
+     -
+     -
+     - 2,189
+     - this table
+   * - place_94c597e
+     - duckweed_opa
+     - placement
+     - +46.6
+     - 0
+     - -6.8
+     -
+     -
+     - 46,470 with macros
+     - this table
+
+The hold figures before the clock tree come from the 50 ps neighbour lead
+on the tile's inputs and from the ports, and are left to hold repair after
+the tree. Run place_94c597e is `make place` at commit 94c597e: the top's
+chains end at their ports without a lockup latch, which took the top from
+-10.2 ps (run top_tail, where they ended in one) to +46.6 ps.
