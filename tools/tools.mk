@@ -53,3 +53,30 @@ $(1)-equiv: $(2)/$(3).odb
 	cd $$$$(readlink -f $(2)/equiv) && $(EQUIV_EXE) --config job.yaml > run.log 2>&1; status=$$$$?; \
 	    grep -m1 Verdict run.log || tail -5 run.log; exit $$$$status
 endef
+
+# Gate-level and four-state simulation from a file list, which the calling
+# script appends as the last word. Timing checks are off, since the
+# netlists carry no delays.
+GATE_SIM = $(SIM_EXE) sim -nospecify --threads 4 --build-threads 4 --top $(1) -f
+
+.PHONY: tools-gate-sim
+tools-gate-sim:
+	@echo '$(call GATE_SIM,$(TOP))'
+
+# Flat timing across the hierarchy, SS and FF side by side on three threads
+# each. It reads the placed layouts unless FLAT_STAGE names a later stage,
+# and FLAT_BLOCK_STAGE can give the tile a stage of its own.
+FLAT_STAGE ?= 4_place
+FLAT_BLOCK_STAGE ?=
+FLAT_RUN = $(PNR_EXE) -exit -no_splash -no_init -threads 3
+FLAT_ARGS = --run "$(FLAT_RUN)" --stage $(FLAT_STAGE) --platform $(PLATFORM_DIR) \
+    $(if $(FLAT_BLOCK_STAGE),--block-stage $(FLAT_BLOCK_STAGE))
+
+.PHONY: flat-timing flat-timing-test
+flat-timing:
+	$(PYTHON) scripts/flat_timing.py $(FLAT_ARGS)
+
+# Tile r0_c1 clocked 200 ps late must fail the x path into it.
+flat-timing-test:
+	$(PYTHON) scripts/flat_timing.py $(FLAT_ARGS) --out build/flat/test \
+	    --extra-sdc tests/cases/flat_clock_shift.sdc --expect-failure "x r0_c0>r0_c1"
