@@ -81,6 +81,9 @@ set_input_delay {*}$outside -min -$lead [get_ports {scan_en test_mode}]
 set scan_out_budget [expr {round(0.35 * $period)}]
 set scan_in_budget [expr {round(0.70 * $period)}]
 set_input_delay {*}$outside -max $scan_in_budget [get_ports {scan_in[*]}]
-set_input_delay {*}$outside -min -$lead [get_ports {scan_in[*]}]
+# The sender's lockup latch opens on the falling edge, so scan_in cannot
+# change before half the period less the neighbour lead. The top meets the
+# same bound at the first tile of each row by its own hold repair.
+set_input_delay {*}$outside -min [expr {round(0.5 * $period) - $lead}] [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max $scan_out_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

@@ -35,9 +35,11 @@ set budget [expr {round(0.4 * $period)}]
 # clocks are the same wires.
 set lead 50
 
-# scan chains
-set_input_delay {*}$outside -max $budget [get_ports {scan_in[*]}]
-set_input_delay {*}$outside -min -$lead [get_ports {scan_in[*]}]
+# Scan chains. scan_in comes from the sending tile's lockup latch, which
+# opens on the falling edge, so it arrives between half the period less the
+# lead and 55% of the period.
+set_input_delay {*}$outside -max [expr {round(0.55 * $period)}] [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min [expr {round(0.5 * $period) - $lead}] [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max $budget [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 

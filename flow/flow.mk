@@ -11,7 +11,9 @@
 # to build before synthesis, such as a hardened block's views) and
 # _ABSTRACT_SOURCE (the checkpoint the views are written from) and _FLOW_DIR
 # (the level's own scripts and settings, flow/LEVEL by default) and _LIMITS
-# (the limits file that the placement check reads).
+# (the limits file that the placement check reads), _MACRO_GDS (macro
+# layouts for the GDS merge, built first where make has a rule for them) and
+# _GDS_ALLOW_EMPTY (macros that may have no layout, fakeram.* by default).
 #
 # Each stage depends on a content stamp, which is rewritten only when the
 # sha256 of the stage's inputs, or its words, change. A stage is then redone
@@ -21,6 +23,15 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 SYNTH_EFFORT ?= medium
 SIGNOFF ?= signoff
 VIEW_CORNERS = slow fast typical
+FINAL_CORNERS = slow fast
+PYTHON_EXE ?= python3
+
+# kit views for the GDS merge, in the flavour order of flow/common/kit.tcl
+KIT_TAGS = L R SL
+KIT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
+KIT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+    $(foreach tag,$(KIT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
+KIT_GDS = $(foreach tag,$(KIT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
 
 .PHONY: FORCE
 FORCE:
@@ -50,6 +61,7 @@ LOAD_INPUTS = flow/common/load.tcl flow/common/kit.tcl
 
 define flow_level
 $(1)_ABSTRACT_SOURCE ?= 4_place
+$(1)_GDS_ALLOW_EMPTY ?= fakeram.*
 $(1)_FLOW_DIR ?= flow/$(1)
 $(1)_LIMITS ?= signoff/$(1).limits.toml
 $(1)_SIGNOFF_CONFIG ?= signoff/$(1).toml
@@ -96,9 +108,53 @@ $(2)/stamps/4_place: FORCE | $(2)/3_pdn.odb
 $(2)/4_place.odb: $(2)/stamps/4_place
 	$$(call run_stage,$(1),$(2),place,4_place)
 
+# clock tree and its repair, at the slow and fast corners
+$(2)/stamps/5_cts: FORCE | $(2)/4_place.odb
+	$$(call content_stamp,$(2)/4_place.odb $$($(1)_LEVEL_INPUTS) $$($(1)_MACRO_LIBS_FAST) \
+	    flow/common/cts.tcl flow/common/corner_report.tcl flow/common/port_buffers.tcl \
+	    $$(wildcard $$($(1)_FLOW_DIR)/cts.tcl $$($(1)_FLOW_DIR)/cts_post.tcl),$$(TOOL_VERSIONS) $$(THREADS))
+
+$(2)/5_cts.odb: $(2)/stamps/5_cts
+	$$(call run_stage,$(1),$(2),cts,5_cts)
+
+# global route and repair, fill, detailed route
+$(2)/stamps/6_route: FORCE | $(2)/5_cts.odb
+	$$(call content_stamp,$(2)/5_cts.odb $$($(1)_LEVEL_INPUTS) $$($(1)_MACRO_LIBS_FAST) \
+	    flow/common/route.tcl flow/common/corner_report.tcl flow/common/port_buffers.tcl,$$(TOOL_VERSIONS) $$(THREADS))
+
+$(2)/6_route.odb: $(2)/stamps/6_route
+	$$(call run_stage,$(1),$(2),route,6_route)
+
+# extraction, parasitics by corner and the final timing reports
+$(2)/stamps/7_final: FORCE | $(2)/6_route.odb
+	$$(call content_stamp,$(2)/6_route.odb $$($(1)_LEVEL_INPUTS) $$($(1)_MACRO_LIBS_FAST) \
+	    flow/common/final.tcl flow/common/corner_report.tcl,$$(TOOL_VERSIONS))
+
+$(2)/spef/$(1)_slow.spef: $(2)/stamps/7_final
+	$$(call run_stage,$(1),$(2),final,7_final)
+
+$(2)/spef/$(1)_fast.spef: $(2)/spef/$(1)_slow.spef ;
+
+# GDS of the routed layout, with the kit's cells and the macros' layouts
+$(2)/stamps/gds: FORCE | $(2)/6_route.odb $$($(1)_MACRO_GDS)
+	$$(call content_stamp,$(2)/6_route.def $$(KIT_TECH) $$(KIT_LEFS) $$(KIT_GDS) $$($(1)_MACRO_LEFS) \
+	    $$($(1)_MACRO_GDS) scripts/gds_merge.py,$$($(1)_GDS_ALLOW_EMPTY))
+
+$(2)/7_final.gds: $(2)/stamps/gds
+	$$(PYTHON_EXE) scripts/gds_merge.py --def $(2)/6_route.def --top $(1) --tech $$(KIT_TECH) \
+	    $$(foreach lef,$$(KIT_LEFS) $$($(1)_MACRO_LEFS),--lef $$(lef)) \
+	    $$(foreach gds,$$(KIT_GDS) $$($(1)_MACRO_GDS),--gds $$(gds)) \
+	    --allow-empty '$$($(1)_GDS_ALLOW_EMPTY)' --out $$@ > $(2)/logs/7_gds.log 2>&1 \
+	    || { tail -20 $(2)/logs/7_gds.log; exit 1; }
+	@tail -1 $(2)/logs/7_gds.log
+
 $(2)/2_floorplan.def: $(2)/2_floorplan.odb ;
 $(2)/3_pdn.def: $(2)/3_pdn.odb ;
 $(2)/4_place.def: $(2)/4_place.odb ;
+$(2)/5_cts.def: $(2)/5_cts.odb ;
+$(2)/6_route.def: $(2)/6_route.odb ;
+$(2)/5_cts.v: $(2)/5_cts.odb ;
+$(2)/6_route.v: $(2)/6_route.odb ;
 
 # abstract views
 $(2)/stamps/views: FORCE | $(2)/$$($(1)_ABSTRACT_SOURCE).odb
@@ -113,11 +169,15 @@ $(2)/views/$(1)_%.lib: $(2)/stamps/views
 
 # targets by name
 .PHONY: $(notdir $(2))-synth $(notdir $(2))-floorplan $(notdir $(2))-pdn $(notdir $(2))-place \
+    $(notdir $(2))-cts $(notdir $(2))-route $(notdir $(2))-final \
     $(notdir $(2))-views $(notdir $(2))-check $(notdir $(2))-early
 $(notdir $(2))-synth: $(2)/1_synth.v
 $(notdir $(2))-floorplan: $(2)/2_floorplan.odb
 $(notdir $(2))-pdn: $(2)/3_pdn.odb
 $(notdir $(2))-place: $(2)/4_place.odb
+$(notdir $(2))-cts: $(2)/5_cts.odb
+$(notdir $(2))-route: $(2)/6_route.odb
+$(notdir $(2))-final: $(foreach corner,$(FINAL_CORNERS),$(2)/spef/$(1)_$(corner).spef) $(2)/7_final.gds
 $(notdir $(2))-views: $(2)/views/$(1).lef $(foreach corner,$(VIEW_CORNERS),$(2)/views/$(1)_$(corner).lib)
 $(notdir $(2))-check: $(2)/4_place.def
 	python3 scripts/flow_check.py --level $(1) --def $(2)/4_place.def --flow $$($(1)_FLOW_DIR) \

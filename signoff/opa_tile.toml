@@ -5,7 +5,13 @@ patience = 2
 
 [files]
 synth = "build/opa_tile/1_synth.v"
-def = "build/opa_tile/4_place.def"
+def = "build/opa_tile/6_route.def"
+gds = "build/opa_tile/7_final.gds"
+
+# The tile is tested where it stands, so the top's SRAMs are in its bench.
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
 
 [[mode]]
 name = "func"
@@ -25,11 +31,17 @@ reason = "scan flops, chains and lockup latches are added by the flow after synt
 # Neighbour inputs keep 60% of the period for the other tile and the
 # channel, and may arrive 50 ps early (a leading neighbour clock with OCV).
 # Scan leaves through a lockup latch that opens at the falling edge, so
-# scan_out gets 35% and scan_in 70%, with 5% for channel and skew.
+# scan_out gets 35% and scan_in 70%, with 5% for channel and skew, and
+# scan_in cannot change before half the period less the lead.
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["func"]
-input_ns = [-0.05, 0.633]
+input_ns = [0.402, 0.633]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["shift"]
+input_ns = [4.95, 5.5]
 
 [[timing.port]]
 name = ["scan_out*"]

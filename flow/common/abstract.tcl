@@ -24,16 +24,20 @@ foreach line [split [read $source_stream] \n] {
 close $source_stream
 close $stripped
 set ::flow_scan_free 0
+set stage_number [lindex [split $stage_input _] 0]
+if {$stage_number >= 5} {
+    set ::clock_tree_built 1
+}
 
 source flow/common/load.tcl
 
 if {$view eq "lef"} {
     write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef
 } else {
-    if {[string match 4_* $stage_input] || [string match 3_* $stage_input]} {
-        estimate_parasitics -placement
+    if {$stage_number >= 6} {
+        extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
     } else {
-        estimate_parasitics -global_routing
+        estimate_parasitics -placement
     }
     write_timing_model -library_name ${design}_$view -cell_name $design $views_dir/${design}_$view.lib
 }

@@ -13,15 +13,29 @@ file mkdir $build_dir/reports
 
 source $flow_dir/settings.tcl
 
-# libraries of the corner, then those of the level's macros
-foreach lib [kit_liberty $corner] {
-    read_liberty $lib
-}
-set macro_libs_variable MACRO_LIBS_[string toupper $corner]
-if {[info exists ::env($macro_libs_variable)]} {
-    foreach lib $::env($macro_libs_variable) {
-        read_liberty $lib
+# Libraries of the corner, then those of the level's macros. A stage that
+# sets load_corners (the first is the main one) times them all in one session.
+proc read_corner_libraries {corner options} {
+    foreach lib [kit_liberty $corner] {
+        read_liberty {*}$options $lib
     }
+    set macro_libs_variable MACRO_LIBS_[string toupper $corner]
+    if {[info exists ::env($macro_libs_variable)]} {
+        foreach lib $::env($macro_libs_variable) {
+            read_liberty {*}$options $lib
+        }
+    }
+}
+
+if {[info exists load_corners] && [llength $load_corners] > 1} {
+    set corner [lindex $load_corners 0]
+    define_corners {*}$load_corners
+    foreach load_corner $load_corners {
+        read_corner_libraries $load_corner [list -corner $load_corner]
+    }
+} else {
+    set load_corners [list $corner]
+    read_corner_libraries $corner {}
 }
 
 # netlist for the first stage, the previous checkpoint otherwise
@@ -47,7 +61,12 @@ if {![info exists stage_sdc]} {
 if {![info exists ::flow_scan_free]} {
     set ::flow_scan_free 1
 }
+# Behind the clock tree, port budgets count from the registers' mean
+# arrival, which the constraints measure when clock_tree_built is set.
 read_sdc $stage_sdc
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
 source $platform_dir/setRC.tcl
 if {[info exists clock_wire_layer]} {
     set_wire_rc -clock -layer $clock_wire_layer

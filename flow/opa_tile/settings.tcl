@@ -32,6 +32,21 @@ set routing_layers M2-M6
 set clock_routing_layers M4-M6
 set clock_wire_layer M5
 
+# clock tree
+# The tree is held to 25 ps of skew, so that the port registers stay within
+# sign-off's 30 ps of the mean arrival. Hold gets 5 ps in hand at both
+# corners, here and at global route, for the paths that flat timing reads
+# a little worse.
+set cts_root_buffer BUFx16f
+set cts_buffers {BUFx12}
+set cts_max_skew 25
+set cts_max_slew 60
+set cts_hold_margin 5
+
+# routing
+set route_hold_margin 5
+set route_layer_adjustments {M2 0.5 M3 0.4 M4 0.2 M5 0.15 M6 0.15}
+
 # scan: four chains, all on clk, stitched west to east
 set scan_chains {
     {scan_in[0] scan_out[0] clk}
