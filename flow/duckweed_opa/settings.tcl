@@ -65,3 +65,29 @@ set scan_chains {
 set scan_exclude {*u_stage_0* *u_stage_1*}
 set scan_exit_latch 0
 set scan_column 6.0
+
+# clock tree
+# The tile trunk, the SRAM taps and the pads are built after the tree, of
+# its flavour. The tighter skew bound keeps the port registers in their window.
+set cts_max_skew 20
+set tile_trunk_cell BUFx16f
+set tile_trunk_spacing 60.0
+set tile_leaf_offset 3.0
+set tile_match_tolerance 10.0
+set cts_pad_cell BUFx2
+set cts_pad_rounds 40
+set aclk_pad_cell BUFx12
+set aclk_pad_hop 40.0
+set sram_clock_cell BUFx8
+set sram_tap_cell BUFx8
+set sram_clock_lead 40.0
+set sram_tap_buffer_delay 50.0
+set sram_tap_bias 15.0
+set sram_tap_ps_per_um 0.5
+set sram_tap_tries 30
+set sram_tap_reach 100.0
+set sram_buffer_offset 3.0
+# Every input port register takes about a tenth of the insertion delay in
+# hold, since the port delays count from one register's arrival, so hold
+# repair needs more buffers than the stage's default allows.
+set cts_hold_buffer_percent 20
