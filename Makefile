@@ -23,6 +23,7 @@ TILE_VIEWS = build/opa_tile/views
 # tile
 opa_tile_RTL = $(TILE_RTL)
 opa_tile_SDC = constraints/opa_tile.func.sdc
+opa_tile_ABSTRACT_SOURCE = 6_route
 $(eval $(call flow_level,opa_tile,build/opa_tile))
 
 # top, with the placed tile's views
@@ -33,40 +34,93 @@ duckweed_opa_MACRO_LEFS = $(SRAM_LEF) $(TILE_VIEWS)/opa_tile.lef
 duckweed_opa_MACRO_LIBS_SLOW = $(SRAM_LIB) $(TILE_VIEWS)/opa_tile_slow.lib
 duckweed_opa_MACRO_LIBS_FAST = $(SRAM_LIB) $(TILE_VIEWS)/opa_tile_fast.lib
 duckweed_opa_MACRO_LIBS_TYPICAL = $(SRAM_LIB) $(TILE_VIEWS)/opa_tile_typical.lib
+duckweed_opa_MACRO_GDS = build/opa_tile/7_final.gds
 duckweed_opa_DEPENDS = $(TILE_VIEWS)/opa_tile.lef $(TILE_VIEWS)/opa_tile_slow.lib \
     $(TILE_VIEWS)/opa_tile_fast.lib $(TILE_VIEWS)/opa_tile_typical.lib
 $(eval $(call flow_level,duckweed_opa,build/duckweed_opa))
 
 LEVELS = opa_tile duckweed_opa
 
-.PHONY: test model-test cases-check bench early equiv flow-check place views
+.PHONY: test model-test cases-check bench early equiv flow-check place layout views layout-signoff
 
 # the test command of CI
-test: model-test cases-check bench place early flow-check equiv
+test: layout model-test cases-check bench early flow-check equiv own-checks layout-signoff
 
-model-test:
-	$(PYTHON) -m pytest -q tests
+# both levels at full size to GDS, the tile's routed views in between
+place: opa_tile-place opa_tile-views duckweed_opa-place
+layout: opa_tile-final opa_tile-views duckweed_opa-final
+views: opa_tile-views
+
+# The placed tile's netlist feeds the scan tests' broken copies.
+model-test: build/opa_tile/4_place.odb
+	SCAN_SHIFT_TILE_NETLIST=$(abspath build/opa_tile/4_place.v) SCAN_SHIFT_SIMULATOR="$(call GATE_SIM,scan_shift_tb)" \
+	    RESET_XCHECK_SIMULATOR="$(call GATE_SIM,reset_xcheck_tb)" $(PYTHON) -m pytest -q tests
 
 cases-check:
 	$(PYTHON) model/gen_cases.py --check
 
 # RTL, testbench and mutants by sign-off, both levels
-BENCH_CHECKS ?= lock,design,bench
+BENCH_CHECKS ?= lock,design,bench,mutants
 bench:
-	signoff run signoff/duckweed_opa.toml --only $(BENCH_CHECKS) --out build/signoff/duckweed_opa.bench
-	signoff run signoff/opa_tile.toml --only $(BENCH_CHECKS) --out build/signoff/opa_tile.bench
-
-place: opa_tile-place opa_tile-views duckweed_opa-place
-
-views: opa_tile-views
+	signoff run signoff/duckweed_opa.toml --only $(BENCH_CHECKS) --out build/signoff/duckweed_opa.bench -j $(THREADS)
+	signoff run signoff/opa_tile.toml --only $(BENCH_CHECKS) --out build/signoff/opa_tile.bench -j $(THREADS)
 
 # constraints and taps on the placed layouts, and the floorplan and scan targets
 early: opa_tile-early duckweed_opa-early
 
 flow-check: opa_tile-check duckweed_opa-check
 
-# equivalence of the placed netlists with the RTL
-$(eval $(call equiv_level,opa_tile,build/opa_tile,4_place,clk,scan_en=0))
-$(eval $(call equiv_level,duckweed_opa,build/duckweed_opa,4_place,clk aclk,scan_en=0 test_mode=0))
+# sign-off's layout and timing checks on the routed layouts
+LAYOUT_CHECKS ?= placement,macros,grid,routing,slack,electrical
+layout-signoff: layout
+	signoff run signoff/opa_tile.toml --only $(LAYOUT_CHECKS) --out build/signoff/opa_tile.layout -j $(THREADS)
+	signoff run signoff/duckweed_opa.toml --only $(LAYOUT_CHECKS) --out build/signoff/duckweed_opa.layout -j $(THREADS)
+
+# equivalence of the routed netlists with the RTL
+$(eval $(call equiv_level,opa_tile,build/opa_tile,6_route,clk,scan_en=0))
+$(eval $(call equiv_level,duckweed_opa,build/duckweed_opa,6_route,clk aclk,scan_en=0 test_mode=0))
 
 equiv: opa_tile-equiv duckweed_opa-equiv
+
+# own checks on the layouts: scan shift, four-state reset, hold-buffer area
+CHECK_STAGE ?= 6_route
+TILE_NETLIST = build/opa_tile/$(CHECK_STAGE).v
+TOP_NETLIST = build/duckweed_opa/$(CHECK_STAGE).v
+
+.PHONY: scan-shift reset-xcheck hold-buffers clock-skew flat own-checks
+MISS = $(PYTHON) scripts/listed_miss.py
+
+scan-shift:
+	$(MISS) scan_shift_opa_tile -- $(PYTHON) scripts/scan_shift.py --top opa_tile --netlist $(TILE_NETLIST) \
+	    --settings flow/opa_tile --report build/opa_tile/reports/scan_chains.txt --out build/scan/opa_tile \
+	    --simulator "$(call GATE_SIM,scan_shift_tb)"
+	$(MISS) scan_shift_duckweed_opa -- $(PYTHON) scripts/scan_shift.py --top duckweed_opa --netlist $(TOP_NETLIST) \
+	    --settings flow/duckweed_opa --report build/duckweed_opa/reports/scan_chains.txt \
+	    --block-netlist opa_tile=$(TILE_NETLIST)=flow/opa_tile \
+	    --out build/scan/duckweed_opa --simulator "$(call GATE_SIM,scan_shift_tb)"
+
+reset-xcheck:
+	$(MISS) reset_xcheck_rtl -- $(PYTHON) scripts/reset_xcheck.py --rtl $(duckweed_opa_RTL) --out build/xcheck/rtl \
+	    --simulator "$(call GATE_SIM,reset_xcheck_tb)"
+	$(MISS) reset_xcheck_netlist -- $(PYTHON) scripts/reset_xcheck.py --netlist $(TOP_NETLIST) --netlist $(TILE_NETLIST) \
+	    --out build/xcheck/$(CHECK_STAGE) --simulator "$(call GATE_SIM,reset_xcheck_tb)"
+
+hold-buffers:
+	$(MISS) hold_buffers_opa_tile -- $(PYTHON) scripts/hold_buffers.py --def build/opa_tile/$(CHECK_STAGE).def \
+	    --platform $(PLATFORM_DIR)
+	$(MISS) hold_buffers_duckweed_opa -- $(PYTHON) scripts/hold_buffers.py --def build/duckweed_opa/$(CHECK_STAGE).def \
+	    --platform $(PLATFORM_DIR) $(foreach lef,$(duckweed_opa_MACRO_LEFS),--lef $(lef))
+
+# clock tree figures of the routed top with its extracted parasitics, one corner a session
+clock-skew:
+	$(foreach corner,slow fast,$(MISS) clock_skew_$(corner) -- env $(call level_env,duckweed_opa,build/duckweed_opa) \
+	    CORNER=$(corner) CLOCK_STAGE=$(CHECK_STAGE) CLOCK_PARASITICS=build/duckweed_opa/spef/duckweed_opa_$(corner).spef \
+	    $(RUN_PNR) scripts/clock_skew.tcl > build/duckweed_opa/logs/clock_skew_$(corner).log 2>&1 \
+	    || { tail -30 build/duckweed_opa/logs/clock_skew_$(corner).log; exit 1; }; \
+	    tail -25 build/duckweed_opa/reports/clock_skew_$(corner).txt;)
+
+# flat timing across the hierarchy on the routed layouts, SS and FF
+flat:
+	$(MISS) flat_timing -- $(MAKE) --no-print-directory flat-timing FLAT_STAGE=$(CHECK_STAGE)
+
+own-checks: layout scan-shift reset-xcheck hold-buffers clock-skew flat

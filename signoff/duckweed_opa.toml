@@ -6,7 +6,8 @@ related_clocks = [["clk", "aclk"]]
 
 [files]
 synth = "build/duckweed_opa/1_synth.v"
-def = "build/duckweed_opa/4_place.def"
+def = "build/duckweed_opa/6_route.def"
+gds = "build/duckweed_opa/7_final.gds"
 
 [[mode]]
 name = "func"
@@ -23,6 +24,7 @@ model = ["tb/models/fakeram_256x64.sv"]
 [[macro]]
 name = "opa_tile"
 lef = "build/opa_tile/views/opa_tile.lef"
+gds = "build/opa_tile/7_final.gds"
 lib = { slow = "build/opa_tile/views/opa_tile_slow.lib", fast = "build/opa_tile/views/opa_tile_fast.lib", typical = "build/opa_tile/views/opa_tile_typical.lib" }
 
 [[inserted]]

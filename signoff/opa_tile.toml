@@ -64,3 +64,13 @@ output_pct = [0, 40]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "each scan chain leaves the tile through a lockup latch, so the next tile's first flop has half a cycle of hold margin"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the tile keeps the common test interface of the plan; nothing inside it depends on test mode, since its resets are synchronous and its clock gates take scan_en"
