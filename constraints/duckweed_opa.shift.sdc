@@ -63,3 +63,10 @@ set_input_delay {*}$clk_outside -max $port_delay $clk_in
 set_input_delay {*}$clk_outside -min 0 $clk_in
 set_output_delay {*}$clk_outside -max $port_delay $clk_out
 set_output_delay {*}$clk_outside -min 0 $clk_out
+
+# Resets
+# The first synchronizer stage samples rst_n and aresetn asynchronously in
+# every mode, and in shift its output is bypassed, so hold into that stage
+# is no requirement. The bypassed resets keep the port budgets above.
+set first_stage [get_pins -hierarchical {*u_stage_0*/D}]
+set_false_path -hold -from [get_ports {rst_n aresetn}] -to $first_stage

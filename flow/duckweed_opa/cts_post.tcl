@@ -314,7 +314,17 @@ foreach inst $sram_pins {
         }
         if {[llength $ranked]} break
     }
-    if {![llength $ranked]} { error "cts: no tree net is early enough for $name" }
+    # No net early enough: take the earliest one, so the SRAM is clocked as
+    # early as the tree allows and hold repair covers what is left.
+    if {![llength $ranked]} {
+        foreach tap $taps {
+            lassign $tap driver net x y at
+            set distance [expr {abs($x - $pin_x_um) + abs($y - $pin_y_um)}]
+            set expected [expr {$at + $sram_tap_buffer_delay + $sram_tap_ps_per_um * $distance}]
+            lappend ranked [list $expected $driver $net $x $y]
+        }
+        puts "cts: no tree net is early enough for $name, taking the earliest"
+    }
     set ranked [lsort -real -index 0 $ranked]
     set best ""
     foreach candidate [lrange $ranked 0 [expr {$sram_tap_tries - 1}]] {

@@ -91,3 +91,11 @@ set sram_buffer_offset 3.0
 # hold, since the port delays count from one register's arrival, so hold
 # repair needs more buffers than the stage's default allows.
 set cts_hold_buffer_percent 20
+
+# routing
+# Hold repair on global-route wires pads only the ends that miss. At a margin
+# of 0 it also pads every end that meets hold narrowly, and this estimate puts
+# the long clock branches to the port registers 20 to 45 ps later than
+# extraction does, so those ends came out with up to 60 ps to spare once
+# routed.
+set route_hold_margin -0.5
