@@ -1499,6 +1499,209 @@ module opa_tb;
                           1'b0, 1'b0, 1'b0, 1'b1));
   endtask
 
+  // Directed operands. Each operand set below makes one adder or widening
+  // unit the last rounding in the result, so that a fault there cannot be
+  // hidden by a larger term. x = (1, -1) gives p = (t, u), y = (1, 1) gives
+  // p_im = s, and x = (1, 0) gives p = (c, d) whenever d - c is exact, as it
+  // is for FP16 subnormals and for d = 0.
+
+  localparam logic [31:0] FP_ONE = 32'h3F80_0000;
+
+  function automatic logic [255:0] splat(input logic [31:0] re, input logic [31:0] im);
+    return {4{im, re}};
+  endfunction
+
+  task automatic directed_operands();
+    logic [255:0] x;
+    logic [255:0] y;
+    logic [255:0] y_next;
+    logic [255:0] y_tie;
+    logic [31:0] first;
+    logic [31:0] second;
+    int entry;
+
+    // FP16 subnormals with the leading one at every position, in every
+    // widening unit of both feeders
+    for (int n = 0; n < 10; n++) begin
+      y = '0;
+      x = '0;
+      for (int j = 0; j < 4; j++) begin
+        y[64 * j +: 32] = {fp16_subnormal((n + 2 * j + 1) % 10), fp16_subnormal((n + 2 * j) % 10)};
+        x[64 * j +: 32] = {fp16_subnormal((n + 2 * j + 1) % 10), fp16_subnormal((n + 2 * j) % 10)};
+        y[64 * j + 32 +: 32] = $urandom();
+        x[64 * j + 32 +: 32] = $urandom();
+      end
+      queue_load(n, 1'b1, 1'b1, {y, splat(FP_ONE, 32'h0)});
+      queue_load(10 + n, 1'b1, 1'b1, {splat(FP_ONE, 32'h0), x});
+    end
+
+    // Cancellation in t and u. The first set cancels the top 18 bits.
+    queue_load(20, 1'b1, 1'b1, {splat(32'h3529_449D, 32'hB529_44D7), splat(FP_ONE, negate(FP_ONE))});
+    for (entry = 21; entry < 32; entry++) begin
+      for (int j = 0; j < 4; j++) begin
+        cancelling_pair(entry % 2 == 0, first, second);
+        y[64 * j +: 64] = {second, first};
+      end
+      queue_load(entry, 1'b1, 1'b1, {y, splat(FP_ONE, negate(FP_ONE))});
+    end
+
+    // Cancellation in s
+    for (entry = 32; entry < 44; entry++) begin
+      for (int i = 0; i < 4; i++) begin
+        cancelling_pair(1'b0, first, second);
+        x[64 * i +: 64] = {second, first};
+      end
+      queue_load(entry, 1'b1, 1'b1, {splat(FP_ONE, FP_ONE), x});
+    end
+
+    // Ties broken only by the sticky bit, which holds just the lowest bit
+    // of the aligned operand: s, then t and u, then k1 + k2 and k1 - k3
+    queue_load(44, 1'b1, 1'b1, {splat(FP_ONE, FP_ONE), splat(FP_ONE, 32'h3380_0001)});
+    queue_load(45, 1'b1, 1'b1, {splat(FP_ONE, FP_ONE), splat(FP_ONE, 32'hB300_0001)});
+    queue_load(46, 1'b1, 1'b1, {splat(FP_ONE, 32'h3380_0001), splat(FP_ONE, negate(FP_ONE))});
+    queue_load(47, 1'b1, 1'b1, {splat(32'h3300_0001, FP_ONE), splat(FP_ONE, negate(FP_ONE))});
+    queue_load(48, 1'b1, 1'b1, {splat(FP_ONE, 32'h3F80_0001), splat(32'h3F00_0001, 32'h3EFF_FFFE)});
+    queue_load(49, 1'b1, 1'b1, {splat(FP_ONE, 32'h3400_0000), splat(32'h3F7F_FFFF, 32'h3300_0000)});
+
+    // Accumulate operand pairs, used by two-update commands: the cancelling
+    // pair used for t, two sticky ties and random cancellations
+    queue_load(50, 1'b1, 1'b1, {splat(32'h3529_449D, 32'h0), splat(FP_ONE, 32'h0)});
+    queue_load(51, 1'b1, 1'b1, {splat(32'hB529_44D7, 32'h0), splat(FP_ONE, 32'h0)});
+    queue_load(52, 1'b1, 1'b1, {splat(FP_ONE, 32'h0), splat(FP_ONE, 32'h0)});
+    queue_load(53, 1'b1, 1'b1, {splat(32'h3380_0001, 32'h0), splat(FP_ONE, 32'h0)});
+    queue_load(54, 1'b1, 1'b1, {splat(FP_ONE, 32'h0), splat(FP_ONE, 32'h0)});
+    queue_load(55, 1'b1, 1'b1, {splat(32'hB300_0001, 32'h0), splat(FP_ONE, 32'h0)});
+    for (entry = 56; entry < 72; entry += 2) begin
+      for (int j = 0; j < 4; j++) begin
+        cancelling_pair(1'b0, first, second);
+        y[64 * j +: 64] = {32'h0, first};
+        y_next[64 * j +: 64] = {32'h0, second};
+      end
+      queue_load(entry, 1'b1, 1'b1, {y, splat(FP_ONE, 32'h0)});
+      queue_load(entry + 1, 1'b1, 1'b1, {y_next, splat(FP_ONE, 32'h0)});
+    end
+
+    // Sticky ties at every alignment, in s, in t and u, and in the
+    // accumulate through two-update commands
+    for (int n = 0; n < 22; n++) begin
+      for (int i = 0; i < 4; i++) begin
+        sticky_tie_pair(3 + (n + 5 * i) % 22, (n + i / 2) % 2, first, second);
+        x[64 * i +: 64] = {second, first};
+        sticky_tie_pair(3 + (n + 7 * i) % 22, (n + i) % 2, first, second);
+        y[64 * i +: 64] = {second, first};
+        sticky_tie_pair(3 + (n + 3 * i) % 22, (n + i) % 2, first, second);
+        y_next[64 * i +: 64] = {32'h0, first};
+        y_tie[64 * i +: 64] = {32'h0, second};
+      end
+      queue_load(72 + n, 1'b1, 1'b1, {splat(FP_ONE, FP_ONE), x});
+      queue_load(94 + n, 1'b1, 1'b1, {y, splat(FP_ONE, negate(FP_ONE))});
+      queue_load(116 + 2 * n, 1'b1, 1'b1, {y_next, splat(FP_ONE, 32'h0)});
+      queue_load(117 + 2 * n, 1'b1, 1'b1, {y_tie, splat(FP_ONE, 32'h0)});
+    end
+    wait_loads_done();
+
+    for (entry = 0; entry < 50; entry++)
+      command(entry, entry, 1, mode_word(entry % 4, $urandom_range(3), 1'b0, 1'b0,
+                                         entry >= 10 && entry < 20, entry < 10, 1'b1, 1'b1));
+
+    // Rotations 1 and 3 put the real part of p into the imaginary sum
+    command(50, 50, 2, mode_word(0, 1, 1'b0, 1'b0, 1'b0, 1'b0, 1'b1, 1'b1));
+    command(50, 50, 2, mode_word(1, 0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b1, 1'b1));
+    for (entry = 52; entry < 56; entry += 2)
+      for (int rotation = 0; rotation < 4; rotation++)
+        command(entry, entry, 2, mode_word(rotation, rotation, 1'b0, 1'b0, 1'b0, 1'b0, 1'b1, 1'b1));
+    for (entry = 56; entry < 72; entry += 2)
+      command(entry, entry, 2, mode_word(entry % 4, (entry / 2) % 4, 1'b0, 1'b0, 1'b0, 1'b0, 1'b1, 1'b1));
+    for (entry = 72; entry < 116; entry++)
+      command(entry, entry, 1, mode_word(entry % 4, $urandom_range(3), 1'b0, 1'b0, 1'b0, 1'b0, 1'b1, 1'b1));
+    for (entry = 116; entry < 160; entry += 2)
+      for (int half = 0; half < 2; half++)
+        command(entry, entry, 2, mode_word(half, half + 2 * (entry / 2 % 2), 1'b0, 1'b0, 1'b0, 1'b0,
+                                           1'b1, 1'b1));
+    wait_idle(20000);
+  endtask
+
+  // Cancelling pairs (A, B) that together reach every indicator position
+  // and every group of the leading-zero anticipator in the near path
+  localparam int NEAR_PAIRS = 24;
+  localparam logic [63:0] NEAR_PAIR [NEAR_PAIRS] = '{
+    {32'h4080_0000, 32'hC07F_FFFF}, {32'h409B_39EC, 32'hC09B_39EB}, {32'hBDB2_233C, 32'h3DB2_20AB},
+    {32'h4155_BA78, 32'hC155_ADB1}, {32'hBC96_754A, 32'h3C80_F7B6}, {32'hBED5_8EF7, 32'h3ED5_8EF6},
+    {32'hC197_5F00, 32'h4197_586A}, {32'h4077_2A21, 32'hC076_D616}, {32'h3C93_BF78, 32'hBC90_0CF1},
+    {32'hBCB0_7ED7, 32'h3C8B_3157}, {32'hC1FC_D90E, 32'h41FC_82F9}, {32'hBFFE_359E, 32'h3FFE_3582},
+    {32'hC0D1_4F7A, 32'h40D1_4EFC}, {32'h3FCA_E30B, 32'hBFCA_E309}, {32'hC1A5_FA60, 32'h41A5_F276},
+    {32'h3F04_EEC3, 32'hBF01_D843}, {32'hBFE5_8063, 32'h3FE5_801F}, {32'h3DED_10B9, 32'hBDED_10B3},
+    {32'h409C_F4F7, 32'hC09C_218A}, {32'h4072_C7CB, 32'hC072_C739}, {32'hC1B1_A67C, 32'h41B1_A642},
+    {32'h3D21_ED95, 32'hBD21_C75C}, {32'h3DF9_E29D, 32'hBDB4_ED01}, {32'hC18A_0438, 32'h4181_686E}
+  };
+
+  // Every pair goes through every adder of the feeders and tiles with the
+  // operand order of that adder: s = A + B, t = A + B, k1 + k2 and k1 - k3
+  // with the sum A + B, and both accumulate adders through two updates
+  task automatic near_path_pairs();
+    logic [31:0] a;
+    logic [31:0] b;
+    logic [31:0] sum;
+    int base;
+
+    for (int n = 0; n < NEAR_PAIRS; n++) begin
+      a = NEAR_PAIR[n][63:32];
+      b = NEAR_PAIR[n][31:0];
+      sum = fp32_add(a, b);
+      base = 6 * n;
+      queue_load(base, 1'b1, 1'b1, {splat(FP_ONE, FP_ONE), splat(a, b)});
+      queue_load(base + 1, 1'b1, 1'b1, {splat(a, b), splat(FP_ONE, negate(FP_ONE))});
+      queue_load(base + 2, 1'b1, 1'b1, {splat(a, sum), splat(FP_ONE, 32'h0)});
+      queue_load(base + 3, 1'b1, 1'b1, {splat(FP_ONE, 32'h0), splat(sum, negate(b))});
+      queue_load(base + 4, 1'b1, 1'b1, {splat(a, 32'h0), splat(FP_ONE, 32'h0)});
+      queue_load(base + 5, 1'b1, 1'b1, {splat(b, 32'h0), splat(FP_ONE, 32'h0)});
+    end
+    wait_loads_done();
+
+    for (int n = 0; n < NEAR_PAIRS; n++) begin
+      base = 6 * n;
+      for (int k = 0; k < 4; k++)
+        command(base + k, base + k, 1, mode_word(k, 0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b1, 1'b1));
+      command(base + 4, base + 4, 2, mode_word(0, 0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b1, 1'b1));
+      command(base + 4, base + 4, 2, mode_word(1, 1, 1'b0, 1'b0, 1'b0, 1'b0, 1'b1, 1'b1));
+    end
+    wait_idle(20000);
+  endtask
+
+  // Operand pairs (P, Q) whose products are exact ties or lie next to one,
+  // with the trailing zeros split between P and Q in every way
+  localparam int TIE_PAIRS = 27;
+  localparam logic [63:0] TIE_PAIR [TIE_PAIRS] = '{
+    {32'h4139_0000, 32'h3DF6_8280}, {32'hC280_8F30, 32'hC09D_0000}, {32'h42A7_E080, 32'h4114_8000},
+    {32'h3C01_9B00, 32'hBD51_5000}, {32'h3B90_0000, 32'hC0CB_7C44}, {32'hBC16_0000, 32'h4179_A6C0},
+    {32'hBE88_86E0, 32'hC2C6_0000}, {32'hBDA7_5E00, 32'hC2A5_6000}, {32'hBD98_0000, 32'hBF57_D830},
+    {32'h3F6A_3000, 32'hC1CD_9A00}, {32'h3FA0_0000, 32'hC048_4C1A}, {32'h3E6A_A000, 32'h3EE5_9F00},
+    {32'hBE3C_E712, 32'hC2A0_0000}, {32'h414E_BA68, 32'h3E88_0000}, {32'hC331_3800, 32'hBD8A_D800},
+    {32'h3F34_F6FC, 32'h3FB0_0000}, {32'hC3F4_0000, 32'h401A_DEA0}, {32'hC1C0_0000, 32'h3E89_002B},
+    {32'h438F_9117, 32'hC1C0_0000}, {32'h3D54_C000, 32'h3DE6_3E00}, {32'hC130_0000, 32'hBDF4_4238},
+    {32'hBD84_8000, 32'hBF5F_0680}, {32'h4128_5000, 32'h3F23_8400}, {32'hBD81_FC00, 32'hC3F7_B000},
+    {32'h40E0_8B90, 32'hBF84_0000}, {32'hBD8E_1700, 32'hC15D_C000}, {32'hBF8E_1740, 32'hC1D5_0000}
+  };
+
+  // x = (-P, P) with y = (Q, 0) makes s zero, so p = (-k3, k2) with k3 = P * Q
+  // and k2 = (-P) * (-Q). x = (P, 0) with y = (Q, Q) gives p = (k1, k1) with
+  // k1 = P * Q.
+  task automatic tie_products();
+    logic [31:0] first;
+    logic [31:0] second;
+
+    for (int n = 0; n < TIE_PAIRS; n++) begin
+      first = TIE_PAIR[n][63:32];
+      second = TIE_PAIR[n][31:0];
+      queue_load(2 * n, 1'b1, 1'b1, {splat(second, 32'h0), splat(negate(first), first)});
+      queue_load(2 * n + 1, 1'b1, 1'b1, {splat(second, second), splat(first, 32'h0)});
+    end
+    wait_loads_done();
+    for (int entry = 0; entry < 2 * TIE_PAIRS; entry++)
+      command(entry, entry, 1, mode_word(entry % 4, 0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b1, 1'b1));
+    wait_idle(20000);
+  endtask
+
   task automatic run_random_ops();
     logic [31:0] status;
     axi_random_timing = 1'b1;
@@ -1516,6 +1719,9 @@ module opa_tb;
     wait_loads_done();
     random_commands(70, 12);
     wait_idle(20000);
+    directed_operands();
+    near_path_pairs();
+    tie_products();
 
     ready_percent = 90;
     load_gap_percent = 0;
@@ -1527,6 +1733,33 @@ module opa_tb;
     reg_read(REG_STATUS, status);
     check(status[23:16] === 8'(done_since_reset),
           $sformatf("STATUS.DONE_COUNT %0d, expected %0d", status[23:16], done_since_reset % 256));
+  endtask
+
+  // Loads into entries 128 to 191 while a command reads the lower half, so
+  // that beats wait in the load buffer, cut by rst_n and then repeated after
+  // it. The reset must return both buffer pointers to the start, or the
+  // buffer hands out a stale entry and holds back the last beat. Whether a
+  // pointer has moved at the reset is not visible at the port, so the
+  // sequence runs several times with random timing.
+  task automatic loads_across_reset();
+    for (int round = 0; round < 8; round++) begin
+      command($urandom_range(60), $urandom_range(60), 64, mode_word(0, 0, 0, 0, 0, 0, 1'b1, 1'b0));
+      for (int i = 0; i < 64; i++)
+        queue_load(128 + i, 1'b1, 1'b1, random_vectors(0));
+      repeat ($urandom_range(70, 20)) @(posedge tb_clk);
+      pulse_resets(1'b1, 1'b0, RST_N_MIN_CYCLES + $urandom_range(4));
+      wait_loads_done();
+
+      command($urandom_range(30), $urandom_range(30), 96,
+              mode_word(1, 0, 0, 0, 0, 0, 1'b1, 1'b1));
+      for (int i = 0; i < 64; i++)
+        queue_load(128 + i, 1'b1, 1'b1, random_vectors(0));
+      wait_loads_done();
+      for (int n = 0; n < 8; n++)
+        command(128 + 8 * n, 128 + 8 * n, 8,
+                mode_word(n % 4, $urandom_range(3), 0, 0, 0, 0, 1'b1, 1'b1));
+      wait_idle(8000);
+    end
   endtask
 
   task automatic run_load_during_command();
@@ -1587,6 +1820,7 @@ module opa_tb;
           queue_load(idle_base + i, 1'b1, 1'b1, random_vectors(1));
     end
     wait_idle(20000);
+    loads_across_reset();
 
     // Two beats to one entry: the later one wins
     queue_load(7, 1'b1, 1'b1, random_vectors(0));

@@ -262,4 +262,49 @@ package opa_tb_fp_pkg;
     return {im, re};
   endfunction
 
+  // Two values whose sum cancels, for the near path of the adder. Their
+  // exponents are equal or one apart and they differ only in the lowest
+  // depth bits, so the sum keeps between 0 and 24 significant bits.
+  function automatic void cancelling_pair(input bit same_sign, output logic [31:0] first,
+                                          output logic [31:0] second);
+    /*verilator no_inline_task*/
+    logic [22:0] low_mask;
+    low_mask = 23'((64'h1 << $urandom_range(23)) - 1);
+    first = random_moderate();
+    if ($urandom_range(3) == 0) begin
+      first[22:0] = 23'($urandom()) & low_mask;
+      second = {~first[31], first[30:23] - 8'd1, 23'h7F_FFFF ^ (23'($urandom()) & low_mask)};
+    end else begin
+      second = {~first[31], first[30:23], first[22:0] ^ (23'($urandom()) & low_mask)};
+    end
+    if (same_sign)
+      second[31] = first[31];
+  endfunction
+
+  // FP16 subnormal with its leading one at bit lead of the fraction
+  function automatic logic [15:0] fp16_subnormal(input int lead);
+    logic [9:0] fraction;
+    fraction = 10'($urandom()) & 10'((1 << lead) - 1);
+    fraction[lead] = 1'b1;
+    return {1'($urandom()), 5'h00, fraction};
+  endfunction
+
+  // An operand pair whose exact sum lies just off a rounding tie. The smaller
+  // operand sits shift places (3 to 24) below the larger one and brings the
+  // half-unit bit and its own lowest bit, with zeros between, so only the
+  // sticky bit breaks the tie. The parities are set so that rounding the
+  // tie to even would give the other neighbour.
+  function automatic void sticky_tie_pair(input int shift, input bit opposite,
+                                          output logic [31:0] larger, output logic [31:0] smaller);
+    /*verilator no_inline_task*/
+    logic [23:0] significand;
+    larger = random_moderate();
+    larger[22:21] = 2'b01;
+    significand = {1'b1, 23'($urandom())} & ~24'((1 << shift) - 1);
+    significand[shift - 1] = 1'b1;
+    significand[0] = 1'b1;
+    larger[0] = (shift <= 23) ? significand[shift] : 1'b0;
+    smaller = {larger[31] ^ opposite, larger[30:23] - 8'(shift), significand[22:0]};
+  endfunction
+
 endpackage
