@@ -44,6 +44,7 @@ if {[file exists $flow_dir/cts_post.tcl]} {
 }
 
 buffer_input_ports [kit_cell $port_buffer_cell]
+buffer_output_ports [kit_cell $port_buffer_cell]
 detailed_placement
 
 # Port budgets count from the registers' mean clock arrival, which exists

@@ -36,3 +36,41 @@ proc buffer_input_ports {cell} {
     puts "port buffers: $count inputs buffered"
     return $count
 }
+
+# Output port buffers
+#
+# An output driven by a register or a buffer keeps its net. Any other driver
+# (a gate or a hardened block's pin) gets a buffer at the port, so that the
+# port sees a cell of known strength.
+
+proc buffer_output_ports {cell} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set count 0
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [[$iterm getInst] getMaster]
+            }
+        }
+        if {$driver eq "" || ([$driver getType] eq "CORE" && [regexp {^(BUF|HB|DFF|SDF|DLL|DHL)} [$driver getName]])} {
+            continue
+        }
+        if {[$net isDoNotTouch]} {
+            puts "port buffers: [$bterm getName] is on a net kept as it is, and stays unbuffered"
+            continue
+        }
+        lassign [$bterm getFirstPinLocation] found x y
+        insert_buffer -buffer_cell $cell -net [$net getName] \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name port_out_buffer -net_name port_out_net
+        incr count
+    }
+    puts "port buffers: $count outputs buffered"
+    return $count
+}

@@ -36,7 +36,7 @@ foreach {layer adjustment} $route_layer_adjustments {
 }
 
 # Repair may have taken out a port buffer, which goes back in here.
-if {[buffer_input_ports [kit_cell $port_buffer_cell]]} {
+if {[buffer_input_ports [kit_cell $port_buffer_cell]] + [buffer_output_ports [kit_cell $port_buffer_cell]]} {
     detailed_placement
 }
 

@@ -91,6 +91,11 @@ set sram_buffer_offset 3.0
 # hold, since the port delays count from one register's arrival, so hold
 # repair needs more buffers than the stage's default allows.
 set cts_hold_buffer_percent 20
+# Hold at the tree's repair aims 4 ps above zero, which the port and crossing
+# paths need once extracted (the clk to aclk crossing missed by 2.5 ps at
+# FF with a margin of 0), while repair on global-route wires only fixes
+# what misses.
+set cts_hold_margin 4
 
 # routing
 # Hold repair on global-route wires pads only the ends that miss. At a margin
