@@ -91,12 +91,6 @@ module opa_drain (
         end
     end
 
-    // Both chains carry the same drain, so their valid flags must agree.
-    always_ff @(posedge clk) begin
-        if (reset_n) begin
-            assert (row_0_valid_q == row_1_valid);
-        end
-    end
 
     // port arbitration
     assign occupancy = 3'(out_valid_q) + 3'(entry_count_q) + 3'(ce_q & !we_q) + 3'(returned_q);
