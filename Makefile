@@ -87,7 +87,7 @@ CHECK_STAGE ?= 6_route
 TILE_NETLIST = build/opa_tile/$(CHECK_STAGE).v
 TOP_NETLIST = build/duckweed_opa/$(CHECK_STAGE).v
 
-.PHONY: scan-shift reset-xcheck hold-buffers clock-skew flat own-checks
+.PHONY: scan-shift reset-xcheck hold-buffers clock-skew flat pin-alignment own-checks
 MISS = $(PYTHON) scripts/listed_miss.py
 
 scan-shift:
@@ -123,4 +123,9 @@ clock-skew:
 flat:
 	$(MISS) flat_timing -- $(MAKE) --no-print-directory flat-timing FLAT_STAGE=$(CHECK_STAGE)
 
-own-checks: layout scan-shift reset-xcheck hold-buffers clock-skew flat
+# tile-to-tile pins on matching tracks across every channel
+pin-alignment:
+	$(MISS) pin_alignment -- $(PYTHON) scripts/pin_alignment.py --lef $(TILE_VIEWS)/opa_tile.lef \
+	    --def build/duckweed_opa/$(CHECK_STAGE).def
+
+own-checks: layout pin-alignment scan-shift reset-xcheck hold-buffers clock-skew flat

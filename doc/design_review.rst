@@ -10,7 +10,9 @@ that were worked and found sound include the three-multiply identities, the
 systolic alignment, the two-cycle accumulate loop, the drain capacity, the
 tile and die sizes, the port budgets and the 1% and 2% IR-drop split.
 
-Runs named "first full pass" need a routed layout and have not been run.
+Findings that need a routed layout name run route_1e7a19a, the first
+routing of both levels, and say what it showed. Runs named "first full
+pass" have not been made yet.
 The testbench runs are selected by their plusarg.
 
 .. list-table::
@@ -82,8 +84,10 @@ The testbench runs are selected by their plusarg.
        channels miss hold by about 30 ps, and only a new tile can fix them.
      - Neighbouring tile clock pins within 20 ps at SS and FF. Tile inputs
        hold-fixed inside the tile for a 50 ps lead that includes OCV.
-     - First full pass: flat timing at SS and FF on every neighbour path,
-       and the clock tree script at both corners
+     - Run route_1e7a19a: flat timing at SS and FF meets setup and hold on
+       all 63 path groups, every neighbour path included (the tightest tile
+       to tile hold is x at FF), and neighbouring tile clock pins differ by
+       at most 1.6 ps at both corners
    * - DR-8
      - medium
      - A textbook FP32 adder in the two-cycle accumulate loop needs about
@@ -101,8 +105,10 @@ The testbench runs are selected by their plusarg.
        scan and crossing hold. The 7% limit fails.
      - SRAM clocks about 40 ps ahead of their input registers, HB delay
        cells allowed for hold, hold-buffer area counted for each level.
-     - First full pass: hold-buffer area of each level on the routed
-       layout
+     - Run route_1e7a19a: hold cells are 4.5% of the tile's cell area and
+       5.6% of the top's. The SRAM clock lead is 14.3 ps at u_drain_1,
+       19.2 ps at u_xbuf_3 and -7.5 ps at u_ybuf_3 at SS against about
+       40 ps, which is listed as open
    * - DR-10
      - medium
      - Port registers must lie within 5% of the period or 30 ps of the mean
@@ -110,8 +116,9 @@ The testbench runs are selected by their plusarg.
        400 um of the north band and the plan targeted only 120 ps of skew at
        SS.
      - Port registers balanced into sign-off's window at every corner.
-     - First full pass: sign-off's clock check at the top, and the clock
-       tree script's port-register report at SS and FF
+     - Run route_1e7a19a: the clock tree script finds every port register
+       group within 10.9 ps of its clock's mean at SS and 8.2 ps at FF.
+       Sign-off's clock check at the top is not run yet
    * - SR-1
      - high
      - rst_n asserts asynchronously 100 ps before a clk edge. The
@@ -135,8 +142,9 @@ The testbench runs are selected by their plusarg.
      - The chip delivers clk and aclk within 30 ps of each other at every
        corner, as the integration notes state. The 30 ps are added to the
        setup and hold uncertainty of both crossing directions.
-     - No testbench run can see it. First full pass: flat timing at SS and
-       FF on the crossing paths with the added uncertainty
+     - No testbench run can see it. Run route_1e7a19a: flat timing at SS
+       and FF meets setup and hold on the crossing paths with the added
+       uncertainty
    * - SR-3
      - medium
      - The top's IR-drop analysis loads the top's cells and the ten SRAMs

@@ -11,29 +11,44 @@ ten 256 x 64 SRAMs, the feeders, the sequencer, the AXI4-Lite register block,
 the drain and result path, and a 544-bit bus that passes through the block
 from north to south.
 
-![Placed top level](runs/pictures/duckweed_opa_place.png)
+![Routed top level](runs/pictures/duckweed_opa_route.png)
 
-The picture is the placed top of run place_94c597e, with the supply straps
+The picture is the routed top of run route_1e7a19a, with the supply straps
 left out: x SRAM pairs and drain SRAMs in the west band, y SRAMs in the north
-band, and the eight placed tiles in the south-east corner.
+band, and the eight routed tiles in the south-east corner.
 
-**Status: not signed off.** Both levels are synthesized, scan-swapped,
-floorplanned, powered and placed at full size. Clock trees, routing, GDS and
-the full sign-off runs have not been done yet.
+**Status: not signed off.** Both levels run from RTL to routed layouts and
+GDS at full size. The tile's whole sign-off run gives SIGNOFF FAIL on its
+gate-level simulation (since mended in the RTL, not yet rerun) and on the
+missing run record; the top's whole sign-off run has not been made. The
+open items stand in `signoff/pending`.
 
 ## Targets and results
 
-| Target | Limit | Measured | Run, commit |
-|---|---|---|---|
-| Clock | 904 ps (1105.92 MHz) | tile WNS +9.1 ps, top WNS +46.6 ps, placed, ideal clocks, SS | place_94c597e, 94c597e |
-| Placed WNS for this stage | no worse than -45 ps at each level | met at both levels | place_94c597e, 94c597e |
-| Throughput | at most 2.00 cycles per update | see "Testbench" below | bench |
-| Tile utilization | 64% at RTL freeze | 55.4% placed (outline not frozen) | place_94c597e, 94c597e |
-| Channels | at most 10 um | 9.984 um both ways | place_94c597e, 94c597e |
-| Tile-to-tile pins on matching tracks | every net | 1,970 of 1,970 nets | place_94c597e, 94c597e |
-| SLVT share | at most 32% of cells | tile 10.6%, top 4.6% | place_94c597e, 94c597e |
-| Cells | about 37,000 a tile, 32,000 top's own | 14,683 a tile, 29,687 top's own (synthesis) | place_94c597e, 94c597e |
-| Insertion delay, skew, hold buffers, IR drop, flat timing | see the specification | not measured: no clock tree or routing yet | |
+Figures are from run route_1e7a19a (commit 1e7a19a) unless a row says
+otherwise. Timing is with extracted parasitics, 5% OCV and the specified
+uncertainty; figures that rest on the SRAMs' typical-only view are
+estimates.
+
+| Target | Limit | Tile | Top | Source |
+|---|---|---|---|---|
+| Setup at SS | 904 ps, no negative slack | +2.2 ps | +44.6 ps | sign-off slack check |
+| Hold at SS and FF | no negative slack | +7.3 ps | +1.3 ps | sign-off slack check |
+| Flat timing, every neighbour path | setup and hold met at SS and FF | all 63 groups met | | `make flat` |
+| Tile-to-tile pins on matching tracks | every net | 1,970 of 1,970 nets | | `scripts/pin_alignment.py` |
+| Throughput | at most 2.00 cycles per update | 2.00 at K = 8, K = 256 and over 300 tiles | | testbench |
+| Insertion delay at SS | at most 646 ps | | 426 ps | `make clock-skew` |
+| Skew across the hierarchy at SS | at most 120 ps | | 59 ps | `make clock-skew` |
+| Neighbouring tile clock pins | within 20 ps at SS and FF | | 1.5 ps | `make clock-skew` |
+| SRAM clock lead | about 40 ps | | 14.3 to 50 ps, u_ybuf_3 -7.5 ps (open) | `make clock-skew` |
+| Port registers | within 30 ps of the mean | | 10.9 ps | `make clock-skew` |
+| Hold-buffer area | under 7% of cell area | 4.5% | 5.6% | `make hold-buffers` |
+| SLVT share | at most 32% of cells | 10.6% (placed) | 4.6% (placed) | `make flow-check` |
+| Channels | at most 10 um | 9.984 um | | floorplan |
+| Tile utilization | 64% at RTL freeze | 60.1% routed (outline not frozen) | | final report |
+| IR drop | 1% tile, 2% top | 1% check passed | not run | sign-off ir check |
+| DRC and LVS | no class beyond a stock block's | passed | not run | sign-off |
+| Cells | about 37,000 a tile, 32,000 top's own | 14,683 (synthesis), 17,278 routed | 29,695 (synthesis) | synthesis |
 
 The tile came out at 44% of its cell estimate; the specification, section
 "Size", says why.
@@ -49,15 +64,21 @@ in `tb/pending` and `signoff/pending`.
 ## What is closed and what is open
 
 Closed: the specification and interface document, the reference model and
-its tests, the full RTL of both levels, the testbench, constraints for both
-modes at both levels, synthesis, scan flop swap and stitching, floorplan,
-power grid and placement at full size, the tile's abstract views, the
-equivalence of both placed netlists with the RTL, and the early sign-off of
-both levels' constraints and taps (SIGNOFF PARTIAL, no failure).
+its tests, the full RTL of both levels, the testbench (all 11 runs pass,
+coverage passes at the tile), mutants at both levels, constraints for both
+modes at both levels, synthesis, scan insertion and stitching, floorplan,
+power grid, placement, clock trees, routing, extraction and GDS at full
+size, the tile's routed views, the equivalence of both routed netlists with
+the RTL, the scan shift and four-state reset simulations, flat timing, the
+hold-buffer area and the tile's whole sign-off run apart from the two items
+above.
 
-Open: clock trees, hold repair, routing, GDS and hand-off views, the full
-sign-off run at both levels, flat timing across the hierarchy, the scan
-shift and four-state reset simulations, IR drop, coverage and RTL freeze.
+Open (each in `signoff/pending` with its figure): the SRAM clock leads and
+the aclk registers' offset from clk at the top, and a buffer at each of the
+544 passing-bus outputs, which needs a row of cells under the tile array.
+Not done yet: the top's whole sign-off run (power, IR drop, DRC, LVS,
+gate-level simulation, coverage), the sign-off run records, the hand-off
+views of the top, and RTL freeze.
 
 ## Building and testing
 
@@ -65,11 +86,15 @@ The test command, which CI runs, is
 
     make test
 
-It runs the model's tests, the check of the generated case files, the
-testbench at both levels through the sign-off command, the flow at full size
-to placement at both levels with the tile's views, the early sign-off of
-both placed levels, the floorplan and scan check, and the equivalence of
-both placed netlists with the RTL. Stages are keyed on the content of their
+It runs the flow at full size to routed layouts and GDS at both levels,
+with the tile's routed views in between, then the model's tests, the check
+of the generated case files, the testbench and mutants at both levels
+through the sign-off command, the early sign-off of both placed levels,
+the floorplan and scan check, the equivalence of both routed netlists with
+the RTL, the project's own checks (scan shift, four-state reset, hold-buffer
+area, clock tree, flat timing) and sign-off's layout and timing checks on
+both routed levels. An own check that fails passes the build only while
+`signoff/pending` lists its key. Stages are keyed on the content of their
 inputs, so only what changed is rebuilt. `THREADS` sets the thread count
 (6 by default).
 
