@@ -3,10 +3,11 @@ Runs
 
 Every run that decided something has a record in this folder, and this
 table lists them with their main figures. Timing is at the slow corner
-(SS, 0.63 V, 100 C) with 5% OCV and 27 ps of setup uncertainty. Until the
-clock trees are built, every figure uses ideal clocks and placement
-parasitics, and the top's figures rest on the views of the placed tile, so
-figures that cross a tile pin are estimates. Figures that rest on the SRAMs
+(SS, 0.63 V, 100 C) with 5% OCV and 27 ps of setup uncertainty. Runs before the
+clock trees use ideal clocks and placement parasitics, and the top's early
+figures rest on the views of the placed tile, so figures that cross a tile
+pin are estimates there. Routed runs use extracted parasitics and the
+routed tile's views. Figures that rest on the SRAMs
 use their typical-only Liberty with a 10% derate and are estimates too.
 Empty cells were not measured.
 
@@ -83,9 +84,67 @@ Empty cells were not measured.
      -
      - 46,470 with macros
      - this table
+   * - backend_first, backend_ports
+     - opa_tile
+     - routed, GDS
+     - +4.2
+     - 0
+     - -12.6 (FF, scan_in)
+     - 0
+     - 0
+     - 2,353
+     - tile_backend.rst
+   * - top_cts
+     - duckweed_opa
+     - clock tree
+     - +36.8
+     - 0
+     - +6.2 (FF)
+     -
+     -
+     - 5,660
+     - top_backend.rst
+   * - hold_fix
+     - duckweed_opa
+     - routed
+     - +34.5
+     - 0
+     - +2.3 (FF)
+     - 0
+     - 0
+     - 5,600
+     - top_hold.rst
+   * - route_1e7a19a
+     - opa_tile
+     - routed, GDS, whole sign-off
+     - +2.2 (sign-off)
+     - 0
+     - +7.3 (sign-off)
+     - 0
+     - 0 (DRC deck: stock classes only)
+     - 2,354
+     - this table
+   * - route_1e7a19a
+     - duckweed_opa
+     - routed, GDS
+     - +44.6 (sign-off)
+     - 0
+     - +1.3 (sign-off)
+     - 0
+     - 0
+     - 5,666
+     - this table
 
 The hold figures before the clock tree come from the 50 ps neighbour lead
 on the tile's inputs and from the ports, and are left to hold repair after
 the tree. Run place_94c597e is `make place` at commit 94c597e: the top's
 chains end at their ports without a lockup latch, which took the top from
 -10.2 ps (run top_tail, where they ended in one) to +46.6 ps.
+
+Run route_1e7a19a is `make layout` at commit 1e7a19a, followed by the
+tile's whole sign-off run and sign-off's layout and timing checks on the
+top. The tile's run failed only gate-level simulation, on an assertion in
+the drain that a random power-up state trips at time zero (removed since),
+and the run record, which needs --record. The top's checks failed only
+the port-buffer item of electrical: 544 passing-bus outputs are driven
+straight from the tiles.
