@@ -37,6 +37,7 @@ duckweed_opa_MACRO_LIBS_TYPICAL = $(SRAM_LIB) $(TILE_VIEWS)/opa_tile_typical.lib
 duckweed_opa_MACRO_GDS = build/opa_tile/7_final.gds
 duckweed_opa_DEPENDS = $(TILE_VIEWS)/opa_tile.lef $(TILE_VIEWS)/opa_tile_slow.lib \
     $(TILE_VIEWS)/opa_tile_fast.lib $(TILE_VIEWS)/opa_tile_typical.lib
+duckweed_opa_ABSTRACT_SOURCE = 6_route
 $(eval $(call flow_level,duckweed_opa,build/duckweed_opa))
 
 LEVELS = opa_tile duckweed_opa
@@ -129,3 +130,21 @@ pin-alignment:
 	    --def build/duckweed_opa/$(CHECK_STAGE).def
 
 own-checks: layout pin-alignment scan-shift reset-xcheck hold-buffers clock-skew flat
+
+# hand-off views of both levels: GDS, LEF, Liberty by corner, netlist, SPEF, SDC
+HANDOFF = build/handoff
+.PHONY: handoff signoff
+handoff: layout opa_tile-views duckweed_opa-views
+	$(foreach level,$(LEVELS),mkdir -p $(HANDOFF)/$(level) && \
+	    cp build/$(level)/7_final.gds $(HANDOFF)/$(level)/$(level).gds && \
+	    cp build/$(level)/6_route.v $(HANDOFF)/$(level)/$(level).v && \
+	    cp build/$(level)/views/$(level).lef build/$(level)/views/$(level)_*.lib $(HANDOFF)/$(level)/ && \
+	    cp build/$(level)/spef/*.spef constraints/$(level).*.sdc $(HANDOFF)/$(level)/ &&) true
+	@ls -R $(HANDOFF)
+
+# every level from its sources to GDS, the whole sign-off run of each, then
+# the project's own checks
+signoff: handoff
+	signoff run signoff/opa_tile.toml --out build/signoff/opa_tile -j $(THREADS)
+	signoff run signoff/duckweed_opa.toml --out build/signoff/duckweed_opa -j $(THREADS)
+	$(MAKE) --no-print-directory own-checks flow-check
