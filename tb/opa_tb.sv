@@ -45,14 +45,22 @@ module opa_tb;
 
   // Reset ports and a model of each two-flop synchronizer. The model samples
   // the port at every rising edge of its clock, so *_sync_1 is what the
-  // block's logic sees after that edge.
+  // block's logic sees after that edge. A stage is unknown until the port
+  // has been sampled into it, which *_known records: a start from random
+  // values turns an X into 0 or 1. Until rst_n has first taken effect
+  // (clk_reset_acted) the result port is not judged.
   logic rst_n = 1'b0;
   logic aresetn = 1'b0;
   logic clk_sync_0 = 1'bx;
   logic clk_sync_1 = 1'bx;
+  bit clk_sync_0_known = 1'b0;
+  bit clk_sync_1_known = 1'b0;
   logic clk_quiet = 1'b0;
+  bit clk_reset_acted = 1'b0;
   logic aclk_sync_0 = 1'bx;
   logic aclk_sync_1 = 1'bx;
+  bit aclk_sync_0_known = 1'b0;
+  bit aclk_sync_1_known = 1'b0;
   logic aclk_quiet = 1'b0;
 
   initial begin
@@ -61,15 +69,20 @@ module opa_tb;
     forever begin
       #(period_ns / 2.0);
       sample_outputs();
-      clk_quiet = (clk_sync_1 === 1'b0);
+      clk_quiet = clk_sync_1_known && clk_sync_1 === 1'b0;
+      clk_reset_acted = clk_reset_acted || clk_quiet;
       clk_sync_1 = clk_sync_0;
+      clk_sync_1_known = clk_sync_0_known;
       clk_sync_0 = rst_n;
+      clk_sync_0_known = 1'b1;
       clk_edges = clk_edges + 1;
       aclk_rising = (aclk == 1'b0);
       if (aclk_rising) begin
-        aclk_quiet = (aclk_sync_1 === 1'b0);
+        aclk_quiet = aclk_sync_1_known && aclk_sync_1 === 1'b0;
         aclk_sync_1 = aclk_sync_0;
+        aclk_sync_1_known = aclk_sync_0_known;
         aclk_sync_0 = aresetn;
+        aclk_sync_0_known = 1'b1;
         aclk_edges = aclk_edges + 1;
       end
       clk = 1'b1;
@@ -386,7 +399,7 @@ module opa_tb;
 
     // Beats accepted shortly before rst_n takes effect may have been
     // dropped as pending, so their entries become unknown
-    if (clk_sync_1 === 1'b0 && clk_quiet == 1'b0) begin
+    if (clk_sync_1_known && clk_sync_1 === 1'b0 && clk_quiet == 1'b0) begin
       for (int i = 0; i < 256; i++) begin
         if (x_loaded_at[i] + 16 >= clk_edges)
           x_unsure[i] = 1'b1;
@@ -501,42 +514,44 @@ module opa_tb;
 
   initial forever begin
     @(posedge tb_clk);
-    if (held_valid && !clk_quiet) begin
-      check(res_valid === 1'b1, "result port: res_valid fell before the beat was taken");
-      check(res_data === held_data && res_last === held_last,
-            $sformatf("result port: beat changed while not taken, %h last %b became %h last %b",
-                      held_data, held_last, res_data, res_last));
-    end
-    held_valid = 1'b0;
+    if (clk_reset_acted) begin
+      if (held_valid && !clk_quiet) begin
+        check(res_valid === 1'b1, "result port: res_valid fell before the beat was taken");
+        check(res_data === held_data && res_last === held_last,
+              $sformatf("result port: beat changed while not taken, %h last %b became %h last %b",
+                        held_data, held_last, res_data, res_last));
+      end
+      held_valid = 1'b0;
 
-    if (res_valid === 1'b1 && res_ready === 1'b1) begin
-      beats_taken++;
-      if (results_ignored) begin
-        beats_ignored++;
-        beat_index = 0;
-      end else begin
-        received_tile[128 * beat_index +: 128] = res_data;
-        check(res_last === (beat_index == 7),
-              $sformatf("result port: res_last %b on beat %0d of a tile", res_last, beat_index));
-        if (beat_index == 7) begin
-          tiles_taken++;
-          tile_end_cycle.push_back(clk_edges);
-          tile_received(received_tile);
+      if (res_valid === 1'b1 && res_ready === 1'b1) begin
+        beats_taken++;
+        if (results_ignored) begin
+          beats_ignored++;
           beat_index = 0;
         end else begin
-          beat_index++;
+          received_tile[128 * beat_index +: 128] = res_data;
+          check(res_last === (beat_index == 7),
+                $sformatf("result port: res_last %b on beat %0d of a tile", res_last, beat_index));
+          if (beat_index == 7) begin
+            tiles_taken++;
+            tile_end_cycle.push_back(clk_edges);
+            tile_received(received_tile);
+            beat_index = 0;
+          end else begin
+            beat_index++;
+          end
         end
+      end else if (res_valid === 1'b1) begin
+        held_valid = 1'b1;
+        held_data = res_data;
+        held_last = res_last;
+      end else if (clk_quiet == 1'b0 && clk_sync_1_known && clk_sync_1 === 1'b1) begin
+        check(res_valid === 1'b0, "result port: res_valid is unknown");
       end
-    end else if (res_valid === 1'b1) begin
-      held_valid = 1'b1;
-      held_data = res_data;
-      held_last = res_last;
-    end else if (clk_quiet == 1'b0 && clk_sync_1 === 1'b1) begin
-      check(res_valid === 1'b0, "result port: res_valid is unknown");
     end
 
     // rst_n clears the drain buffers and the result port
-    if (clk_sync_1 === 1'b0 && clk_quiet == 1'b0) begin
+    if (clk_sync_1_known && clk_sync_1 === 1'b0 && clk_quiet == 1'b0) begin
       if (expected_tiles.size() > 0 || beat_index != 0)
         note($sformatf("rst_n took effect: %0d expected tiles and %0d beats of a tile dropped",
                        expected_tiles.size(), beat_index));
@@ -705,7 +720,7 @@ module opa_tb;
       if (aresetn !== 1'b1 && (presenting || outstanding > 0)) begin
         aborted = 1'b1;
       end else begin
-        if (outstanding == 0 && aclk_sync_0 === 1'b1 && aclk_sync_1 === 1'b1)
+        if (outstanding == 0 && aclk_sync_1_known && aclk_sync_0 === 1'b1 && aclk_sync_1 === 1'b1)
           check(s_axi_bvalid !== 1'b1, "AXI: write response with no write outstanding");
         if (s_axi_bready && s_axi_bvalid === 1'b1) begin
           write_complete(s_axi_bresp, 1'b0);
