@@ -122,3 +122,118 @@ Not run or not checked
 - The set_wire_rc clock and signal values (M4 to M7) left the placement
   estimate within 0.5 ps of the committed figures, so the excess does not
   come from the per-micron wire values.
+
+South strip for the passing-bus port buffers
+--------------------------------------------
+
+The cut of the rows around the macros was probed on the floorplan alone,
+with the array at 4.704 um and the x halo at 2.0 um. The y halo is exact:
+at 0.5 to 1.73 um every row that ends below the tile less the halo stays.
+cut_rows also drops a strip of fewer than three rows (0.81 um) between a
+halo and the core edge. With the 2.0 um halo the strip under the array is
+0.544 um high, so its two rows go although neither touches the halo:
+
+::
+
+    halo_y 1.73    full-width rows at 2.16, 2.43, 2.70 um (strip 0.814 um)
+    halo_y 1.74    none under the array (strip 0.804 um)
+
+The tap step cuts the rows again with a default halo of 2.0 um, and so
+drops any rows laid again after cut_rows. The earlier reading that a halo
+of 1.0 to 1.8 um keeps a row over the tile came from the row stubs in the
+vertical channels, which reach above 4.704 um.
+
+The fix keeps the 2.0 um halo for cut_rows, and then lays the two strip
+rows again across the core (south_row_0 and south_row_1, 2.16 to 2.70 um,
+2.004 um below the tile). The top's settings give the tap step a halo of
+its own, tap_halo {2.0 1.0}, which the shared floorplan script already reads
+and which the tile leaves unset. The tap step then keeps the strip and taps
+it (34 taps and end caps in the two rows). The level's floorplan stops with
+an error if that y halo would leave fewer than three rows under the array.
+The straight-net rule of the placement step now keeps only tile-to-tile nets
+dont_touch, so the port buffer step buffers each pb_out port at its pin.
+All 544 buffers land in the strip, 292 in the lower row and 252 in the upper
+one, with their centres within 0.17 um of the tile pin's x. Each tile pin
+drives its buffer alone, and every pb_out port stays at the x of its tile
+pin. The die grows from 204.120 to 206.550 um in height.
+
+The layout was run from the floorplan to the final stage twice, on copies
+of the routed top. One used the working clock-tree scripts, which had other
+edits in progress, and the other the committed ones. The sign-off columns
+come from signoff run --only electrical,slack on each copy's routed DEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - Strip, committed tree scripts
+     - Strip, tree scripts being edited
+   * - unbuffered outputs, tree and route logs
+     - 544, 544
+     - 0, 0
+     - 0, 0
+   * - outputs buffered at the tree stage
+     - 21
+     - 559
+     - 559
+   * - sign-off electrical
+     - port_buffers fails
+     - PASS, 13 of 13
+     - PASS, 13 of 13
+   * - pb_out setup slack, SS (362 ps output delay)
+     - 270.2 ps
+     - 231.0 ps
+     - 246.4 ps
+   * - pb_out hold slack, FF
+     - 11.1 ps
+     - 46.2 ps
+     - 37.3 ps
+   * - slowest pb_out port slew, SS
+     - 65.2 ps
+     - 44.7 ps
+     - 44.7 ps
+   * - setup WNS, SS (flow)
+     - +35.6 ps
+     - +39.0 ps
+     - +29.9 ps
+   * - hold WNS, FF and SS (flow)
+     - +2.4 ps, +18.2 ps
+     - -1.3 ps, +10.8 ps
+     - +0.7 ps, +16.5 ps
+   * - sign-off setup and hold slack
+     - +44.6 ps, +1.3 ps
+     - +47.0 ps, +1.6 ps
+     - +37.8 ps, -3.3 ps
+   * - hold cells, share of cell area
+     - 4,505, 5.60%
+     - 3,499, 4.51%
+     - 4,121, 5.10%
+   * - router violations
+     - 0
+     - 0
+     - 0
+   * - pin alignment
+     - PASS, 1,970 nets
+     - PASS, 1,970 nets
+     - PASS, 1,970 nets
+
+The worst pb_out path now runs from u_tile_r1_c0's clock pin through
+pb_out[134] (315.2 ps) and its BUFx2 (34.7 ps) to pb_out_ctrl[6], which
+arrives at 603.7 ps against 850.1 ps required. The flow's -1.3 ps of hold
+with the committed tree scripts is on scan_in[4] to u_tile_r1_c0/scan_in[0]
+and is met at sign-off. The -3.3 ps at sign-off with the scripts being
+edited is on u_seq.done_count_q[0] to u_regs.done_copy_q[0], the path that
+had 1.3 ps before. Both are hold margins of a few picoseconds, not pb_out
+paths.
+
+Not run or not checked:
+
+- scripts/pin_alignment.py checks a port only on a net from a tile pin
+  straight to the port, so it no longer sees the pb_out ports once each
+  passes through a buffer. They were checked instead by tracing each port
+  through its buffer to the tile pin on the routed database. The script
+  should follow one buffer to keep this check.
+- With the committed tree scripts the placement, macros, routing and clocks
+  sign-off checks pass. DRC, LVS, antenna, IR and the rest of sign-off were
+  not run on either copy, and no GDS was written.

@@ -186,7 +186,7 @@ def on_track(design, layer, axis, value):
     return False
 
 
-def check(lef, def_path, master, max_channel):
+def check(lef, def_path, master, max_channel, port_prefix="pb_out"):
     size, pins = read_lef(lef, master)
     design = read_def(def_path)
     units = design["units"]
@@ -281,13 +281,29 @@ def check(lef, def_path, master, max_channel):
             if found is not None:
                 failures.append(f"{tile}/{pin.name}: faces {found[0]} but drives no pin of it directly")
 
-    # Nets between a tile pin and a port, such as the passing bus out, go straight too.
+    # A tile pin and its port, such as the passing bus out, sit on one line,
+    # directly or through one buffer placed on that line.
+    net_of = {}
+    traced = set()
+    for net_name, members in design["nets"].items():
+        for member in members:
+            net_of[member] = net_name
     for net_name, members in design["nets"].items():
         ports = [name for inst, name in members if inst == "PIN"]
         cells = [(inst, name) for inst, name in members if inst != "PIN"]
-        if len(ports) != 1 or len(cells) != 1 or cells[0][0] not in tiles or ports[0] not in design["pins"]:
+        if len(ports) != 1 or len(cells) != 1 or ports[0] not in design["pins"]:
             continue
-        tile, name = cells[0]
+        inst, name = cells[0]
+        if inst not in tiles:
+            master = design["components"].get(inst, ("",))[0]
+            if not master.startswith("BUF"):
+                continue
+            before = design["nets"].get(net_of.get((inst, "A")), [])
+            sources = [(other, pin_name) for other, pin_name in before if other in tiles]
+            if len(before) != 2 or len(sources) != 1:
+                continue
+            inst, name = sources[0]
+        tile = inst
         pin = pins.get(name)
         side = edge(pin.rect, size) if pin else None
         if side not in ("N", "S"):
@@ -296,9 +312,13 @@ def check(lef, def_path, master, max_channel):
         _, x, y, orient = tiles[tile]
         here = placed_rect(pin.rect, size, x, y, orient, units)
         counts["port " + re.sub(r"\[\d+\]$", "", ports[0])] += 1
+        traced.add(ports[0])
         if (here[0] + here[2]) // 2 != (rect[0] + rect[2]) // 2 or layer != pin.layer:
             failures.append(f"{tile}/{name}: port {ports[0]} on {layer} at x {(rect[0] + rect[2]) / 2 / units:.3f} um, "
                             f"pin on {pin.layer} at {(here[0] + here[2]) / 2 / units:.3f} um")
+    for name in sorted(design["pins"]):
+        if name.startswith(port_prefix) and name not in traced:
+            failures.append(f"port {name}: not traced to a tile pin, directly or through one buffer")
     return failures, counts, checked
 
 

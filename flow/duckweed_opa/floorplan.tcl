@@ -63,15 +63,39 @@ set port_strip [dbu $port_strip]
 set margin [dbu $core_margin]
 set west_band [expr {$port_strip + $halo + $ram_w + $halo + $feeder_strip + $halo + $ram_w + $channel_x}]
 set north_band [expr {$halo + $ram_h + $halo + $tap_strip}]
-set array_x0 [snap_up [expr {$margin + $west_band}] $grid_x]
-set array_y0 [snap_up $margin $grid_y]
 
-# The core's edges fall on whole sites and rows, and the array's east edge
-# lies on or inside them.
+# Site and row height
 foreach lib [$db getLibs] {
     set site [$lib findSite $kit_site]
     if {$site ne "NULL"} break
 }
+set row_h [$site getHeight]
+
+# South strip
+# Each pb_out port gets a buffer in rows under tile row 1, on the line below
+# its tile pin. The pins are closer than a buffer is wide, so the strip takes
+# as many rows as it needs for each buffer to sit under its own pin.
+set port_buffer [$db findMaster [kit_cell $port_buffer_cell]]
+set pb_out_x {}
+foreach mterm [$tile getMTerms] {
+    if {[string match pb_out* [$mterm getName]]} { lappend pb_out_x [[$mterm getBBox] xMin] }
+}
+set pb_out_x [lsort -integer $pb_out_x]
+set pb_out_pitch [expr {[lindex $pb_out_x end] - [lindex $pb_out_x 0]}]
+for {set i 1} {$i < [llength $pb_out_x]} {incr i} {
+    set pb_out_pitch [expr {min($pb_out_pitch, [lindex $pb_out_x $i] - [lindex $pb_out_x [expr {$i - 1}]])}]
+}
+set south_rows [expr {int(ceil(double([$port_buffer getWidth]) / $pb_out_pitch))}]
+if {[llength $pb_out_x] * [$port_buffer getWidth] > $south_rows * $tile_w} {
+    error "floorplan: [llength $pb_out_x] port buffers do not fit in $south_rows rows under a tile"
+}
+set south_strip [expr {$south_rows * $row_h + $halo}]
+
+set array_x0 [snap_up [expr {$margin + $west_band}] $grid_x]
+set array_y0 [snap_up [expr {$margin + $south_strip}] $grid_y]
+
+# The core's edges fall on whole sites and rows, and the array's east edge
+# lies on or inside them.
 set core_w [snap_up [expr {$array_x0 + $array_w - $margin}] [$site getWidth]]
 set core_h [snap_up [expr {$array_y0 + $array_h + $north_band - $margin}] [$site getHeight]]
 set die_w [expr {$core_w + 2 * $margin}]
@@ -81,8 +105,8 @@ initialize_floorplan -site $kit_site \
     -die_area [list 0 0 [um $die_w] [um $die_h]] \
     -core_area [list [um $margin] [um $margin] [um [expr {$die_w - $margin}]] [um [expr {$die_h - $margin}]]]
 
-puts [format "floorplan: die %.3f x %.3f um, tile %.3f x %.3f um, channels %.3f and %.3f um, array at %.3f %.3f" \
-    [um $die_w] [um $die_h] [um $tile_w] [um $tile_h] [um $channel_x] [um $channel_y] [um $array_x0] [um $array_y0]]
+puts [format "floorplan: die %.3f x %.3f um, tile %.3f x %.3f um, channels %.3f and %.3f um, array at %.3f %.3f, %d rows under it" \
+    [um $die_w] [um $die_h] [um $tile_w] [um $tile_h] [um $channel_x] [um $channel_y] [um $array_x0] [um $array_y0] $south_rows]
 
 # Tile array
 # Row 0 is the north row and column 0 the west column, all unmirrored.
@@ -167,6 +191,22 @@ if {$ram_h + 2 * $halo > $tile_h + $channel_y} { error "floorplan: an x SRAM is 
 # which also clears the channels and the gap beside each row's east x SRAM
 # of taps and end caps.
 cut_rows -halo_width_x [um $halo] -halo_width_y [um $halo]
+
+# South strip rows
+# cut_rows also drops any strip of fewer than three rows between a macro's
+# halo and the core edge, which takes out the south strip although it clears
+# the halo of tile row 1. Its rows are laid again across the core here, and
+# the tap step keeps them only with a y halo that leaves three rows or more.
+if {$array_y0 - [dbu [lindex $tap_halo 1]] - $margin < 3 * $row_h} {
+    error "floorplan: a tap halo of [lindex $tap_halo 1] um in y drops the rows under the array"
+}
+foreach row [$block getRows] {
+    if {[[$row getBBox] yMax] <= $margin + $south_rows * $row_h} { odb::dbRow_destroy $row }
+}
+for {set i 0} {$i < $south_rows} {incr i} {
+    odb::dbRow_create $block south_row_$i $site $margin [expr {$margin + $i * $row_h}] \
+        [expr {$i % 2 ? "MX" : "R0"}] HORIZONTAL [expr {$core_w / [$site getWidth]}] [$site getWidth]
+}
 foreach row {0 1} {
     set y0 [tile_y $row]
     set y1 [expr {$y0 + $tile_h}]

@@ -6,12 +6,18 @@
 # between macros is narrower than that inside its halos.
 set channel_max 10.0
 set macro_halo {2.0 2.0}
+# The tap step cuts the rows again and drops a strip of fewer than three rows
+# between a halo and the core edge, so its y halo is smaller than the macros'
+# to keep the two rows under the array.
+set tap_halo {2.0 1.0}
 set tap_strip 14.0
 set feeder_strip 20.0
 set port_strip 16.0
 # 2.16 um is 40 sites and 8 rows, so the core starts on the site grid.
 set core_margin 2.16
 set tap_distance 25
+# The rows under tile row 1 are sized for one of these at each pb_out port.
+set port_buffer_cell BUFx2
 # Tiles and SRAMs take about 64% of the core, and the top's own cells, the tree
 # and hold repair must stay within the rest of this.
 set floorplan_utilization 0.72
