@@ -34,8 +34,18 @@ stage = "layout"
 reason = "scan flops, chains and lockup latches are added by the flow after synthesis"
 
 [[crossing]]
-scheme = "synchroniser"
+scheme = "reset"
 from = ["rst_n", "aresetn"]
 modes = ["func"]
 reason = "both resets are asynchronous at the ports and pass through a two-flop synchronizer of their own domain"
 
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers OKAY or SLVERR only, and both have bit 0 low"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]", "s_axi_wstrb[3]"]
+reason = "registers are word-addressed, so address bits 1:0 are ignored, and no register has a writable field in byte 3"
