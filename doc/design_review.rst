@@ -117,8 +117,8 @@ The testbench runs are selected by their plusarg.
        SS.
      - Port registers balanced into sign-off's window at every corner.
      - Run route_1e7a19a: the clock tree script finds every port register
-       group within 10.9 ps of its clock's mean at SS and 8.2 ps at FF.
-       Sign-off's clock check at the top is not run yet
+       group within 10.9 ps of its clock's mean at SS and 8.2 ps at FF, and
+       sign-off's clock check at the top passes at every corner
    * - SR-1
      - high
      - rst_n asserts asynchronously 100 ps before a clk edge. The
@@ -155,4 +155,7 @@ The testbench runs are selected by their plusarg.
      - Rule: the top's analysis loads every tile's supply connections with
        the tile power measured under the sustained workload, and fails if
        any opa_tile instance has no load.
-     - First full pass: static IR drop of the top with the tile loads
+     - Sign-off's IR-drop check of the top counts each tile at the
+       10.31 mW of its own run under the sustained workload and passes.
+       It feeds the grid over every M9 pin shape rather than at bump
+       sites, so the figure is optimistic

@@ -112,8 +112,13 @@ Test
 
 With test_mode = 1 and scan_en = 1, sixteen scan chains shift at 100 MHz on
 both clocks. Chains 0 to 7 run through the tile rows, 8 to 14 hold the top's
-clk flops and 15 its aclk flops. In functional use scan_en and test_mode must
-be held at 0.
+clk flops and 15 its aclk flops. A row chain passes the four tiles of its
+row, with a lockup latch at each tile's exit, and ends in one flop of the
+top beside the last tile, so its length is the tiles' flops plus one. The
+scan flops have an inverting output, so a chain inverts its data once per
+flop: a chain of odd length delivers the complement of what was shifted
+in. The chain lengths are in the flow's scan report of each level. In
+functional use scan_en and test_mode must be held at 0.
 
 Views handed over
 -----------------

@@ -762,8 +762,10 @@ of 65.664 x 64.800 um, which the tile's settings now fix. The array becomes
 is then shorter than two x SRAMs stacked (2 x 42 um plus their halo), so each
 row's pair stands side by side with the row's x feeder between them, and the
 west band widens to 85.4 um. The north band keeps one SRAM height plus its
-feeder logic. The die is 382.374 x 204.120 um, and the top's cells take 21%
-of the free core area. These figures replace the estimate above until RTL
+feeder logic. Two rows of cells run under tile row 1, for one buffer at
+each passing-bus output on the line of its tile pin. The die is
+382.374 x 206.550 um, and the top's cells take about 21% of the free core
+area. These figures replace the estimate above until RTL
 freeze, when the outline is fixed.
 
 Pins per tile edge are far below the track count. The north and south

@@ -134,6 +134,26 @@ Empty cells were not measured.
      - 0
      - 5,666
      - this table
+   * - route_dcbb649
+     - opa_tile
+     - routed, GDS, SIGNOFF PASS
+     - +2.2 (sign-off)
+     - 0
+     - +7.3 (sign-off)
+     - 0
+     - 0 (DRC deck: stock classes only)
+     - 2,354
+     - signoff/opa_tile.txt
+   * - route_dcbb649
+     - duckweed_opa
+     - routed, GDS, SIGNOFF PASS
+     - +39.4 (sign-off)
+     - 0
+     - +0.9 (sign-off)
+     - 0
+     - 0
+     - 5,747
+     - signoff/duckweed_opa.txt
 
 The hold figures before the clock tree come from the 50 ps neighbour lead
 on the tile's inputs and from the ports, and are left to hold repair after
@@ -148,3 +168,11 @@ the drain that a random power-up state trips at time zero (removed since),
 and the run record, which needs --record. The top's checks failed only
 the port-buffer item of electrical: 544 passing-bus outputs are driven
 straight from the tiles.
+
+Run route_dcbb649 is `make layout` at commit dcbb649, with two rows of
+cells under the tile array for the passing-bus output buffers and the reset
+bypass built from kit cells, followed by the whole sign-off run of each
+level with --record and the project's own checks (flat timing, clock tree,
+hold-buffer area, pin alignment, scan shift, reset). Both runs give
+SIGNOFF PASS; of the own checks only the clock-tree check misses, on the
+lead of three SRAM clocks.

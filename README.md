@@ -13,42 +13,44 @@ from north to south.
 
 ![Routed top level](runs/pictures/duckweed_opa_route.png)
 
-The picture is the routed top of run route_1e7a19a, with the supply straps
+The picture is the routed top of run route_dcbb649, with the supply straps
 left out: x SRAM pairs and drain SRAMs in the west band, y SRAMs in the north
 band, and the eight routed tiles in the south-east corner.
 
-**Status: not signed off.** Both levels run from RTL to routed layouts and
-GDS at full size. The tile's whole sign-off run gives SIGNOFF FAIL on its
-gate-level simulation (since mended in the RTL, not yet rerun) and on the
-missing run record; the top's whole sign-off run has not been made. The
-open items stand in `signoff/pending`.
+**Status: not signed off.** Both levels give SIGNOFF PASS in their whole
+sign-off runs on the routed layouts of commit dcbb649 (excerpts in
+`runs/signoff/`), and the project's own checks pass except the clock-tree
+check at the top, where three of the ten SRAM clocks miss their lead. That
+miss stands in `signoff/pending`, so the design is not signed off until it
+is mended.
 
 ## Targets and results
 
-Figures are from run route_1e7a19a (commit 1e7a19a) unless a row says
-otherwise. Timing is with extracted parasitics, 5% OCV and the specified
+Figures are from run route_dcbb649, which is `make layout` at commit
+dcbb649 followed by the whole sign-off run of each level and the project's
+own checks. Timing is with extracted parasitics, 5% OCV and the specified
 uncertainty; figures that rest on the SRAMs' typical-only view are
 estimates.
 
 | Target | Limit | Tile | Top | Source |
 |---|---|---|---|---|
-| Setup at SS | 904 ps, no negative slack | +2.2 ps | +44.6 ps | sign-off slack check |
-| Hold at SS and FF | no negative slack | +7.3 ps | +1.3 ps | sign-off slack check |
-| Flat timing, every neighbour path | setup and hold met at SS and FF | all 63 groups met | | `make flat` |
-| Tile-to-tile pins on matching tracks | every net | 1,970 of 1,970 nets | | `scripts/pin_alignment.py` |
+| Setup, every mode and corner | 904 ps, no negative slack | +2.2 ps | +39.4 ps | sign-off slack |
+| Hold, every mode and corner | no negative slack | +7.3 ps | +0.9 ps | sign-off slack |
+| Flat timing, every neighbour path | setup and hold met at SS and FF | all 63 path groups met (worst hold +1.8 ps at FF) | | `make flat` |
+| Tile-to-tile pins on matching tracks | every net | 1,970 of 1,970 nets, and all 544 passing-bus ports under their pins | | `make pin-alignment` |
 | Throughput | at most 2.00 cycles per update | 2.00 at K = 8, K = 256 and over 300 tiles | | testbench |
-| Insertion delay at SS | at most 646 ps | | 426 ps | `make clock-skew` |
-| Skew across the hierarchy at SS | at most 120 ps | | 59 ps | `make clock-skew` |
+| Insertion delay | at most 646 ps | | 404 ps at SS, 250 ps at FF | `make clock-skew` |
+| Skew across the hierarchy | at most 120 ps | | 51 ps at SS, 37 ps at FF | `make clock-skew` |
 | Neighbouring tile clock pins | within 20 ps at SS and FF | | 1.5 ps | `make clock-skew` |
-| SRAM clock lead | about 40 ps | | 14.3 to 50 ps, u_ybuf_3 -7.5 ps (open) | `make clock-skew` |
-| Port registers | within 30 ps of the mean | | 10.9 ps | `make clock-skew` |
-| Hold-buffer area | under 7% of cell area | 4.5% | 5.6% | `make hold-buffers` |
+| SRAM clock lead | about 40 ps (25 to 55 at SS) | | 29 to 42 ps at seven SRAMs; 16.1, 18.9 and -22.3 ps at three (open) | `make clock-skew` |
+| Port registers | within 30 ps of the mean at every corner | | 13.5 ps | `make clock-skew`, sign-off clocks |
+| Hold-buffer area | under 7% of cell area | 4.9% | 5.4% | `make hold-buffers` |
 | SLVT share | at most 32% of cells | 10.6% (placed) | 4.6% (placed) | `make flow-check` |
 | Channels | at most 10 um | 9.984 um | | floorplan |
 | Tile utilization | 64% at RTL freeze | 60.1% routed (outline not frozen) | | final report |
-| IR drop | 1% tile, 2% top | 1% check passed | not run | sign-off ir check |
-| DRC and LVS | no class beyond a stock block's | passed | not run | sign-off |
-| Cells | about 37,000 a tile, 32,000 top's own | 14,683 (synthesis), 17,278 routed | 29,695 (synthesis) | synthesis |
+| IR drop | 1% tile, 2% top | passes | passes, grid fed over every M9 strap | sign-off ir |
+| DRC and LVS | no class beyond a stock block's | pass | pass | sign-off |
+| Cells | about 37,000 a tile, 32,000 top's own | 14,683 (synthesis), 17,278 routed | 30,433 (synthesis) | synthesis |
 
 The tile came out at 44% of its cell estimate; the specification, section
 "Size", says why.
@@ -64,21 +66,19 @@ in `tb/pending` and `signoff/pending`.
 ## What is closed and what is open
 
 Closed: the specification and interface document, the reference model and
-its tests, the full RTL of both levels, the testbench (all 11 runs pass,
-coverage passes at the tile), mutants at both levels, constraints for both
-modes at both levels, synthesis, scan insertion and stitching, floorplan,
-power grid, placement, clock trees, routing, extraction and GDS at full
-size, the tile's routed views, the equivalence of both routed netlists with
-the RTL, the scan shift and four-state reset simulations, flat timing, the
-hold-buffer area and the tile's whole sign-off run apart from the two items
-above.
+its tests, the full RTL of both levels, the testbench (all 11 runs pass),
+coverage and mutants at both levels, constraints for both modes at both
+levels, synthesis, scan insertion and stitching, floorplan, power grid,
+placement, clock trees, routing, extraction, GDS and hand-off views at full
+size (`make handoff`), the equivalence of both routed netlists with the
+RTL, the scan shift and four-state reset simulations, flat timing, pin
+alignment, the hold-buffer area, and the whole sign-off runs of both levels.
 
-Open (each in `signoff/pending` with its figure): the SRAM clock leads and
-the aclk registers' offset from clk at the top, and a buffer at each of the
-544 passing-bus outputs, which needs a row of cells under the tile array.
-Not done yet: the top's whole sign-off run (power, IR drop, DRC, LVS,
-gate-level simulation, coverage), the sign-off run records, the hand-off
-views of the top, and RTL freeze.
+Open: the SRAM clock lead at three of the ten SRAMs (listed in
+`signoff/pending`), an IR-drop analysis fed at modelled bump sites instead
+of over every M9 strap, and RTL freeze with the outline fixed. The top
+dissipates 162.5 mW on the sustained workload (sign-off power check), with
+each tile at 10.3 mW.
 
 ## Building and testing
 
