@@ -1,59 +1,60 @@
-# Input port buffers
+# Port buffers
 #
-# Sign-off wants a buffer between each input port and any logic it meets.
-# An input that reaches only buffers, delay cells or inverters keeps its
-# net as it is, and every other input gets a buffer at its pin, unless its
-# net is marked dont_touch.
+# Sign-off wants a buffer between each switching port and the logic behind
+# it. An input that reaches only buffers, delay cells or inverters keeps its
+# net, and so does an output driven by a register or a buffer. Every other
+# port gets a buffer at its pin (a gate or a hardened block's pin then sees a
+# cell of known strength), unless its net is marked dont_touch.
+
+# One buffer at the port's pin, on the port's whole net
+proc buffer_port {bterm cell buffer_name net_name} {
+    set net [$bterm getNet]
+    if {[$net isDoNotTouch]} {
+        puts "port buffers: [$bterm getName] is on a net kept as it is, and stays unbuffered"
+        return 0
+    }
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    lassign [$bterm getFirstPinLocation] found x y
+    insert_buffer -buffer_cell $cell -net [$net getName] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name $buffer_name -net_name $net_name
+    return 1
+}
+
+# The signal ports of one direction
+proc signal_ports {direction} {
+    set found {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {[$bterm getIoType] eq $direction && $net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            lappend found $bterm
+        }
+    }
+    return $found
+}
 
 proc buffer_input_ports {cell} {
-    set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
     set count 0
-    foreach bterm [$block getBTerms] {
-        set net [$bterm getNet]
-        if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-            continue
-        }
+    foreach bterm [signal_ports INPUT] {
         set logic 0
-        foreach iterm [$net getITerms] {
+        foreach iterm [[$bterm getNet] getITerms] {
             if {[$iterm isInputSignal] && ![regexp {^(BUF|HB|INV)} [[[$iterm getInst] getMaster] getName]]} {
                 set logic 1
             }
         }
-        if {!$logic} {
-            continue
+        if {$logic} {
+            incr count [buffer_port $bterm $cell port_buffer port_net]
         }
-        if {[$net isDoNotTouch]} {
-            puts "port buffers: [$bterm getName] is on a net kept as it is, and stays unbuffered"
-            continue
-        }
-        lassign [$bterm getFirstPinLocation] found x y
-        insert_buffer -buffer_cell $cell -net [$net getName] \
-            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-            -buffer_name port_buffer -net_name port_net
-        incr count
     }
     puts "port buffers: $count inputs buffered"
     return $count
 }
 
-# Output port buffers
-#
-# An output driven by a register or a buffer keeps its net. Any other driver
-# (a gate or a hardened block's pin) gets a buffer at the port, so that the
-# port sees a cell of known strength.
-
 proc buffer_output_ports {cell} {
-    set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
     set count 0
-    foreach bterm [$block getBTerms] {
-        set net [$bterm getNet]
-        if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-            continue
-        }
+    foreach bterm [signal_ports OUTPUT] {
         set driver ""
-        foreach iterm [$net getITerms] {
+        foreach iterm [[$bterm getNet] getITerms] {
             if {[$iterm isOutputSignal]} {
                 set driver [[$iterm getInst] getMaster]
             }
@@ -61,15 +62,7 @@ proc buffer_output_ports {cell} {
         if {$driver eq "" || ([$driver getType] eq "CORE" && [regexp {^(BUF|HB|DFF|SDF|DLL|DHL)} [$driver getName]])} {
             continue
         }
-        if {[$net isDoNotTouch]} {
-            puts "port buffers: [$bterm getName] is on a net kept as it is, and stays unbuffered"
-            continue
-        }
-        lassign [$bterm getFirstPinLocation] found x y
-        insert_buffer -buffer_cell $cell -net [$net getName] \
-            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-            -buffer_name port_out_buffer -net_name port_out_net
-        incr count
+        incr count [buffer_port $bterm $cell port_out_buffer port_out_net]
     }
     puts "port buffers: $count outputs buffered"
     return $count
