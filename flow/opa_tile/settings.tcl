@@ -12,11 +12,10 @@ set floorplan_aspect 1.0
 set die_grid {1.728 4.32}
 set core_margin {1.296 1.08}
 
-# Fixed from the first full synthesis, 2,051 um2 of cells: a core of
-# 2051 x 1.2 / 0.64 = 3,846 um2, 62.0 um square, and a die of 62.0 um plus
-# the margins snapped up to the grid. Left unset, the floorplan derives it
-# from the netlist in the same way.
-set die_size {65.664 64.800}
+# Fixed at RTL freeze from the routed tile before it (run route_dcbb649):
+# 2,374 um2 of placed cells at 64% is a core of 3,710 um2. The core keeps its
+# 62.64 um height, and its width of 59.2 um snaps up to 36 grid steps.
+set die_size {62.208 64.800}
 set tap_distance 25
 
 # pins
