@@ -112,7 +112,7 @@ $(2)/4_place.odb: $(2)/stamps/4_place
 $(2)/stamps/5_cts: FORCE | $(2)/4_place.odb
 	$$(call content_stamp,$(2)/4_place.odb $$($(1)_LEVEL_INPUTS) $$($(1)_MACRO_LIBS_FAST) \
 	    flow/common/cts.tcl flow/common/corner_report.tcl flow/common/port_buffers.tcl \
-	    $$(wildcard $$($(1)_FLOW_DIR)/cts.tcl $$($(1)_FLOW_DIR)/cts_post.tcl),$$(TOOL_VERSIONS) $$(THREADS))
+	    $$(wildcard $$($(1)_FLOW_DIR)/cts.tcl $$($(1)_FLOW_DIR)/cts_post.tcl $$($(1)_FLOW_DIR)/clock_procs.tcl),$$(TOOL_VERSIONS) $$(THREADS))
 
 $(2)/5_cts.odb: $(2)/stamps/5_cts
 	$$(call run_stage,$(1),$(2),cts,5_cts)
@@ -120,7 +120,8 @@ $(2)/5_cts.odb: $(2)/stamps/5_cts
 # global route and repair, fill, detailed route
 $(2)/stamps/6_route: FORCE | $(2)/5_cts.odb
 	$$(call content_stamp,$(2)/5_cts.odb $$($(1)_LEVEL_INPUTS) $$($(1)_MACRO_LIBS_FAST) \
-	    flow/common/route.tcl flow/common/corner_report.tcl flow/common/port_buffers.tcl,$$(TOOL_VERSIONS) $$(THREADS))
+	    flow/common/route.tcl flow/common/route_checks.tcl flow/common/corner_report.tcl \
+	    flow/common/port_buffers.tcl,$$(TOOL_VERSIONS) $$(THREADS))
 
 $(2)/6_route.odb: $(2)/stamps/6_route
 	$$(call run_stage,$(1),$(2),route,6_route)

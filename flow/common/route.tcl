@@ -6,16 +6,14 @@ set ::clock_tree_built 1
 source flow/common/load.tcl
 source flow/common/corner_report.tcl
 source flow/common/port_buffers.tcl
+source flow/common/route_checks.tcl
 
 # settings and their defaults
 foreach {name value} {
-    route_layer_adjustments {M2 0.5 M3 0.4 M4 0.2 M5 0.15 M6 0.15 M7 0.15}
     route_repair 1
     route_setup_margin 0
     route_hold_margin 0
-    route_iterations 64
     antenna_diode ""
-    fill_cells {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10}
     port_buffer_cell BUFx2
 } {
     if {![info exists $name]} {
@@ -24,16 +22,7 @@ foreach {name value} {
 }
 set_thread_count $::env(THREADS)
 
-set_routing_layers -signal $routing_layers -clock $clock_routing_layers
-set top_layer [lindex [split $routing_layers -] 1]
-set tech [ord::get_db_tech]
-set top_level [[$tech findLayer $top_layer] getRoutingLevel]
-foreach {layer adjustment} $route_layer_adjustments {
-    set found [$tech findLayer $layer]
-    if {$found ne "NULL" && [$found getRoutingLevel] <= $top_level} {
-        set_global_routing_layer_adjustment $layer $adjustment
-    }
-}
+routing_setup
 
 # Repair may have taken out a port buffer, which goes back in here.
 if {[buffer_input_ports [kit_cell $port_buffer_cell]] + [buffer_output_ports [kit_cell $port_buffer_cell]]} {
@@ -68,42 +57,16 @@ if {$antenna_count > 0 && $antenna_diode ne ""} {
 }
 
 # Fill and decap go in ahead of detailed routing, which then routes
-# around their pins and stays clean. Each flavour's gaps take its own fill.
-set fill_masters {}
-foreach flavour $kit_flavours {
-    foreach cell $fill_cells {
-        lappend fill_masters ${cell}_ASAP7_75t_[kit_tag $flavour]
-    }
-}
-filler_placement $fill_masters
+# around their pins and stays clean.
+filler_placement [fill_masters]
 global_connect
 check_placement -verbose
 
 # detailed route
 detailed_route -output_drc $build_dir/reports/6_route_drc.rpt -droute_end_iter $route_iterations
-drt::check_drc -output_file $build_dir/reports/6_route_drc_check.rpt
-set stream [open $build_dir/reports/6_route_drc_check.rpt r]
-set drc_text [read $stream]
-close $stream
-set violations [regexp -all -line {^\s*violation type} $drc_text]
-if {$violations == 0 && [string trim $drc_text] ne ""} {
-    error "route: the checker's report holds no violation that this script can count"
-}
+set violations [drc_violations $build_dir/reports/6_route_drc_check.rpt]
 set antenna_routed [check_antennas -report_file $build_dir/reports/6_route_antenna.txt]
-
-# nets with pins but no wire
-set unrouted {}
-foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-        continue
-    }
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
-        continue
-    }
-    if {[$net getWire] eq "NULL"} {
-        lappend unrouted [$net getName]
-    }
-}
+set unrouted [unrouted_nets]
 
 # A failed route is kept under its own name, so that make never takes it
 # for a finished stage.
