@@ -93,7 +93,7 @@ class Level:
                         found.append(("block", name, pin, inverted, latches))
                 elif base.startswith(("BUF", "HB")):
                     pending.append((self.output_net(name, "Y"), inverted, latches))
-                elif base.startswith("INV"):
+                elif base.startswith(("INV", "CKINV")):
                     pending.append((self.output_net(name, "Y"), inverted ^ 1, latches))
                 elif base.startswith("DLL") and pin == "D":
                     pending.append((self.output_net(name, "Q"), inverted, latches + 1))
