@@ -23,7 +23,7 @@ TILE_VIEWS = build/opa_tile/views
 # tile
 opa_tile_RTL = $(TILE_RTL)
 opa_tile_SDC = constraints/opa_tile.func.sdc
-opa_tile_ABSTRACT_SOURCE = 6_route
+opa_tile_ABSTRACT_SOURCE = 6_eco
 $(eval $(call flow_level,opa_tile,build/opa_tile))
 
 # top, with the placed tile's views
@@ -37,7 +37,7 @@ duckweed_opa_MACRO_LIBS_TYPICAL = $(SRAM_LIB) $(TILE_VIEWS)/opa_tile_typical.lib
 duckweed_opa_MACRO_GDS = build/opa_tile/7_final.gds
 duckweed_opa_DEPENDS = $(TILE_VIEWS)/opa_tile.lef $(TILE_VIEWS)/opa_tile_slow.lib \
     $(TILE_VIEWS)/opa_tile_fast.lib $(TILE_VIEWS)/opa_tile_typical.lib
-duckweed_opa_ABSTRACT_SOURCE = 6_route
+duckweed_opa_ABSTRACT_SOURCE = 6_eco
 $(eval $(call flow_level,duckweed_opa,build/duckweed_opa))
 
 LEVELS = opa_tile duckweed_opa
@@ -78,13 +78,13 @@ layout-signoff: layout
 	signoff run signoff/duckweed_opa.toml --only $(LAYOUT_CHECKS) --out build/signoff/duckweed_opa.layout -j $(THREADS)
 
 # equivalence of the routed netlists with the RTL
-$(eval $(call equiv_level,opa_tile,build/opa_tile,6_route,clk,scan_en=0))
-$(eval $(call equiv_level,duckweed_opa,build/duckweed_opa,6_route,clk aclk,scan_en=0 test_mode=0))
+$(eval $(call equiv_level,opa_tile,build/opa_tile,6_eco,clk,scan_en=0))
+$(eval $(call equiv_level,duckweed_opa,build/duckweed_opa,6_eco,clk aclk,scan_en=0 test_mode=0))
 
 equiv: opa_tile-equiv duckweed_opa-equiv
 
 # own checks on the layouts: scan shift, four-state reset, hold-buffer area
-CHECK_STAGE ?= 6_route
+CHECK_STAGE ?= 6_eco
 TILE_NETLIST = build/opa_tile/$(CHECK_STAGE).v
 TOP_NETLIST = build/duckweed_opa/$(CHECK_STAGE).v
 
@@ -137,7 +137,7 @@ HANDOFF = build/handoff
 handoff: layout opa_tile-views duckweed_opa-views
 	$(foreach level,$(LEVELS),mkdir -p $(HANDOFF)/$(level) && \
 	    cp build/$(level)/7_final.gds $(HANDOFF)/$(level)/$(level).gds && \
-	    cp build/$(level)/6_route.v $(HANDOFF)/$(level)/$(level).v && \
+	    cp build/$(level)/6_eco.v $(HANDOFF)/$(level)/$(level).v && \
 	    cp build/$(level)/views/$(level).lef build/$(level)/views/$(level)_*.lib $(HANDOFF)/$(level)/ && \
 	    cp build/$(level)/spef/*.spef constraints/$(level).*.sdc $(HANDOFF)/$(level)/ &&) true
 	@ls -R $(HANDOFF)

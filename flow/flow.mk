@@ -126,9 +126,18 @@ $(2)/stamps/6_route: FORCE | $(2)/5_cts.odb
 $(2)/6_route.odb: $(2)/stamps/6_route
 	$$(call run_stage,$(1),$(2),route,6_route)
 
-# extraction, parasitics by corner and the final timing reports
-$(2)/stamps/7_final: FORCE | $(2)/6_route.odb
+# fixes on the routed layout, where the level has its own
+$(2)/stamps/6_eco: FORCE | $(2)/6_route.odb
 	$$(call content_stamp,$(2)/6_route.odb $$($(1)_LEVEL_INPUTS) $$($(1)_MACRO_LIBS_FAST) \
+	    flow/common/eco.tcl flow/common/route_checks.tcl flow/common/corner_report.tcl \
+	    $$(wildcard $$($(1)_FLOW_DIR)/eco.tcl $$($(1)_FLOW_DIR)/clock_procs.tcl),$$(TOOL_VERSIONS) $$(THREADS))
+
+$(2)/6_eco.odb: $(2)/stamps/6_eco
+	$$(call run_stage,$(1),$(2),eco,6_eco)
+
+# extraction, parasitics by corner and the final timing reports
+$(2)/stamps/7_final: FORCE | $(2)/6_eco.odb
+	$$(call content_stamp,$(2)/6_eco.odb $$($(1)_LEVEL_INPUTS) $$($(1)_MACRO_LIBS_FAST) \
 	    flow/common/final.tcl flow/common/corner_report.tcl,$$(TOOL_VERSIONS))
 
 $(2)/spef/$(1)_slow.spef: $(2)/stamps/7_final
@@ -137,12 +146,12 @@ $(2)/spef/$(1)_slow.spef: $(2)/stamps/7_final
 $(2)/spef/$(1)_fast.spef: $(2)/spef/$(1)_slow.spef ;
 
 # GDS of the routed layout, with the kit's cells and the macros' layouts
-$(2)/stamps/gds: FORCE | $(2)/6_route.odb $$($(1)_MACRO_GDS)
-	$$(call content_stamp,$(2)/6_route.def $$(KIT_TECH) $$(KIT_LEFS) $$(KIT_GDS) $$($(1)_MACRO_LEFS) \
+$(2)/stamps/gds: FORCE | $(2)/6_eco.odb $$($(1)_MACRO_GDS)
+	$$(call content_stamp,$(2)/6_eco.def $$(KIT_TECH) $$(KIT_LEFS) $$(KIT_GDS) $$($(1)_MACRO_LEFS) \
 	    $$($(1)_MACRO_GDS) scripts/gds_merge.py,$$($(1)_GDS_ALLOW_EMPTY))
 
 $(2)/7_final.gds: $(2)/stamps/gds
-	$$(PYTHON_EXE) scripts/gds_merge.py --def $(2)/6_route.def --top $(1) --tech $$(KIT_TECH) \
+	$$(PYTHON_EXE) scripts/gds_merge.py --def $(2)/6_eco.def --top $(1) --tech $$(KIT_TECH) \
 	    $$(foreach lef,$$(KIT_LEFS) $$($(1)_MACRO_LEFS),--lef $$(lef)) \
 	    $$(foreach gds,$$(KIT_GDS) $$($(1)_MACRO_GDS),--gds $$(gds)) \
 	    --allow-empty '$$($(1)_GDS_ALLOW_EMPTY)' --out $$@ > $(2)/logs/7_gds.log 2>&1 \
@@ -154,8 +163,10 @@ $(2)/3_pdn.def: $(2)/3_pdn.odb ;
 $(2)/4_place.def: $(2)/4_place.odb ;
 $(2)/5_cts.def: $(2)/5_cts.odb ;
 $(2)/6_route.def: $(2)/6_route.odb ;
+$(2)/6_eco.def: $(2)/6_eco.odb ;
 $(2)/5_cts.v: $(2)/5_cts.odb ;
 $(2)/6_route.v: $(2)/6_route.odb ;
+$(2)/6_eco.v: $(2)/6_eco.odb ;
 
 # abstract views
 $(2)/stamps/views: FORCE | $(2)/$$($(1)_ABSTRACT_SOURCE).odb
@@ -170,7 +181,7 @@ $(2)/views/$(1)_%.lib: $(2)/stamps/views
 
 # targets by name
 .PHONY: $(notdir $(2))-synth $(notdir $(2))-floorplan $(notdir $(2))-pdn $(notdir $(2))-place \
-    $(notdir $(2))-cts $(notdir $(2))-route $(notdir $(2))-final \
+    $(notdir $(2))-cts $(notdir $(2))-route $(notdir $(2))-eco $(notdir $(2))-final \
     $(notdir $(2))-views $(notdir $(2))-check $(notdir $(2))-early
 $(notdir $(2))-synth: $(2)/1_synth.v
 $(notdir $(2))-floorplan: $(2)/2_floorplan.odb
@@ -178,6 +189,7 @@ $(notdir $(2))-pdn: $(2)/3_pdn.odb
 $(notdir $(2))-place: $(2)/4_place.odb
 $(notdir $(2))-cts: $(2)/5_cts.odb
 $(notdir $(2))-route: $(2)/6_route.odb
+$(notdir $(2))-eco: $(2)/6_eco.odb
 $(notdir $(2))-final: $(foreach corner,$(FINAL_CORNERS),$(2)/spef/$(1)_$(corner).spef) $(2)/7_final.gds
 $(notdir $(2))-views: $(2)/views/$(1).lef $(foreach corner,$(VIEW_CORNERS),$(2)/views/$(1)_$(corner).lib)
 $(notdir $(2))-check: $(2)/4_place.def

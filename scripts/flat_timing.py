@@ -20,7 +20,7 @@ def snapshot(build, stages, corners, inputs):
     wanted = []
     for level, stage in stages.items():
         wanted += [f"{level}/{stage}.v", f"{level}/{stage}.def"]
-        if stage == "6_route":
+        if stage == "6_eco":
             wanted += [os.path.relpath(path, build) for path in glob.glob(f"{build}/{level}/spef/{level}_*.spef")]
     wanted.append(f"{BLOCK}/views/{BLOCK}.lef")
     wanted += [f"{BLOCK}/views/{BLOCK}_{corner}.lib" for corner in corners]

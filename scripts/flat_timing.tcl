@@ -36,7 +36,7 @@ foreach level [list $top $block] {
     set level_stage [dict get $stages $level]
     set netlist $inputs/$level/$level_stage.v
     set spef $inputs/$level/spef/${level}_$corner.spef
-    if {$level_stage eq "6_route" && [file exists $spef] && [file mtime $spef] >= [file mtime $netlist]} {
+    if {$level_stage eq "6_eco" && [file exists $spef] && [file mtime $spef] >= [file mtime $netlist]} {
         dict set parasitics $level [list $spef "extracted, $spef"]
         continue
     }

@@ -6,7 +6,7 @@ related_clocks = [["clk", "aclk"]]
 
 [files]
 synth = "build/duckweed_opa/1_synth.v"
-def = "build/duckweed_opa/6_route.def"
+def = "build/duckweed_opa/6_eco.def"
 gds = "build/duckweed_opa/7_final.gds"
 
 [[mode]]

@@ -5,7 +5,7 @@ patience = 2
 
 [files]
 synth = "build/opa_tile/1_synth.v"
-def = "build/opa_tile/6_route.def"
+def = "build/opa_tile/6_eco.def"
 gds = "build/opa_tile/7_final.gds"
 
 # The tile is tested where it stands, so the top's SRAMs are in its bench.

@@ -1,6 +1,6 @@
 # Extraction and final timing of the routed level at the slow and fast corners
 
-set stage_input 6_route
+set stage_input 6_eco
 set load_corners {slow fast}
 set ::clock_tree_built 1
 source flow/common/load.tcl

@@ -110,3 +110,15 @@ set cts_hold_margin 4
 # extraction does, so those ends came out with up to 60 ps to spare once
 # routed.
 set route_hold_margin -0.5
+
+# routed-clock fixes
+# The tree's taps and pads are aimed on placement wires, which put it about
+# 11% late, so the SRAM leads and the aclk offset are trimmed once more on
+# extracted wires. The window keeps 5 ps inside the clock-tree check's
+# 25 to 55 ps at SS and 10 ps at FF, and aclk 8 ps inside its 20 ps.
+set eco_sram_lead {30.0 50.0}
+set eco_sram_lead_fast 15.0
+set eco_aclk_offset 12.0
+set eco_pad_delay 12.0
+set eco_rounds 4
+set eco_single_reach 80.0

@@ -1,0 +1,104 @@
+# Fixes on the routed layout: the level's own edits, then hold repair if
+# the edits left a miss. Each round is legalized, filled and routed again in
+# place, and timed on parasitics extracted afresh.
+
+set stage_input 6_route
+set load_corners {slow fast}
+set ::clock_tree_built 1
+source flow/common/load.tcl
+source flow/common/corner_report.tcl
+source flow/common/route_checks.tcl
+set_thread_count $::env(THREADS)
+routing_setup
+
+set ::eco_rounds_run 0
+
+# Extracted parasitics reach the timer only as SPEF read for each corner.
+proc eco_parasitics {} {
+    set spef $::build_dir/spef/$::design.eco.spef
+    file mkdir [file dirname $spef]
+    extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+    write_spef $spef
+    foreach load_corner $::load_corners {
+        read_spef -corner $load_corner $spef
+    }
+}
+
+# Cells that stood before a round stay where they are, so that only new
+# cells are legalized, and fill comes out of the way first.
+proc eco_begin {} {
+    remove_fillers
+    set ::eco_locked {}
+    set ::eco_masters [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set ::eco_masters [$inst getName] [[$inst getMaster] getName]
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend ::eco_locked [$inst getName]
+        }
+    }
+}
+
+# New cells and cells of a new size route their nets again, with the nets
+# that an edit named.
+proc eco_route {nets} {
+    set block [ord::get_db_block]
+    detailed_placement
+    foreach name $::eco_locked {
+        set inst [$block findInst $name]
+        if {$inst ne "NULL"} { $inst setPlacementStatus PLACED }
+    }
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $::eco_masters $name] && [dict get $::eco_masters $name] eq [[$inst getMaster] getName]} continue
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} { lappend nets [$iterm getNet] }
+        }
+    }
+    filler_placement [fill_masters]
+    global_connect
+    check_placement -verbose
+    set names [dict create]
+    foreach net $nets {
+        if {$net eq "NULL" || [dict exists $names [$net getName]]} continue
+        dict set names [$net getName] 1
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    incr ::eco_rounds_run
+    global_route
+    detailed_route -output_drc $::build_dir/reports/6_eco_drc.rpt -droute_end_iter $::route_iterations
+    set violations [drc_violations $::build_dir/reports/6_eco_drc_check.rpt]
+    set unrouted [unrouted_nets]
+    if {$violations != 0 || [llength $unrouted] != 0} {
+        save_stage 6_eco_failed
+        error "eco: $violations violations, [llength $unrouted] unrouted nets after round $::eco_rounds_run ([lrange $unrouted 0 9])"
+    }
+    puts "eco: round $::eco_rounds_run routed [dict size $names] nets again"
+    eco_parasitics
+}
+
+eco_parasitics
+report_corners 6_eco_start
+set hold_before [worst_slack -min]
+
+if {[file exists $flow_dir/eco.tcl]} {
+    source $flow_dir/eco.tcl
+}
+
+# hold repair, only for a miss that the edits made
+if {$::eco_rounds_run > 0 && [worst_slack -min] < min(0.0, $hold_before)} {
+    eco_begin
+    set cells_before [cell_names]
+    repair_timing -hold -hold_margin 0
+    report_added_cells [cell_names] $cells_before $build_dir/reports/6_eco_hold_cells.txt
+    eco_route {}
+}
+
+save_stage 6_eco
+report_corners 6_eco
+set summary [open $build_dir/reports/6_eco_summary.txt a]
+puts $summary "eco_rounds $::eco_rounds_run"
+puts $summary "router_violations [drc_violations $build_dir/reports/6_eco_drc_check.rpt]"
+puts $summary "antenna_violations [check_antennas -report_file $build_dir/reports/6_eco_antenna.txt]"
+puts $summary "unrouted_nets [llength [unrouted_nets]]"
+close $summary
