@@ -60,8 +60,8 @@ model-test: build/opa_tile/4_place.odb
 cases-check:
 	$(PYTHON) model/gen_cases.py --check
 
-# RTL, testbench and mutants by sign-off, both levels
-BENCH_CHECKS ?= lock,design,bench,mutants
+# RTL, testbench, coverage and mutants by sign-off, both levels
+BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 bench:
 	signoff run signoff/duckweed_opa.toml --only $(BENCH_CHECKS) --out build/signoff/duckweed_opa.bench -j $(THREADS)
 	signoff run signoff/opa_tile.toml --only $(BENCH_CHECKS) --out build/signoff/opa_tile.bench -j $(THREADS)

@@ -236,7 +236,9 @@ def check(arguments):
     report.item(not unknown, "masters", f"{len(unknown)} masters without a LEF" + (f" ({sorted(unknown)[:5]})" if unknown else ""))
     utilization = cell_area / core_area
     if "floorplan_utilization" in settings:
-        target = float(settings["floorplan_utilization"]) * (1 + float(settings.get("floorplan_growth", 0)))
+        # The outline is fixed, so the placed cells stay within the frozen
+        # figure; the tree and repair then add about five points.
+        target = float(settings["floorplan_utilization"])
         report.item(utilization <= target, "utilization",
                     f"{100 * utilization:.1f}% of a {core_area:.0f} um2 core, at most {100 * target:.1f}%")
     else:

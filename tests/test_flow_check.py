@@ -130,14 +130,14 @@ def def_text(scan_out_y=2412, second_flop="SDFHx1_ASAP7_75t_L", buffer="BUFx2_AS
 
 
 class FlowCheckTest(unittest.TestCase):
-    def run_check(self, text):
+    def run_check(self, text, settings=SETTINGS):
         with tempfile.TemporaryDirectory() as folder:
             os.mkdir(os.path.join(folder, "flow"))
             paths = {name: os.path.join(folder, name) for name in ("cells.lef", "block.def", "limits.toml")}
             open(paths["cells.lef"], "w").write(LEF)
             open(paths["block.def"], "w").write(text)
             open(paths["limits.toml"], "w").write(LIMITS)
-            open(os.path.join(folder, "flow", "settings.tcl"), "w").write(SETTINGS)
+            open(os.path.join(folder, "flow", "settings.tcl"), "w").write(settings)
             return subprocess.run(
                 [sys.executable, SCRIPT, "--level", "block", "--def", paths["block.def"],
                  "--flow", os.path.join(folder, "flow"), "--lef", paths["cells.lef"],
@@ -169,6 +169,12 @@ class FlowCheckTest(unittest.TestCase):
         result = self.run_check(def_text(buffer="BUFx2_ASAP7_75t_SL"))
         self.assertEqual(result.returncode, 1, result.stdout)
         self.assertIn("FAIL SLVT share", result.stdout)
+
+    def test_core_over_its_utilization_fails(self):
+        settings = SETTINGS.replace("set floorplan_utilization 0.64", "set floorplan_utilization 0.01")
+        result = self.run_check(def_text(), settings)
+        self.assertEqual(result.returncode, 1, result.stdout)
+        self.assertIn("FAIL utilization", result.stdout)
 
 
 if __name__ == "__main__":
