@@ -114,10 +114,12 @@ set route_hold_margin -0.5
 # routed-clock fixes
 # The tree's taps and pads are aimed on placement wires, which put it about
 # 11% late, so the SRAM leads and the aclk offset are trimmed once more on
-# extracted wires. The window keeps 5 ps inside the clock-tree check's
-# 25 to 55 ps at SS and 10 ps at FF, and aclk 8 ps inside its 20 ps.
-set eco_sram_lead {30.0 50.0}
-set eco_sram_lead_fast 15.0
+# extracted wires. The window keeps 3 ps inside the clock-tree check's
+# 25 to 55 ps at SS and 10 ps at FF, and aclk 8 ps inside its 20 ps. It is
+# wider than one pad (about 23 ps at SS), so that a lead never swings from
+# one side of it to the other.
+set eco_sram_lead {28.0 52.0}
+set eco_sram_lead_fast 13.0
 set eco_aclk_offset 12.0
 set eco_pad_delay 12.0
 set eco_rounds 4
