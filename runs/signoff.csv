@@ -14,15 +14,15 @@ duckweed_opa,synth_cells,30433
 duckweed_opa,timed_endpoints,35924
 duckweed_opa,wire_length_um,355079
 opa_tile,bench_cycles_per_update,2
-opa_tile,cell_area_um2,2354.07
-opa_tile,core_area_um2,3950.83
-opa_tile,die_area_um2,4255.03
+opa_tile,cell_area_um2,2345.05
+opa_tile,core_area_um2,3734.35
+opa_tile,die_area_um2,4031.08
 opa_tile,excepted_endpoints,0
 opa_tile,exceptions,4
-opa_tile,hold_slack_ns,0.007257
+opa_tile,hold_slack_ns,0.00764
 opa_tile,period_ns,0.904
-opa_tile,power_mw,10.3124
-opa_tile,setup_slack_ns,0.002226
+opa_tile,power_mw,10.261
+opa_tile,setup_slack_ns,0.008832
 opa_tile,synth_cells,14683
 opa_tile,timed_endpoints,8598
-opa_tile,wire_length_um,82026.2
+opa_tile,wire_length_um,84081
