@@ -131,6 +131,16 @@ pin-alignment:
 
 own-checks: layout pin-alignment scan-shift reset-xcheck hold-buffers clock-skew flat
 
+# the top's feed points at the chip's bump sites, from the routed top
+# The DEF is no prerequisite, so that a stale stamp never starts the layout here.
+BUMP_SITES = $(PYTHON) scripts/bump_sites.py --def build/duckweed_opa/6_route.def --out signoff/duckweed_opa.sources.toml
+.PHONY: bump-sites bump-sites-check
+bump-sites:
+	$(BUMP_SITES)
+
+bump-sites-check:
+	$(BUMP_SITES) --check
+
 # hand-off views of both levels: GDS, LEF, Liberty by corner, netlist, SPEF, SDC
 HANDOFF = build/handoff
 .PHONY: handoff signoff
@@ -145,6 +155,7 @@ handoff: layout opa_tile-views duckweed_opa-views
 # every level from its sources to GDS, the whole sign-off run of each, then
 # the project's own checks
 signoff: handoff
+	$(BUMP_SITES) --check
 	signoff run signoff/opa_tile.toml --out build/signoff/opa_tile -j $(THREADS)
 	signoff run signoff/duckweed_opa.toml --out build/signoff/duckweed_opa -j $(THREADS)
 	$(MAKE) --no-print-directory own-checks flow-check
