@@ -1,5 +1,5 @@
 # Duckweed-OPA top level: implementation side of the sign-off configuration
-include = "signoff/duckweed_opa.limits.toml"
+include = ["signoff/duckweed_opa.limits.toml", "signoff/duckweed_opa.sources.toml"]
 design = "designs/duckweed_opa.json"
 patience = 4
 related_clocks = [["clk", "aclk"]]
