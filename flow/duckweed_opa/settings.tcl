@@ -34,9 +34,13 @@ set pin_sides {
 set pin_pairs {pb_in_data pb_out_data pb_in_ctrl pb_out_ctrl}
 
 # power grid
+# Fed at the bumps alone, the M8 and M9 mesh spreads each bump's current over
+# 50 um, and M9 is thin (0.4 ohm a square). Straps of 1.6 um, 21.6 um apart
+# a net, dropped 4.2% there; at the 2 um maximum width and 7.2 um apart the
+# mesh has 3.75 times the metal.
 set strap_m7 {width 0.544 spacing 4.856 pitch 10.8 offset 2.0}
-set strap_m8 {width 1.6 spacing 9.2 pitch 21.6 offset 4.0}
-set strap_m9 {width 1.6 spacing 9.2 pitch 21.6 offset 4.0}
+set strap_m8 {width 2.0 spacing 1.6 pitch 7.2 offset 4.0}
+set strap_m9 {width 2.0 spacing 1.6 pitch 7.2 offset 4.0}
 set sram_m5 {width 0.12 spacing 0.072 pitch 2.16 offset 1.0}
 set sram_m6 {width 0.288 spacing 0.096 pitch 4.32 offset 1.0}
 
