@@ -133,7 +133,7 @@ own-checks: layout pin-alignment scan-shift reset-xcheck hold-buffers clock-skew
 
 # the top's feed points at the chip's bump sites, from the routed top
 # The DEF is no prerequisite, so that a stale stamp never starts the layout here.
-BUMP_SITES = $(PYTHON) scripts/bump_sites.py --def build/duckweed_opa/6_route.def --out signoff/duckweed_opa.sources.toml
+BUMP_SITES = $(PYTHON) scripts/bump_sites.py --def build/duckweed_opa/6_eco.def --out signoff/duckweed_opa.sources.toml
 .PHONY: bump-sites bump-sites-check
 bump-sites:
 	$(BUMP_SITES)
