@@ -100,12 +100,50 @@ reads nor changes it.
 Power
 -----
 
-The block has one supply, VDD and VSS, fed through its M9 mesh at the
-modelled bump sites. The static IR-drop limit of 3% a rail counts from the
-block's M9 supply pins to its cells. It is split 2% for the block's top
+The block has one supply, VDD and VSS, and is fed from flip-chip bumps
+that the chip places over it. The bumps land on the block's M9 mesh, whose
+straps run north to south, 1.6 um wide, with each net's straps 21.6 um
+apart. Counted from the die's west edge, the first VSS strap is centred at
+6.16 um and the first VDD strap at 16.96 um.
+
+The chip must provide this bump array over the block:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Item
+     - Requirement
+   * - Arrangement
+     - VDD and VSS alternate along every row and column (a checkerboard),
+       with a VDD bump at the south-west corner of the array
+   * - Pitch
+     - 50 um between neighbouring bumps in x and in y
+   * - Pad
+     - 25 x 25 um, joined over its whole area to every M9 strap of its own
+       net that lies fully under it
+   * - Extent
+     - as many columns and rows as fit with the whole pad on the die,
+       centred on the die
+
+For the routed die of 382.374 x 206.55 um this gives 8 columns and 4 rows,
+16 bumps a rail, with the south-west bump centred at (16.187, 28.275) um.
+
+A die this small would get only one or two bumps a rail from a C4 array at
+150 um or more, and the block's top metal is too thin to spread that, so
+we assume a fine-pitch array of copper pillars at 50 um, with pads of half
+the pitch as is usual for such arrays. A pad has to be at least one strap
+pitch plus one strap width wide (21.6 + 1.6 = 23.2 um) to cover a whole
+strap of its own net wherever the array falls on the block, and 25 um
+meets that. At the workload's 162.5 mW and 0.7 V each rail carries about
+232 mA, or 14.5 mA a bump.
+
+Sign-off feeds the top's grid at these pads, holding each covered strap at
+the supply over the length of the pad. The static IR-drop limit of 3% a
+rail counts from the pads to the cells. It is split 2% for the block's top
 level and 1% inside each tile, with each SRAM taken at 3 mW and the tiles
 loaded with the power measured under the sustained workload. The chip's
-own drop above the M9 pins is not part of this budget.
+own drop above the pads is not part of this budget.
 
 Test
 ----
