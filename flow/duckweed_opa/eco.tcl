@@ -197,10 +197,27 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
         if {[$iterm isInputSignal]} { set aclk_head [$iterm getInst] }
     }
     if {$aclk_head eq ""} { error "eco: the aclk port drives nothing" }
-    if {max($offset_slow, $offset_fast) > $eco_aclk_offset && [string match aclk_pad_* [$aclk_head getName]]} {
-        lappend edits [list aclk_unpad $aclk_head]
+    # An aclk pad and its hop move aclk by more than the window is wide, so
+    # a pad goes in or out only where that brings the worse corner closer.
+    set worst_now [expr {max(abs($offset_slow), abs($offset_fast))}]
+    set steps {}
+    if {[string match aclk_pad_* [$aclk_head getName]]} {
+        set next ""
+        foreach iterm [[[$aclk_head findITerm Y] getNet] getITerms] {
+            if {[$iterm isInputSignal]} { set next [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }
+        }
+        set steps [lmap scene {slow fast} { expr {[arrival $next $scene] - [arrival [$aclk_head getName]/A $scene]} }]
+        say [format "round %d: the first aclk pad and its hop take %.1f ps SS, %.1f ps FF" $round {*}$steps]
+    }
+    if {max($offset_slow, $offset_fast) > $eco_aclk_offset && [llength $steps]} {
+        set foreseen [expr {max(abs($offset_slow - [lindex $steps 0]), abs($offset_fast - [lindex $steps 1]))}]
+        if {$foreseen < $worst_now - 1.0} { lappend edits [list aclk_unpad $aclk_head] }
     } elseif {min($offset_slow, $offset_fast) < -$eco_aclk_offset} {
-        lappend edits [list aclk_pad $aclk_head]
+        set foreseen -1.0
+        if {[llength $steps]} {
+            set foreseen [expr {max(abs($offset_slow + [lindex $steps 0]), abs($offset_fast + [lindex $steps 1]))}]
+        }
+        if {$foreseen < $worst_now - 1.0} { lappend edits [list aclk_pad $aclk_head] }
     }
     if {![llength $edits]} break
     set taps [tree_taps]
