@@ -9,6 +9,9 @@ import re
 import sys
 import tomllib
 
+# Repair uses the clock-type inverters on data nets too.
+INVERTERS = ("INV", "CKINV")
+
 
 def tcl_words(text):
     """Split a Tcl list into its words; braced words keep their inner text."""
@@ -428,8 +431,8 @@ def check(arguments):
                     found.append((instance, pin))
                 continue
             master_name = design["components"][instance]["master"]
-            if pin == "A" and master_name.startswith(("BUF", "HB", "INV")) and depth < 32:
-                found += behind(net_of.get((instance, "Y")), depth + 1, inverted ^ master_name.startswith("INV"))
+            if pin == "A" and master_name.startswith(("BUF", "HB") + INVERTERS) and depth < 32:
+                found += behind(net_of.get((instance, "Y")), depth + 1, inverted ^ master_name.startswith(INVERTERS))
             elif not inverted:
                 found.append((instance, pin))
         return found
@@ -512,9 +515,9 @@ def check(arguments):
                 reached = inversions % 2 == 0
                 break
             source = driver.get(net)
-            if source is None or not design["components"][source]["master"].startswith(("BUF", "INV", "HB")):
+            if source is None or not design["components"][source]["master"].startswith(("BUF", "HB") + INVERTERS):
                 break
-            inversions += design["components"][source]["master"].startswith("INV")
+            inversions += design["components"][source]["master"].startswith(INVERTERS)
             net = net_of.get((source, "A"))
         if not reached:
             cut_off.append(unescape(name))
