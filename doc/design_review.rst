@@ -156,6 +156,7 @@ The testbench runs are selected by their plusarg.
        the tile power measured under the sustained workload, and fails if
        any opa_tile instance has no load.
      - Sign-off's IR-drop check of the top counts each tile at the
-       10.31 mW of its own run under the sustained workload and passes.
-       It feeds the grid over every M9 pin shape rather than at bump
-       sites, so the figure is optimistic
+       10.26 mW of its own run under the sustained workload. Fed at the
+       bump array of the integration notes, the top dropped 4.00% on VDD
+       and 4.19% on VSS (run ir_bumps_tiles); with the denser M8 and M9
+       mesh it drops 1.66% and 1.43% and passes (run final_79ba8e9)

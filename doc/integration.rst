@@ -1,9 +1,8 @@
 Duckweed-OPA integration notes
 ==============================
 
-Duckweed-OPA is a rectangular ASAP7 hard macro of about 460 x 260 um (first
-estimate, fixed at RTL freeze) that holds one complex FP32 outer-product
-engine. It uses metal up to M7 for signals and M8 and M9 for its power mesh.
+Duckweed-OPA is a rectangular ASAP7 hard macro of 368.550 x 206.550 um,
+fixed at RTL freeze, that holds one complex FP32 outer-product engine. It uses metal up to M7 for signals and M8 and M9 for its power mesh.
 Its behaviour at the ports and registers is given in the Duckweed-OPA
 interface document, and its design in the Duckweed-OPA specification. These
 notes cover what the chip has to provide around it.
@@ -102,9 +101,9 @@ Power
 
 The block has one supply, VDD and VSS, and is fed from flip-chip bumps
 that the chip places over it. The bumps land on the block's M9 mesh, whose
-straps run north to south, 1.6 um wide, with each net's straps 21.6 um
+straps run north to south, 2.0 um wide, with each net's straps 7.2 um
 apart. Counted from the die's west edge, the first VSS strap is centred at
-6.16 um and the first VDD strap at 16.96 um.
+6.16 um and the first VDD strap at 9.76 um.
 
 The chip must provide this bump array over the block:
 
@@ -126,17 +125,17 @@ The chip must provide this bump array over the block:
      - as many columns and rows as fit with the whole pad on the die,
        centred on the die
 
-For the routed die of 382.374 x 206.55 um this gives 8 columns and 4 rows,
-16 bumps a rail, with the south-west bump centred at (16.187, 28.275) um.
+For the die of 368.550 x 206.550 um this gives 7 columns and 4 rows, 14
+bumps a rail, with the south-west bump centred at (34.275, 28.275) um.
 
 A die this small would get only one or two bumps a rail from a C4 array at
 150 um or more, and the block's top metal is too thin to spread that, so
 we assume a fine-pitch array of copper pillars at 50 um, with pads of half
 the pitch as is usual for such arrays. A pad has to be at least one strap
-pitch plus one strap width wide (21.6 + 1.6 = 23.2 um) to cover a whole
-strap of its own net wherever the array falls on the block, and 25 um
-meets that. At the workload's 162.5 mW and 0.7 V each rail carries about
-232 mA, or 14.5 mA a bump.
+pitch plus one strap width wide (7.2 + 2.0 = 9.2 um) to cover a whole
+strap of its own net wherever the array falls on the block, and a 25 um
+pad covers three or four. At the workload's 162 mW and 0.7 V each rail
+carries about 231 mA, or 16.5 mA a bump.
 
 Sign-off feeds the top's grid at these pads, holding each covered strap at
 the supply over the length of the pad. The static IR-drop limit of 3% a

@@ -735,8 +735,8 @@ pin edge toward the logic it serves and away from the tiles' M4 pin faces.
 
 Tile. 37,000 cells at about 0.12 um2 are 4,440 um2. Adding 20% for scan,
 the clock tree and repair gives 5,330 um2, and at 64% utilization the tile
-needs 8,330 um2, about 91 x 91 um. We plan with 90 x 90 um, and the outline
-is fixed at RTL freeze.
+needs 8,330 um2, about 91 x 91 um. We planned with 90 x 90 um, and the
+outline was fixed at RTL freeze (below).
 
 Array. Four columns and three vertical channels of at most 10 um give
 4 x 91 + 3 x 10 = 394 um, and two rows with one horizontal channel give
@@ -756,17 +756,24 @@ edges for the edge rows and pins, gives a die of about 460 x 260 um.
 
 First placement. The first synthesis of the tile gave 16,123 cells and
 2,085 um2 (see "Size"), so the same rule of 20% on top of the cell area at
-64% gives 3,910 um2. Snapped to the placement sites and tracks this is a tile
-of 65.664 x 64.800 um, which the tile's settings now fix. The array becomes
-4 x 65.664 + 3 x 9.984 = 292.6 um by 2 x 64.8 + 9.984 = 139.6 um. A tile row
-is then shorter than two x SRAMs stacked (2 x 42 um plus their halo), so each
+64% gave a tile of 65.664 x 64.800 um. That tile routed at 60% utilization,
+because later syntheses were smaller and the tree and repair added less
+than 20%.
+
+RTL freeze. The outline is now fixed from the routed tile of run
+route_dcbb649, which placed 2,374 um2 of cells. At 64% that needs a core of
+3,710 um2. The core keeps its 62.64 um height (the die height of 64.8 um is
+a whole number of the 4.32 um steps that keep the west and east pins on M4
+tracks), and its width of 59.2 um snaps up to 36 steps of 1.728 um, so the
+tile is 62.208 x 64.800 um with a core of 59.616 x 62.640 um (3,734 um2).
+The frozen tile places 58.7% of its core and routes at 63.3%. The array is
+4 x 62.208 + 3 x 9.984 = 278.8 um by 2 x 64.8 + 9.984 = 139.6 um. A tile row
+is shorter than two x SRAMs stacked (2 x 42 um plus their halo), so each
 row's pair stands side by side with the row's x feeder between them, and the
-west band widens to 85.4 um. The north band keeps one SRAM height plus its
+west band is 85.4 um wide. The north band keeps one SRAM height plus its
 feeder logic. Two rows of cells run under tile row 1, for one buffer at
 each passing-bus output on the line of its tile pin. The die is
-382.374 x 206.550 um, and the top's cells take about 21% of the free core
-area. These figures replace the estimate above until RTL
-freeze, when the outline is fixed.
+368.550 x 206.550 um (76,124 um2), and the channels are 9.984 um wide.
 
 Pins per tile edge are far below the track count. The north and south
 edges each carry 233 pins (y broadcast and passing bus) on M5, which has
@@ -892,6 +899,20 @@ registers is 5% of the period or 30 ps on ASAP7, and the tree is built for
 30 ps. A project script measures each row of this table from flat timing
 at SS and FF.
 
+The tree stage aims the SRAM taps, the aclk pads and the tile trunk on
+placement wires, which put the tree about 11% later than extraction does.
+An SRAM tapped near the root loses less of that excess than the registers
+that drive it, so its lead comes out short once routed, and aclk, whose
+pads keep their delay, comes out late. The ECO stage on the routed top
+(6_eco) therefore measures each SRAM lead and the aclk offset again on
+extracted parasitics at SS and FF. It takes a pad out or puts one in at the
+head of an SRAM's clock chain, or moves the chain to an earlier ungated tree
+net, until each lead is 30 to 50 ps at SS and at least 15 ps at FF, and does
+the same with aclk's pads until aclk is within 12 ps of clk. Only the
+changed nets are routed again. These windows keep 5 ps and 8 ps inside the
+clock-tree check's limits, which are 25 to 55 ps at SS, at least 10 ps at FF
+and 20 ps for aclk.
+
 Hold repair may use the HB delay cells and buffers. Hold-buffer area is
 counted for each level and must stay under 7% of that level's cell area.
 The main consumers are the SRAM inputs, the scan shift paths, the tile
@@ -904,7 +925,12 @@ The static IR-drop limit of 3% a rail is shared between the levels, because
 their drops add at a tile's cells. The tile gets 1% from its M6 straps to
 its cells, and the top 2% from its supply to the tiles' straps and to its
 own cells. The top is fed at modelled bump sites on M9, not over each
-strap, and each SRAM is counted at 3 mW.
+strap, and each SRAM is counted at 3 mW. The bump array is the one that
+the integration notes require of the chip (50 um pitch, 25 um pads, VDD and
+VSS in a checkerboard). M9 is thin, so the mesh carries most of the drop
+between bumps. With 1.6 um straps 21.6 um apart a net the top dropped 4.2%,
+so M8 and M9 have straps of their maximum width of 2 um, 7.2 um apart a
+net, and the top then drops 1.66%.
 
 The top's analysis must load each tile's supply connections with the tile
 power measured under the sustained workload, taking the higher of the two
@@ -977,6 +1003,17 @@ top's own logic is within 8% of its estimate. Both levels stay far below the
 locked planned sizes (74,000 and 64,000 cells). Later syntheses of the tile,
 after RTL changes, gave 14,683 cells, and the runs record each count with
 its run.
+
+RTL freeze
+----------
+
+The RTL is frozen as it stands since commit dcbb649, with the tile outline
+fixed at 62.208 x 64.800 um (64% utilization, see "Floorplan") and the
+channels at 9.984 um. At freeze the benches cover 100% of the lines and
+branches of both levels, and sign-off passes at both levels (run
+freeze_13c6072 in the run records). Any later RTL change needs a reason from
+a report, a review or a failing test, and the change names it.
+
 Test plan
 ---------
 

@@ -154,6 +154,66 @@ Empty cells were not measured.
      - 0
      - 5,747
      - signoff/duckweed_opa.txt
+   * - ir_bumps_tiles
+     - duckweed_opa
+     - routed, power and IR at the bump array
+     -
+     -
+     -
+     -
+     -
+     - 5,747
+     - top_ir.rst
+   * - route_f83ccd4
+     - duckweed_opa
+     - routed, GDS, frozen tile outline
+     - +14.4 (flow)
+     - 0
+     - +2.6 (flow)
+     - 0
+     - 0
+     - 5,741
+     - freeze.rst
+   * - freeze_13c6072
+     - opa_tile
+     - routed, GDS, SIGNOFF PASS
+     - +8.8 (sign-off)
+     - 0
+     - +7.6 (sign-off)
+     - 0
+     - 0 (DRC deck: stock classes only)
+     - 2,345
+     - signoff/opa_tile.txt
+   * - freeze_13c6072
+     - duckweed_opa
+     - routed, GDS, after the ECO stage
+     - +23.8 (sign-off)
+     - 0
+     - +2.7 (sign-off)
+     - 0
+     - 0
+     - 5,747
+     - freeze.rst
+   * - grid_dea66a2
+     - duckweed_opa
+     - routed, GDS, power and IR at the bump array
+     - +16.5 (flow)
+     - 0
+     - +7.7 (flow)
+     - 0
+     - 0
+     -
+     - top_ir.rst
+   * - final_79ba8e9
+     - duckweed_opa
+     - routed, GDS, SIGNOFF PASS
+     - +26.7 (sign-off)
+     - 0
+     - +7.1 (sign-off)
+     - 0
+     - 0
+     - 5,801
+     - signoff/duckweed_opa.txt
 
 The hold figures before the clock tree come from the 50 ps neighbour lead
 on the tile's inputs and from the ports, and are left to hold repair after
@@ -176,3 +236,21 @@ level with --record and the project's own checks (flat timing, clock tree,
 hold-buffer area, pin alignment, scan shift, reset). Both runs give
 SIGNOFF PASS; of the own checks only the clock-tree check misses, on the
 lead of three SRAM clocks.
+
+Run ir_bumps_tiles feeds the routed top of run route_dcbb649 at the bump
+array that the integration notes require, in place of every M9 strap. The
+IR drop rose from 1.58% to 4.00% on VDD and from 1.37% to 4.19% on VSS,
+against 2%.
+
+Run route_f83ccd4 is `make layout` at commit f83ccd4, the first with the
+frozen tile outline (62.208 x 64.800 um). The top then missed the SRAM
+lead at two SRAMs and the aclk offset. Run freeze_13c6072 adds the ECO
+stage on the routed layouts; the tile's whole sign-off run with --record
+passes, and the top's layout and timing checks pass. Run grid_dea66a2 widens
+the top's M8 and M9 mesh to 2 um straps 7.2 um apart a net, which brings the
+drop at the bump array to 1.66% and 1.43%. Run final_79ba8e9 is `make
+layout` at commit 79ba8e9, the whole sign-off run of the top with --record,
+which passes, and the project's own checks, which all pass. The tile's
+layout is the same as in run freeze_13c6072. Cell areas come from sign-off's placement
+check, or from the flow's final report for run route_f83ccd4, and are left
+empty where neither was read.

@@ -1,18 +1,18 @@
 name,figure,value
 duckweed_opa,bench_cycles_per_update,2
-duckweed_opa,cell_area_um2,5752.61
-duckweed_opa,core_area_um2,76453.9
-duckweed_opa,die_area_um2,78979.3
+duckweed_opa,cell_area_um2,5801.06
+duckweed_opa,core_area_um2,73658.2
+duckweed_opa,die_area_um2,76124
 duckweed_opa,excepted_endpoints,6
 duckweed_opa,exceptions,5
-duckweed_opa,hold_slack_ns,0.000932
+duckweed_opa,hold_slack_ns,0.007148
 duckweed_opa,max_delays_ns,0.904
 duckweed_opa,period_ns,0.904
-duckweed_opa,power_mw,162.472
-duckweed_opa,setup_slack_ns,0.039445
-duckweed_opa,synth_cells,30433
+duckweed_opa,power_mw,161.963
+duckweed_opa,setup_slack_ns,0.02674
+duckweed_opa,synth_cells,30426
 duckweed_opa,timed_endpoints,35924
-duckweed_opa,wire_length_um,355079
+duckweed_opa,wire_length_um,348818
 opa_tile,bench_cycles_per_update,2
 opa_tile,cell_area_um2,2345.05
 opa_tile,core_area_um2,3734.35
