@@ -136,7 +136,7 @@ def render(die, columns, rows, points, pitch, pad):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--def", dest="def_path", default="build/duckweed_opa/6_route.def")
+    parser.add_argument("--def", dest="def_path", default="build/duckweed_opa/6_eco.def")
     parser.add_argument("--out", default="signoff/duckweed_opa.sources.toml")
     parser.add_argument("--pitch", type=float, default=BUMP_PITCH)
     parser.add_argument("--pad", type=float, default=BUMP_PAD)
