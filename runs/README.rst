@@ -214,6 +214,16 @@ Empty cells were not measured.
      - 0
      - 5,801
      - signoff/duckweed_opa.txt
+   * - release_e910861
+     - both
+     - make signoff from a clean checkout, SIGNOFF PASS at both levels
+     - +8.8, +26.7 (sign-off)
+     - 0
+     - +7.6, +7.1 (sign-off)
+     - 0
+     - 0
+     - 2,345, 5,801
+     - this table
 
 The hold figures before the clock tree come from the 50 ps neighbour lead
 on the tile's inputs and from the ports, and are left to hold repair after
@@ -254,3 +264,10 @@ which passes, and the project's own checks, which all pass. The tile's
 layout is the same as in run freeze_13c6072. Cell areas come from sign-off's placement
 check, or from the flow's final report for run route_f83ccd4, and are left
 empty where neither was read.
+
+Run release_e910861 is `make signoff THREADS=6` in a clean checkout of
+commit e910861. It rebuilt both levels to GDS and their views in 43
+minutes, with DEFs equal to those of runs freeze_13c6072 (tile) and
+final_79ba8e9 (top), and both whole sign-off runs, record check included,
+give SIGNOFF PASS. The own checks and the floorplan check that follow
+pass, with flat timing on the extracted SPEF of both levels.
