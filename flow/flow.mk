@@ -142,6 +142,7 @@ $(2)/stamps/7_final: FORCE | $(2)/6_eco.odb
 
 $(2)/spef/$(1)_slow.spef: $(2)/stamps/7_final
 	$$(call run_stage,$(1),$(2),final,7_final)
+	sha256sum $(2)/6_eco.v > $(2)/spef/$(1).netlist.sha256
 
 $(2)/spef/$(1)_fast.spef: $(2)/spef/$(1)_slow.spef ;
 

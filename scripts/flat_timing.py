@@ -3,7 +3,7 @@
 
 import argparse
 import concurrent.futures
-import glob
+import hashlib
 import os
 import shlex
 import shutil
@@ -21,7 +21,17 @@ def snapshot(build, stages, corners, inputs):
     for level, stage in stages.items():
         wanted += [f"{level}/{stage}.v", f"{level}/{stage}.def"]
         if stage == "6_eco":
-            wanted += [os.path.relpath(path, build) for path in glob.glob(f"{build}/{level}/spef/{level}_*.spef")]
+            # The final stage records the netlist that its SPEF belongs to.
+            spefs = [f"{level}/spef/{level}_{corner}.spef" for corner in corners]
+            recorded = os.path.join(build, level, "spef", f"{level}.netlist.sha256")
+            netlist = os.path.join(build, level, f"{stage}.v")
+            if not os.path.exists(recorded) or not os.path.exists(netlist):
+                return [os.path.relpath(recorded, build)]
+            with open(netlist, "rb") as stream:
+                digest = hashlib.sha256(stream.read()).hexdigest()
+            if open(recorded).read().split()[:1] != [digest]:
+                return [f"{level}/spef of {level}/{stage}.v (extracted from another netlist)"]
+            wanted += spefs
     wanted.append(f"{BLOCK}/views/{BLOCK}.lef")
     wanted += [f"{BLOCK}/views/{BLOCK}_{corner}.lib" for corner in corners]
     missing = [name for name in wanted if not os.path.exists(os.path.join(build, name))]

@@ -28,15 +28,15 @@ set stages [dict create $top $stage $block $block_stage]
 
 # Parasitics
 # The final stage extracts the routed level into spef/LEVEL_CORNER.spef,
-# which is read unless it is older than the routed netlist. Otherwise the
-# level's DEF is estimated from its placement in a session of its own,
+# which the snapshot takes only with the netlist it belongs to. An earlier
+# stage's DEF is estimated from its placement in a session of its own,
 # because one session holds only one layout.
 set parasitics {}
 foreach level [list $top $block] {
     set level_stage [dict get $stages $level]
     set netlist $inputs/$level/$level_stage.v
     set spef $inputs/$level/spef/${level}_$corner.spef
-    if {$level_stage eq "6_eco" && [file exists $spef] && [file mtime $spef] >= [file mtime $netlist]} {
+    if {$level_stage eq "6_eco" && [file exists $spef]} {
         dict set parasitics $level [list $spef "extracted, $spef"]
         continue
     }

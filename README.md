@@ -83,10 +83,7 @@ pin alignment, the hold-buffer area, the clock-tree check, IR drop at the
 chip's bump array, and the whole sign-off runs of both levels.
 
 Known weaknesses, none of them a miss: the top's hold cells take 6.6% of its
-cell area against the 7% limit; flat timing reads a level's SPEF only if it
-is newer than that level's netlist, so a rerun of the ECO stage that leaves
-the layout unchanged makes it fall back to placement estimates (which then
-miss hold by 5.5 ps at FF); and a sign-off run of the top with `--only`
+cell area against the 7% limit, and a sign-off run of the top with `--only`
 counts the tiles at 0 W unless the tile's whole run is in the build folder,
 which `make signoff` ensures by running the tile first.
 
