@@ -12,6 +12,8 @@ set_thread_count $::env(THREADS)
 routing_setup
 
 set ::eco_rounds_run 0
+# The routing stage stops on any violation, so its layout starts at none.
+set ::eco_violations 0
 
 # Extracted parasitics reach the timer only as SPEF read for each corner.
 proc eco_parasitics {} {
@@ -68,6 +70,7 @@ proc eco_route {nets} {
     global_route
     detailed_route -output_drc $::build_dir/reports/6_eco_drc.rpt -droute_end_iter $::route_iterations
     set violations [drc_violations $::build_dir/reports/6_eco_drc_check.rpt]
+    set ::eco_violations $violations
     set unrouted [unrouted_nets]
     if {$violations != 0 || [llength $unrouted] != 0} {
         save_stage 6_eco_failed
@@ -77,28 +80,32 @@ proc eco_route {nets} {
     eco_parasitics
 }
 
-eco_parasitics
-report_corners 6_eco_start
-set hold_before [worst_slack -min]
+# A level without edits of its own passes its routed layout on, and the
+# final stage extracts and reports it.
+if {![file exists $flow_dir/eco.tcl]} {
+    save_stage 6_eco
+} else {
+    eco_parasitics
+    report_corners 6_eco_start
+    set hold_before [worst_slack -min]
 
-if {[file exists $flow_dir/eco.tcl]} {
     source $flow_dir/eco.tcl
-}
 
-# hold repair, only for a miss that the edits made
-if {$::eco_rounds_run > 0 && [worst_slack -min] < min(0.0, $hold_before)} {
-    eco_begin
-    set cells_before [cell_names]
-    repair_timing -hold -hold_margin 0
-    report_added_cells [cell_names] $cells_before $build_dir/reports/6_eco_hold_cells.txt
-    eco_route {}
-}
+    # hold repair, only for a miss that the edits made
+    if {$::eco_rounds_run > 0 && [worst_slack -min] < min(0.0, $hold_before)} {
+        eco_begin
+        set cells_before [cell_names]
+        repair_timing -hold -hold_margin 0
+        report_added_cells [cell_names] $cells_before $build_dir/reports/6_eco_hold_cells.txt
+        eco_route {}
+    }
 
-save_stage 6_eco
-report_corners 6_eco
-set summary [open $build_dir/reports/6_eco_summary.txt a]
-puts $summary "eco_rounds $::eco_rounds_run"
-puts $summary "router_violations [drc_violations $build_dir/reports/6_eco_drc_check.rpt]"
-puts $summary "antenna_violations [check_antennas -report_file $build_dir/reports/6_eco_antenna.txt]"
-puts $summary "unrouted_nets [llength [unrouted_nets]]"
-close $summary
+    save_stage 6_eco
+    report_corners 6_eco
+    set summary [open $build_dir/reports/6_eco_summary.txt a]
+    puts $summary "eco_rounds $::eco_rounds_run"
+    puts $summary "router_violations $::eco_violations"
+    puts $summary "antenna_violations [check_antennas -report_file $build_dir/reports/6_eco_antenna.txt]"
+    puts $summary "unrouted_nets [llength [unrouted_nets]]"
+    close $summary
+}

@@ -76,6 +76,18 @@ proc clock_repeaters {prefix master x0 y0 x1 y1 net} {
     return $net
 }
 
+# An SRAM's clock chain from a tree net: a tap buffer beside the net's
+# driver at (x, y), repeaters on the way, and the SRAM's own buffer at
+# (x1, y1). Returns the net of the SRAM's clock pin.
+proc sram_clock_chain {inst net x y x1 y1} {
+    set name sram_clock_[string map {. _} [$inst getName]]
+    set link [clock_buffer ${name}_tap $::sram_tap_master $x [expr {$y + 0.27}] $net]
+    set link [clock_repeaters ${name}_hop $::sram_tap_master $x $y $x1 $y1 $link]
+    set out [clock_buffer $name $::sram_clock_master $x1 $y1 $link]
+    [$inst findITerm clk] connect $out
+    return $out
+}
+
 proc remove_repeaters {prefix} {
     for {set i 1} {[set inst [$::block findInst ${prefix}_$i]] ne "NULL"} {incr i} {
         set net [[$inst findITerm Y] getNet]

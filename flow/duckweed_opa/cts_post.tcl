@@ -159,10 +159,7 @@ foreach inst $sram_pins {
     foreach candidate [lrange $ranked 0 [expr {$sram_tap_tries - 1}]] {
         lassign $candidate cost driver net x y
         set buffer_name sram_clock_[string map {. _} $name]
-        set link [clock_buffer ${buffer_name}_tap $sram_tap_master $x [expr {$y + 0.27}] $net]
-        set link [clock_repeaters ${buffer_name}_hop $sram_tap_master $x $y $buffer_x $pin_y_um $link]
-        set out [clock_buffer $buffer_name $sram_clock_master $buffer_x $pin_y_um $link]
-        [$inst findITerm clk] connect $out
+        set out [sram_clock_chain $inst $net $x $y $buffer_x $pin_y_um]
         estimate_parasitics -placement
         set miss [expr {[arrival $name/clk] - $aim}]
         # early taps can be padded, late ones not
@@ -180,10 +177,7 @@ foreach inst $sram_pins {
     }
     lassign $best score miss driver net x y
     set buffer_name sram_clock_[string map {. _} $name]
-    set link [clock_buffer ${buffer_name}_tap $sram_tap_master $x [expr {$y + 0.27}] $net]
-    set link [clock_repeaters ${buffer_name}_hop $sram_tap_master $x $y $buffer_x $pin_y_um $link]
-    set out [clock_buffer $buffer_name $sram_clock_master $buffer_x $pin_y_um $link]
-    [$inst findITerm clk] connect $out
+    sram_clock_chain $inst $net $x $y $buffer_x $pin_y_um
 
     # pads beside the tap for an early one
     set loads [list [[$block findInst ${buffer_name}_tap] findITerm A]]

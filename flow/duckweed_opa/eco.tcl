@@ -287,13 +287,11 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
                 if {$variant eq "single"} {
                     set out [clock_buffer sram_clock_$key $sram_clock_master $x [expr {$y + 0.27}] $net]
                     set head [$block findInst sram_clock_$key]
+                    [$inst findITerm clk] connect $out
                 } else {
-                    set link [clock_buffer sram_clock_${key}_tap $sram_tap_master $x [expr {$y + 0.27}] $net]
-                    set link [clock_repeaters sram_clock_${key}_hop $sram_tap_master $x $y $buffer_x $buffer_y $link]
-                    set out [clock_buffer sram_clock_$key $sram_clock_master $buffer_x $buffer_y $link]
+                    sram_clock_chain $inst $net $x $y $buffer_x $buffer_y
                     set head [$block findInst sram_clock_${key}_tap]
                 }
-                [$inst findITerm clk] connect $out
                 set pads [expr {round(($predicted - $lead_aim) / $pad_delay)}]
                 for {set i 0} {$i < $pads} {incr i} {
                     set head [[pad_loads [free_name sram_clock_pad_$key] [list [$head findITerm A]]] getInst]
