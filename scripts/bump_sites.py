@@ -3,8 +3,9 @@
 
 import argparse
 import math
-import re
 import sys
+
+import flow_check
 
 # bump array that the chip provides
 BUMP_PITCH = 50.0
@@ -29,54 +30,19 @@ class Strap:
 
 def read_def(path):
     """Die corners and the vertical feed-layer wires of each supply net, in um."""
-    units = 1000
-    die = None
-    straps = []
-    net = None
-    inside = False
-    point = re.compile(r"\(\s*([^\s()]+)\s+([^\s()]+)(?:\s+[^\s()]+)?\s*\)")
-
-    with open(path) as text:
-        for line in text:
-            words = line.split()
-            if not words:
-                continue
-
-            if not inside:
-                if words[:2] == ["UNITS", "DISTANCE"]:
-                    units = int(words[3])
-                elif words[0] == "DIEAREA":
-                    corners = point.findall(line)
-                    die = tuple(float(value) / units for value in corners[0] + corners[-1])
-                elif words[0] == "SPECIALNETS":
-                    inside = True
-                continue
-
-            if words[:2] == ["END", "SPECIALNETS"]:
-                break
-            if words[0] == "-":
-                net = words[1] if words[1] in NETS else None
-                continue
-            if net is None or FEED_LAYER not in words:
-                continue
-
-            layer_at = words.index(FEED_LAYER)
-            if words[layer_at - 1] not in ("ROUTED", "FIXED", "COVER", "NEW"):
-                continue
-            width = float(words[layer_at + 1]) / units
-            ends = point.findall(line)
-            if len(ends) != 2:
-                continue
-            (x0, y0), (x1, y1) = ends
-            x1 = x0 if x1 == "*" else x1
-            y1 = y0 if y1 == "*" else y1
-            x0, y0, x1, y1 = (float(value) / units for value in (x0, y0, x1, y1))
-            if x0 != x1:
-                continue
-            straps.append(Strap(net, x0, width, min(y0, y1), max(y0, y1)))
-
-    if die is None:
+    design = flow_check.read_def(path)
+    units = design["units"]
+    if design["die"] is None:
         raise SystemExit(f"bump_sites: {path} has no DIEAREA")
+    die = tuple(value / units for value in design["die"])
+    straps = []
+    for wire in design["special_wires"]:
+        if wire["net"] not in NETS or wire["layer"] != FEED_LAYER or len(wire["points"]) != 2:
+            continue
+        (x0, y0), (x1, y1) = wire["points"]
+        if x0 != x1:
+            continue
+        straps.append(Strap(wire["net"], x0 / units, wire["width"] / units, min(y0, y1) / units, max(y0, y1) / units))
     for name in NETS:
         if not any(strap.net == name for strap in straps):
             raise SystemExit(f"bump_sites: {path} has no vertical {FEED_LAYER} wire on {name}")

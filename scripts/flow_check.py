@@ -100,7 +100,7 @@ def read_lefs(paths):
 def read_def(path):
     tokens = open(path).read().split()
     design = {"units": 1000, "die": None, "rows": [], "components": {}, "pins": {},
-              "nets": {}, "special_layers": set(), "wire_layers": set()}
+              "nets": {}, "special_layers": set(), "special_wires": [], "wire_layers": set()}
     index = 0
 
     def statement(start):
@@ -156,9 +156,20 @@ def read_def(path):
             _, index = statement(index)
             while tokens[index] != "END":
                 words, index = statement(index)
+                wire = None
                 for position, word in enumerate(words):
                     if word in ("ROUTED", "NEW", "FIXED", "COVER", "SHIELD") and position + 1 < len(words):
                         design["special_layers"].add(words[position + 1])
+                        wire = {"net": words[1], "layer": words[position + 1],
+                                "width": int(words[position + 2]), "points": []}
+                        design["special_wires"].append(wire)
+                    elif word == "(" and wire is not None and position + 3 < len(words):
+                        # a point; "*" repeats the last one's coordinate
+                        last = wire["points"][-1] if wire["points"] else (None, None)
+                        x, y = words[position + 1], words[position + 2]
+                        if x == "*" or re.fullmatch(r"-?\d+", x):
+                            wire["points"].append((last[0] if x == "*" else int(x),
+                                                   last[1] if y == "*" else int(y)))
             index += 2
         elif token == "NETS":
             _, index = statement(index)
