@@ -1,3 +1,4 @@
+# Hand-written test input of tests/test_hold_buffers.py (case under), not a layout of the design
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
