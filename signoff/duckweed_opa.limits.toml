@@ -69,3 +69,8 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_cycles_per_update"
 max = 2.0
+
+# Outline fixed at RTL freeze: 368.550 x 206.550 um.
+[[goal]]
+figure = "die_area_um2"
+max = 76124.1

@@ -1,7 +1,7 @@
 # Duckweed-OPA tile: the specification's limits for one opa_tile partition.
 kind = "block"
 kit = "asap7"
-cells = 74000
+cells = 32000
 
 [limits]
 ir_drop_pct = 1.0
@@ -21,3 +21,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.027]
+
+# Outline fixed at RTL freeze: 62.208 x 64.800 um at 64% utilization.
+[[goal]]
+figure = "die_area_um2"
+max = 4031.1
