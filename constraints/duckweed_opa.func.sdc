@@ -29,9 +29,10 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 
 # Mode
 # Layout leaves scan_en free (flow_scan_free), so that the shift paths get
-# hold repair as well. It leaves test_mode free too, because a constant net
-# gets no buffers, and test_mode runs to every tile's pin; its paths are cut
-# there, since both sign-off modes hold it constant.
+# hold repair as well. It leaves test_mode free too, so that the reset
+# paths through the synchronizers' test bypass are timed in the layout; the
+# paths from test_mode itself are cut there, since both sign-off modes hold
+# it constant.
 if {![info exists ::flow_scan_free] || !$::flow_scan_free} {
     # Functional use holds both test controls low.
     set_case_analysis 0 [get_ports {scan_en test_mode}]

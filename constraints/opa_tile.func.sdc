@@ -14,11 +14,10 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -late 1.05 -net_delay
 
 # test controls
-# Scan enable and test mode are held low in functional use. Layout leaves
-# them free (flow_scan_free) so that the shift paths get hold repair too.
+# Scan enable is held low in functional use. Layout leaves it free
+# (flow_scan_free) so that the shift paths get hold repair too.
 if {![info exists ::flow_scan_free] || !$::flow_scan_free} {
     set_case_analysis 0 [get_ports scan_en]
-    set_case_analysis 0 [get_ports test_mode]
 }
 
 # port drivers and loads
@@ -71,8 +70,8 @@ set_output_delay {*}$outside -max $budget [get_ports {dr_out_data[*] dr_out_vali
 set_output_delay {*}$outside -min 0 [get_ports {dr_out_data[*] dr_out_valid}]
 
 # test controls
-set_input_delay {*}$outside -max $budget [get_ports {scan_en test_mode}]
-set_input_delay {*}$outside -min -$lead [get_ports {scan_en test_mode}]
+set_input_delay {*}$outside -max $budget [get_ports scan_en]
+set_input_delay {*}$outside -min -$lead [get_ports scan_en]
 
 # Scan chains, west to east. The lockup latch at each chain's exit opens
 # on the falling edge, so half the period is spent inside the sending tile.

@@ -14,10 +14,9 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -late 1.05 -net_delay
 
 # test controls
-# Shift mode holds scan enable and test mode high, so every flop takes its
-# scan input and every clock gate is open.
+# Shift mode holds scan enable high, so every flop takes its scan input and
+# every clock gate is open.
 set_case_analysis 1 [get_ports scan_en]
-set_case_analysis 1 [get_ports test_mode]
 
 # port drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

@@ -712,7 +712,7 @@ at the top.
      - dr_in_data[63:0], dr_in_valid to dr_out_data, dr_out_valid
      - E in, W out
    * - test
-     - scan_en, test_mode, scan_in[3:0] to scan_out[3:0]
+     - scan_en, scan_in[3:0] to scan_out[3:0]
      - W in, E out
 
 x_in_data is {s, b, a} with a in bits 31:0, and y_in_data is {u, t, c} with
@@ -777,7 +777,7 @@ each passing-bus output on the line of its tile pin. The die is
 
 Pins per tile edge are far below the track count. The north and south
 edges each carry 233 pins (y broadcast and passing bus) on M5, which has
-about 1,900 tracks along a 90 um edge. The west edge carries 177 pins and
+about 1,900 tracks along a 90 um edge. The west edge carries 176 pins and
 the east edge 173, on M4 and M6.
 
 .. list-table:: Layers
@@ -999,20 +999,48 @@ cells and the near and far path adder to about 1,620, so the three
 multipliers and four adders of a tile take about 12,000 cells, and its 1,930
 registers and the accumulator selects most of the rest. Nothing was left out
 of the tile to get there, and nothing is added to reach the estimate. The
-top's own logic is within 8% of its estimate. Both levels stay far below the
-locked planned sizes (74,000 and 64,000 cells). Later syntheses of the tile,
-after RTL changes, gave 14,683 cells, and the runs record each count with
-its run.
+top's own logic is within 8% of its estimate.
+
+The tile's estimate is corrected from its first synthesis to 16,000 cells,
+and its planned size, which the size check holds it to, is twice that:
+32,000 cells (it was 74,000, twice the first estimate). The top keeps its
+planned size of 64,000 cells for its own logic. Later syntheses of the
+tile, after RTL changes, gave 14,683 and, once test_mode left the tile
+(see "RTL freeze"), 14,856 cells; the runs record each count with its run.
 
 RTL freeze
 ----------
 
-The RTL is frozen as it stands since commit dcbb649, with the tile outline
-fixed at 62.208 x 64.800 um (64% utilization, see "Floorplan") and the
-channels at 9.984 um. At freeze the benches cover 100% of the lines and
-branches of both levels, and sign-off passes at both levels (run
-freeze_13c6072 in the run records). Any later RTL change needs a reason from
-a report, a review or a failing test, and the change names it.
+The RTL was frozen at commit dcbb649, with the tile outline fixed at
+62.208 x 64.800 um (64% utilization, see "Floorplan") and the channels at
+9.984 um. At freeze the benches covered 100% of the lines and branches of
+both levels, and sign-off passed at both levels (run freeze_13c6072 in the
+run records). Any later RTL change needs a reason from a report, a review or
+a failing test, and the change names it.
+
+The frozen outlines are goals of the size check: the tile's die at most
+4,031.1 um2 (62.208 x 64.800 um) and the top's at most 76,124.1 um2
+(368.550 x 206.550 um).
+
+Changes after freeze:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Change
+     - Reason
+     - Effect
+   * - test_mode removed from opa_tile's ports and from the top's
+       distribution to the eight tiles
+     - Design review finding DR-11: nothing inside the tile reads
+       test_mode (its resets are synchronous and its clock gates take
+       scan_en), so the top buffered and routed it to eight tile pins for
+       no function, and the tile's sign-off configuration carried an
+       unread-input exception for it
+     - The tile has 815 pins, 176 of them on the west edge. The top keeps
+       its own test_mode for the reset synchronizers' bypass. The tile
+       outline and its other pins stay where they were
 
 Test plan
 ---------

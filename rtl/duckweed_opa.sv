@@ -390,7 +390,6 @@ module duckweed_opa (
         .dr_out_data  (dr_data[0][0]),
         .dr_out_valid (dr_valid[0][0]),
         .scan_en      (scan_en),
-        .test_mode    (test_mode),
         .scan_in      (scan[0][0]),
         .scan_out     (scan[0][1])
     );
@@ -413,7 +412,6 @@ module duckweed_opa (
         .dr_out_data  (dr_data[0][1]),
         .dr_out_valid (dr_valid[0][1]),
         .scan_en      (scan_en),
-        .test_mode    (test_mode),
         .scan_in      (scan[0][1]),
         .scan_out     (scan[0][2])
     );
@@ -436,7 +434,6 @@ module duckweed_opa (
         .dr_out_data  (dr_data[0][2]),
         .dr_out_valid (dr_valid[0][2]),
         .scan_en      (scan_en),
-        .test_mode    (test_mode),
         .scan_in      (scan[0][2]),
         .scan_out     (scan[0][3])
     );
@@ -459,7 +456,6 @@ module duckweed_opa (
         .dr_out_data  (dr_data[0][3]),
         .dr_out_valid (dr_valid[0][3]),
         .scan_en      (scan_en),
-        .test_mode    (test_mode),
         .scan_in      (scan[0][3]),
         .scan_out     (scan[0][4])
     );
@@ -482,7 +478,6 @@ module duckweed_opa (
         .dr_out_data  (dr_data[1][0]),
         .dr_out_valid (dr_valid[1][0]),
         .scan_en      (scan_en),
-        .test_mode    (test_mode),
         .scan_in      (scan[1][0]),
         .scan_out     (scan[1][1])
     );
@@ -505,7 +500,6 @@ module duckweed_opa (
         .dr_out_data  (dr_data[1][1]),
         .dr_out_valid (dr_valid[1][1]),
         .scan_en      (scan_en),
-        .test_mode    (test_mode),
         .scan_in      (scan[1][1]),
         .scan_out     (scan[1][2])
     );
@@ -528,7 +522,6 @@ module duckweed_opa (
         .dr_out_data  (dr_data[1][2]),
         .dr_out_valid (dr_valid[1][2]),
         .scan_en      (scan_en),
-        .test_mode    (test_mode),
         .scan_in      (scan[1][2]),
         .scan_out     (scan[1][3])
     );
@@ -551,7 +544,6 @@ module duckweed_opa (
         .dr_out_data  (dr_data[1][3]),
         .dr_out_valid (dr_valid[1][3]),
         .scan_en      (scan_en),
-        .test_mode    (test_mode),
         .scan_in      (scan[1][3]),
         .scan_out     (scan[1][4])
     );

@@ -24,7 +24,6 @@ module opa_tile (
     input  logic         scan_en,
     // Scan is stitched by the flow, so the RTL leaves these open.
     /* verilator lint_off UNUSEDSIGNAL */
-    input  logic         test_mode,
     input  logic [3:0]   scan_in,
     /* verilator lint_on UNUSEDSIGNAL */
     output logic [3:0]   scan_out

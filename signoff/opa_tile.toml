@@ -22,7 +22,7 @@ name = "shift"
 sdc = ["constraints/opa_tile.shift.sdc"]
 
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, chains and lockup latches are added by the flow after synthesis"
@@ -70,7 +70,3 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "each scan chain leaves the tile through a lockup latch, so the next tile's first flop has half a cycle of hold margin"
 
-[[allow]]
-what = "unread_input"
-names = ["test_mode"]
-reason = "the tile keeps the common test interface of the plan; nothing inside it depends on test mode, since its resets are synchronous and its clock gates take scan_en"

@@ -79,11 +79,10 @@ set vertical $pin_layer_north_south
 place_group [concat [bus dr_out_data 0 63] dr_out_valid] [concat [bus dr_in_data 0 63] dr_in_valid] \
     $horizontal west 0.04 0.44
 
-# clock at the middle of the west edge, with reset and the test controls around it
+# clock at the middle of the west edge, with reset, scan enable and the chains around it
 place_group {clk} {} $horizontal west 0.50 0.50
 place_group {scan_en} {} $horizontal west 0.49 0.49
 place_group {rst_n} {} $horizontal west 0.51 0.51
-place_group {test_mode} {} $horizontal west 0.52 0.52
 place_group {scan_in[0]} {scan_out[0]} $horizontal west 0.46 0.46
 place_group {scan_in[1]} {scan_out[1]} $horizontal west 0.47 0.47
 place_group {scan_in[2]} {scan_out[2]} $horizontal west 0.53 0.53

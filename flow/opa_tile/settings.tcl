@@ -60,7 +60,7 @@ set scan_column 6.0
 # checks on the placed layout
 # Pins by edge, and the pairs that must share a track across a channel.
 set pin_sides {
-    west  {clk rst_n scan_en test_mode scan_in[*] x_in_data[*] x_in_ctrl[*] dr_out_data[*] dr_out_valid}
+    west  {clk rst_n scan_en scan_in[*] x_in_data[*] x_in_ctrl[*] dr_out_data[*] dr_out_valid}
     east  {scan_out[*] x_out_data[*] x_out_ctrl[*] dr_in_data[*] dr_in_valid}
     north {y_in_data[*] y_in_valid pb_in[*]}
     south {y_out_data[*] y_out_valid pb_out[*]}

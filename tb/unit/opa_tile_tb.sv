@@ -255,7 +255,6 @@ module opa_tile_tb;
                 .dr_out_data  (dr_out_data[r][c]),
                 .dr_out_valid (dr_out_valid[r][c]),
                 .scan_en      (1'b0),
-                .test_mode    (1'b0),
                 .scan_in      (4'b0),
                 .scan_out     (scan_out[r][c])
             );
