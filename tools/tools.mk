@@ -29,8 +29,8 @@ tools-versions:
 
 # Equivalence of a level's last netlist with its RTL. The reference is the
 # RTL as word-level cells, with the scan outputs taken off both sides, since
-# the RTL ties them low and the chains exist only in the layout; scan_en and
-# test_mode are held at 0. The checker refuses paths through a link and
+# the RTL ties them low and the chains exist only in the layout; scan_en, and
+# at the top test_mode, are held at 0. The checker refuses paths through a link and
 # inputs in its working folder, so it runs in the real folder with the inputs
 # one folder below.
 EQUIV_LIBS = $(foreach flavour,LVT RVT SLVT,$(foreach group,INVBUF SIMPLE AO OA SEQ, \
