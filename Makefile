@@ -83,12 +83,12 @@ $(eval $(call equiv_level,duckweed_opa,build/duckweed_opa,6_eco,clk aclk,scan_en
 
 equiv: opa_tile-equiv duckweed_opa-equiv
 
-# own checks on the layouts: scan shift, four-state reset, hold-buffer area
+# own checks on the layouts: scan shift, four-state reset, hold-buffer area, SLVT share
 CHECK_STAGE ?= 6_eco
 TILE_NETLIST = build/opa_tile/$(CHECK_STAGE).v
 TOP_NETLIST = build/duckweed_opa/$(CHECK_STAGE).v
 
-.PHONY: scan-shift reset-xcheck hold-buffers clock-skew flat pin-alignment own-checks
+.PHONY: scan-shift reset-xcheck hold-buffers slvt-share clock-skew flat pin-alignment own-checks
 MISS = $(PYTHON) scripts/listed_miss.py
 
 scan-shift:
@@ -112,6 +112,14 @@ hold-buffers:
 	$(MISS) hold_buffers_duckweed_opa -- $(PYTHON) scripts/hold_buffers.py --def build/duckweed_opa/$(CHECK_STAGE).def \
 	    --platform $(PLATFORM_DIR) $(foreach lef,$(duckweed_opa_MACRO_LEFS),--lef $(lef))
 
+# SLVT share of each level's final netlist, the one handed over, with the
+# cells that the tree, hold repair and the ECO stage added
+slvt-share:
+	$(MISS) slvt_share_opa_tile -- $(PYTHON) scripts/slvt_share.py --netlist $(TILE_NETLIST) \
+	    --report build/opa_tile/reports/slvt_share.txt
+	$(MISS) slvt_share_duckweed_opa -- $(PYTHON) scripts/slvt_share.py --netlist $(TOP_NETLIST) \
+	    --macro fakeram_256x64 --macro opa_tile --report build/duckweed_opa/reports/slvt_share.txt
+
 # clock tree figures of the routed top with its extracted parasitics, one corner a session
 clock-skew:
 	$(foreach corner,slow fast,$(MISS) clock_skew_$(corner) -- env $(call level_env,duckweed_opa,build/duckweed_opa) \
@@ -129,7 +137,7 @@ pin-alignment:
 	$(MISS) pin_alignment -- $(PYTHON) scripts/pin_alignment.py --lef $(TILE_VIEWS)/opa_tile.lef \
 	    --def build/duckweed_opa/$(CHECK_STAGE).def
 
-own-checks: layout pin-alignment scan-shift reset-xcheck hold-buffers clock-skew flat
+own-checks: layout pin-alignment scan-shift reset-xcheck hold-buffers slvt-share clock-skew flat
 
 # the top's feed points at the chip's bump sites, from the routed top
 # The DEF is no prerequisite, so that a stale stamp never starts the layout here.
