@@ -31,7 +31,12 @@ if {[file exists $flow_dir/cts.tcl]} {
     source $flow_dir/cts.tcl
 }
 
-clock_tree_synthesis \
+# A level that sets latencies on clock pins has them built as skew.
+set cts_options {}
+if {[info exists cts_latency_as_skew] && $cts_latency_as_skew} {
+    lappend cts_options -latency_as_skew
+}
+clock_tree_synthesis {*}$cts_options \
     -root_buf [kit_cell $cts_root_buffer] \
     -buf_list [lmap buffer $cts_buffers { kit_cell $buffer }] \
     -max_skew $cts_max_skew \

@@ -82,10 +82,38 @@ proc clock_repeaters {prefix master x0 y0 x1 y1 net} {
 proc sram_clock_chain {inst net x y x1 y1} {
     set name sram_clock_[string map {. _} [$inst getName]]
     set link [clock_buffer ${name}_tap $::sram_tap_master $x [expr {$y + 0.27}] $net]
-    set link [clock_repeaters ${name}_hop $::sram_tap_master $x $y $x1 $y1 $link]
+    set link [clock_repeaters ${name}_hop $::sram_repeater_master $x $y $x1 $y1 $link]
     set out [clock_buffer $name $::sram_clock_master $x1 $y1 $link]
     [$inst findITerm clk] connect $out
     return $out
+}
+
+# One of the two forms of an SRAM's clock from the tree net driven at
+# (x, y): the chain, or the SRAM's buffer alone beside the net's driver.
+# Returns the form's first buffer, whose input is on the tree net.
+proc sram_clock_form {inst variant net x y x1 y1} {
+    set name sram_clock_[string map {. _} [$inst getName]]
+    if {$variant eq "single"} {
+        set out [clock_buffer $name $::sram_clock_master $x [expr {$y + 0.27}] $net]
+        [$inst findITerm clk] connect $out
+        return [$::block findInst $name]
+    }
+    sram_clock_chain $inst $net $x $y $x1 $y1
+    return [$::block findInst ${name}_tap]
+}
+
+# Takes either form off an SRAM's clock pin again
+proc remove_sram_clock {inst} {
+    set name sram_clock_[string map {. _} [$inst getName]]
+    [$inst findITerm clk] disconnect
+    remove_repeaters ${name}_hop
+    foreach cell [list $name ${name}_tap] {
+        set buffer [$::block findInst $cell]
+        if {$buffer eq "NULL"} continue
+        set out [[$buffer findITerm Y] getNet]
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $out
+    }
 }
 
 proc remove_repeaters {prefix} {

@@ -1,4 +1,4 @@
-# duckweed_opa clock tree, after the tree builder: tile trunk, SRAM taps, aclk match
+# duckweed_opa clock tree, after the tree builder: tile trunk, register pads, SRAM taps, aclk match
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -8,6 +8,7 @@ set trunk_master [kit_cell $tile_trunk_cell]
 set ::pad_master [kit_cell $cts_pad_cell]
 set sram_clock_master [kit_cell $sram_clock_cell]
 set sram_tap_master [kit_cell $sram_tap_cell]
+set sram_repeater_master [kit_cell $sram_repeater_cell]
 
 set ::cts_new_cells {}
 source $flow_dir/clock_procs.tcl
@@ -96,105 +97,6 @@ foreach inst $tile_pins {
     [$inst findITerm clk] connect $leaf
 }
 
-# SRAM clock taps
-# Each SRAM takes its clock from the register tree through a buffer beside
-# its clock pin, and arrives sram_clock_lead ahead of the registers that
-# drive its inputs. A second buffer beside the tap keeps the wire off the
-# tree net. Only ungated tree nets of clk serve as taps, and the search leans
-# to early taps, since pads beside the tap can only delay. A far tap would
-# put a long wire in the SRAM's clock, which does not scale with the tree
-# across corners, so taps are sought within sram_tap_reach first, and a far
-# one gets repeaters. The SRAM inputs' registers sit behind clock gates, so
-# the aim follows their own arrival, not the tree's mean.
-
-set taps {}
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {![string match BUF* [$master getName]] || [string match tile_clock_* [$inst getName]]} continue
-    set out [$inst findITerm Y]
-    if {$out eq "NULL" || [$out getNet] eq "NULL"} continue
-    if {![ungated [$out getNet]]} continue
-    lassign [$inst getLocation] x y
-    lappend taps [list [$inst getName] [$out getNet] [um $x] [um $y] [arrival [$inst getName]/Y]]
-}
-puts "cts: [llength $taps] ungated tree nets of clk"
-
-foreach inst $sram_pins {
-    set name [$inst getName]
-    set drivers [driving_registers $inst]
-    if {![llength $drivers]} { error "cts: no registers drive $name" }
-    set aim [expr {[mean_arrival $drivers] - $sram_clock_lead}]
-    lassign [pin_centre [$inst findITerm clk]] pin_x_um pin_y_um
-    set box [$inst getBBox]
-    if {abs($pin_x_um - [um [$box xMin]]) < abs($pin_x_um - [um [$box xMax]])} {
-        set buffer_x [expr {$pin_x_um - $sram_buffer_offset}]
-    } else {
-        set buffer_x [expr {$pin_x_um + $sram_buffer_offset}]
-    }
-    set ranked {}
-    foreach reach [list $sram_tap_reach 1e9] {
-        foreach tap $taps {
-            lassign $tap driver net x y at
-            set distance [expr {abs($x - $pin_x_um) + abs($y - $pin_y_um)}]
-            if {$distance > $reach} continue
-            set expected [expr {$at + $sram_tap_buffer_delay + $sram_tap_ps_per_um * $distance}]
-            if {$expected > $aim + $tile_match_tolerance} continue
-            lappend ranked [list [expr {abs($expected - $aim + $sram_tap_bias)}] $driver $net $x $y]
-        }
-        if {[llength $ranked]} break
-    }
-    # No net early enough: take the earliest one, so the SRAM is clocked as
-    # early as the tree allows and hold repair covers what is left.
-    if {![llength $ranked]} {
-        foreach tap $taps {
-            lassign $tap driver net x y at
-            set distance [expr {abs($x - $pin_x_um) + abs($y - $pin_y_um)}]
-            set expected [expr {$at + $sram_tap_buffer_delay + $sram_tap_ps_per_um * $distance}]
-            lappend ranked [list $expected $driver $net $x $y]
-        }
-        puts "cts: no tree net is early enough for $name, taking the earliest"
-    }
-    set ranked [lsort -real -index 0 $ranked]
-    set best ""
-    foreach candidate [lrange $ranked 0 [expr {$sram_tap_tries - 1}]] {
-        lassign $candidate cost driver net x y
-        set buffer_name sram_clock_[string map {. _} $name]
-        set out [sram_clock_chain $inst $net $x $y $buffer_x $pin_y_um]
-        estimate_parasitics -placement
-        set miss [expr {[arrival $name/clk] - $aim}]
-        # early taps can be padded, late ones not
-        set score [expr {$miss > $tile_match_tolerance ? 1000 + $miss : abs($miss)}]
-        if {$best eq "" || $score < [lindex $best 0]} { set best [list $score $miss $driver $net $x $y] }
-        [$inst findITerm clk] disconnect
-        odb::dbInst_destroy [$block findInst $buffer_name]
-        odb::dbNet_destroy $out
-        remove_repeaters ${buffer_name}_hop
-        set tap_buffer [$block findInst ${buffer_name}_tap]
-        set tap_net [[$tap_buffer findITerm Y] getNet]
-        odb::dbInst_destroy $tap_buffer
-        odb::dbNet_destroy $tap_net
-        if {abs($miss) <= $tile_match_tolerance} break
-    }
-    lassign $best score miss driver net x y
-    set buffer_name sram_clock_[string map {. _} $name]
-    sram_clock_chain $inst $net $x $y $buffer_x $pin_y_um
-
-    # pads beside the tap for an early one
-    set loads [list [[$block findInst ${buffer_name}_tap] findITerm A]]
-    set step 0.0
-    set sram_pads 0
-    while {-$miss > $tile_match_tolerance && $step < -2 * $miss && $sram_pads < $cts_pad_rounds} {
-        set loads [list [pad_loads sram_clock_pad_[string map {. _} $name]_$sram_pads $loads]]
-        incr sram_pads
-        estimate_parasitics -placement
-        set new_miss [expr {[arrival $name/clk] - $aim}]
-        set step [expr {$new_miss - $miss}]
-        set miss $new_miss
-    }
-    puts [format "cts: %s on %s with %d pads, %d driving registers, %+.1f ps from its aim" \
-        $name $driver $sram_pads [llength $drivers] $miss]
-}
-
 # Trunk against the register tree
 # Each tile pin must arrive T_tile ahead of the top's registers, at both
 # corners. A late trunk delays the register tree by pads after the port, an
@@ -242,6 +144,112 @@ for {set round 0} {$round < $cts_pad_rounds && [worst $gaps] > $tile_match_toler
     set gaps $new_gaps
 }
 puts "cts: [dict get $pads trunk] trunk pads, [dict get $pads registers] register pads, gaps [lmap gap $gaps { format %+.1f $gap }] ps"
+
+# SRAM clock taps
+# Each SRAM takes its clock from the register tree through a buffer beside
+# its clock pin, and arrives sram_clock_lead ahead of the registers that
+# drive its inputs. A second buffer beside the tap keeps the wire off the
+# tree net. Only ungated tree nets of clk serve as taps, and the search leans
+# to early taps, since pads beside the tap can only delay. A far tap would
+# put a long wire in the SRAM's clock, which does not scale with the tree
+# across corners, so taps are sought within sram_tap_reach first, and a far
+# one gets repeaters. The SRAM inputs' registers sit behind clock gates, so
+# the aim follows their own arrival, not the tree's mean. The taps come after
+# the register pads, so that the aims are final and the nets between the
+# pads serve as taps too. An SRAM named in sram_on_tree is on the tree
+# already, clocked early by the builder.
+
+set taps {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![string match BUF* [$master getName]] || [string match tile_clock_* [$inst getName]]} continue
+    set out [$inst findITerm Y]
+    if {$out eq "NULL" || [$out getNet] eq "NULL"} continue
+    if {![ungated [$out getNet]]} continue
+    lassign [$inst getLocation] x y
+    lappend taps [list [$inst getName] [$out getNet] [um $x] [um $y] [arrival [$inst getName]/Y]]
+}
+puts "cts: [llength $taps] ungated tree nets of clk"
+
+foreach inst $sram_pins {
+    set name [$inst getName]
+    set drivers [driving_registers $inst]
+    if {![llength $drivers]} { error "cts: no registers drive $name" }
+    set aim [expr {[mean_arrival $drivers] - $sram_clock_lead}]
+    lassign [pin_centre [$inst findITerm clk]] pin_x_um pin_y_um
+    set box [$inst getBBox]
+    if {abs($pin_x_um - [um [$box xMin]]) < abs($pin_x_um - [um [$box xMax]])} {
+        set buffer_x [expr {$pin_x_um - $sram_buffer_offset}]
+    } else {
+        set buffer_x [expr {$pin_x_um + $sram_buffer_offset}]
+    }
+    # Each candidate comes in two forms: the chain (a tap buffer beside the
+    # net's driver, repeaters, the SRAM's buffer beside its pin), or, for a
+    # net within sram_single_reach, the SRAM's buffer alone beside the net's
+    # driver, driving the wire to the pin, which saves a buffer's delay.
+    set ranked {}
+    foreach reach [list $sram_tap_reach 1e9] {
+        foreach tap $taps {
+            lassign $tap driver net x y at
+            set distance [expr {abs($x - $pin_x_um) + abs($y - $pin_y_um)}]
+            if {$distance > $reach} continue
+            foreach variant {chain single} {
+                if {$variant eq "single" && $distance > $sram_single_reach} continue
+                set buffers [expr {$variant eq "single" ? $sram_tap_buffer_delay / 2.0 : $sram_tap_buffer_delay}]
+                set expected [expr {$at + $buffers + $sram_tap_ps_per_um * $distance}]
+                if {$expected > $aim + $tile_match_tolerance} continue
+                lappend ranked [list [expr {abs($expected - $aim + $sram_tap_bias)}] $driver $net $x $y $variant]
+            }
+        }
+        if {[llength $ranked]} break
+    }
+    # No net early enough by the estimate: try the earliest ones, measured,
+    # so the SRAM is clocked as early as the tree allows and hold repair
+    # covers what is left.
+    if {![llength $ranked]} {
+        foreach tap $taps {
+            lassign $tap driver net x y at
+            set distance [expr {abs($x - $pin_x_um) + abs($y - $pin_y_um)}]
+            foreach variant {chain single} {
+                if {$variant eq "single" && $distance > $sram_single_reach} continue
+                set buffers [expr {$variant eq "single" ? $sram_tap_buffer_delay / 2.0 : $sram_tap_buffer_delay}]
+                set expected [expr {$at + $buffers + $sram_tap_ps_per_um * $distance}]
+                lappend ranked [list $expected $driver $net $x $y $variant]
+            }
+        }
+        puts "cts: no tree net is early enough for $name by the estimate, trying the earliest"
+    }
+    set ranked [lsort -real -index 0 $ranked]
+    set best ""
+    foreach candidate [lrange $ranked 0 [expr {$sram_tap_tries - 1}]] {
+        lassign $candidate cost driver net x y variant
+        sram_clock_form $inst $variant $net $x $y $buffer_x $pin_y_um
+        estimate_parasitics -placement
+        set miss [expr {[arrival $name/clk] - $aim}]
+        # early taps can be padded, late ones not
+        set score [expr {$miss > $tile_match_tolerance ? 1000 + $miss : abs($miss)}]
+        if {$best eq "" || $score < [lindex $best 0]} { set best [list $score $miss $driver $net $x $y $variant] }
+        remove_sram_clock $inst
+        if {abs($miss) <= $tile_match_tolerance} break
+    }
+    lassign $best score miss driver net x y variant
+    set head [sram_clock_form $inst $variant $net $x $y $buffer_x $pin_y_um]
+
+    # pads ahead of the first buffer for an early one
+    set loads [list [$head findITerm A]]
+    set step 0.0
+    set sram_pads 0
+    while {-$miss > $tile_match_tolerance && $step < -2 * $miss && $sram_pads < $cts_pad_rounds} {
+        set loads [list [pad_loads sram_clock_pad_[string map {. _} $name]_$sram_pads $loads]]
+        incr sram_pads
+        estimate_parasitics -placement
+        set new_miss [expr {[arrival $name/clk] - $aim}]
+        set step [expr {$new_miss - $miss}]
+        set miss $new_miss
+    }
+    puts [format "cts: %s on %s (%s) with %d pads, %d driving registers, %+.1f ps from its aim" \
+        $name $driver $variant $sram_pads [llength $drivers] $miss]
+}
 
 # aclk against clk
 # aclk has few registers and a shallow tree, so pads after its port bring

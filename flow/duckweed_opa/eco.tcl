@@ -7,6 +7,7 @@ set_propagated_clock [all_clocks]
 set ::pad_master [kit_cell $cts_pad_cell]
 set sram_clock_master [kit_cell $sram_clock_cell]
 set sram_tap_master [kit_cell $sram_tap_cell]
+set sram_repeater_master [kit_cell $sram_repeater_cell]
 set ::cts_new_cells {}
 source $flow_dir/clock_procs.tcl
 
@@ -44,11 +45,18 @@ proc driver_of {net} {
 }
 
 # The chain from the tree net to an SRAM's clock pin: its cells from the
-# tree side, and the tree net
+# tree side, and the tree net. An SRAM left on the tree has no buffer of its
+# own, and its chain holds only its pads, if any.
 proc sram_chain {inst} {
     set key [key $inst]
     set cell [$::block findInst sram_clock_$key]
-    if {$cell eq "NULL"} { error "eco: [$inst getName] has no clock buffer" }
+    set cells {}
+    if {$cell eq "NULL"} {
+        if {[$inst getName] ni $::sram_on_tree} { error "eco: [$inst getName] has no clock buffer" }
+        set net [[$inst findITerm clk] getNet]
+        set cell [driver_of $net]
+        if {$cell eq "NULL" || ![chain_cell [$cell getName] $key]} { return [list {} $net] }
+    }
     set cells [list $cell]
     while 1 {
         set net [[$cell findITerm A] getNet]
@@ -58,6 +66,13 @@ proc sram_chain {inst} {
         set cells [linsert $cells 0 $cell]
     }
     list $cells $net
+}
+
+# The pin that a pad goes in front of: the chain's first input, or the
+# SRAM's clock pin where the chain is empty
+proc chain_front {inst cells} {
+    if {![llength $cells]} { return [$inst findITerm clk] }
+    [lindex $cells 0] findITerm A
 }
 
 proc pads_of {cells} {
@@ -98,7 +113,7 @@ proc tree_taps {} {
     foreach inst [$::block getInsts] {
         set name [$inst getName]
         if {![string match BUF* [[$inst getMaster] getName]]} continue
-        if {[string match tile_clock_* $name] || [string match sram_clock_* $name] || [string match aclk_pad_* $name]} continue
+        if {[string match tile_clock_* $name] || [string match sram_clock_* $name] || [string match aclk_* $name]} continue
         set out [$inst findITerm Y]
         if {$out eq "NULL" || [$out getNet] eq "NULL" || ![ungated [$out getNet]]} continue
         lassign [$inst getLocation] x y
@@ -154,6 +169,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     # buffer, fitted over every chain, pads taken out
     set points {}
     foreach inst $srams {
+        if {[$inst getName] in $sram_on_tree} continue
         lassign [sram_chain $inst] cells net
         set head [lindex $cells 0]
         set delay [expr {[arrival [$inst getName]/clk slow] - [arrival [$head getName]/A slow] - [llength [pads_of $cells]] * $pad_delay}]
@@ -185,8 +201,12 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
             set count [expr {max(1, round(($lead_aim - $slow) / $pad_delay))}]
             if {[llength $pads] >= $count} {
                 lappend edits [list unpad $inst $count]
-            } else {
+            } elseif {[llength $pads]} {
+                lappend edits [list unpad $inst [llength $pads]]
+            } elseif {$name ni $sram_on_tree} {
                 lappend edits [list retap $inst 0]
+            } else {
+                say [format "round %d: %s is on the tree with no pads, and stays" $round $name]
             }
         }
     }
@@ -197,27 +217,25 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
         if {[$iterm isInputSignal]} { set aclk_head [$iterm getInst] }
     }
     if {$aclk_head eq ""} { error "eco: the aclk port drives nothing" }
-    # An aclk pad and its hop move aclk by more than the window is wide, so
-    # a pad goes in or out only where that brings the worse corner closer.
-    set worst_now [expr {max(abs($offset_slow), abs($offset_fast))}]
-    set steps {}
-    if {[string match aclk_pad_* [$aclk_head getName]]} {
-        set next ""
-        foreach iterm [[[$aclk_head findITerm Y] getNet] getITerms] {
-            if {[$iterm isInputSignal]} { set next [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }
+    # The tree stage's aclk pads (a BUFx12 and its hop of wire) move aclk by
+    # more than the window is wide, so the fine steps are BUFx2 pads beside
+    # the first load, aclk_fine_*. A late aclk loses its first pad of either
+    # kind; an early one gets as many fine pads as its slow offset needs, at
+    # the delay that the fine pads in place show (eco_pad_delay before any).
+    if {max($offset_slow, $offset_fast) > $eco_aclk_offset} {
+        if {[string match aclk_pad_* [$aclk_head getName]] || [string match aclk_fine_* [$aclk_head getName]]} {
+            lappend edits [list aclk_unpad $aclk_head]
         }
-        set steps [lmap scene {slow fast} { expr {[arrival $next $scene] - [arrival [$aclk_head getName]/A $scene]} }]
-        say [format "round %d: the first aclk pad and its hop take %.1f ps SS, %.1f ps FF" $round {*}$steps]
-    }
-    if {max($offset_slow, $offset_fast) > $eco_aclk_offset && [llength $steps]} {
-        set foreseen [expr {max(abs($offset_slow - [lindex $steps 0]), abs($offset_fast - [lindex $steps 1]))}]
-        if {$foreseen < $worst_now - 1.0} { lappend edits [list aclk_unpad $aclk_head] }
     } elseif {min($offset_slow, $offset_fast) < -$eco_aclk_offset} {
-        set foreseen -1.0
-        if {[llength $steps]} {
-            set foreseen [expr {max(abs($offset_slow + [lindex $steps 0]), abs($offset_fast + [lindex $steps 1]))}]
+        set fine_delays {}
+        foreach cell [$block getInsts] {
+            if {[string match aclk_fine_* [$cell getName]]} {
+                lappend fine_delays [expr {[arrival [$cell getName]/Y slow] - [arrival [$cell getName]/A slow]}]
+            }
         }
-        if {$foreseen < $worst_now - 1.0} { lappend edits [list aclk_pad $aclk_head] }
+        set fine_delay $eco_pad_delay
+        if {[llength $fine_delays]} { set fine_delay [expr {[tcl::mathop::+ {*}$fine_delays] / [llength $fine_delays]}] }
+        lappend edits [list aclk_pad $aclk_head [expr {max(1, round(-$offset_slow / $fine_delay))}]]
     }
     if {![llength $edits]} break
     set taps [tree_taps]
@@ -230,10 +248,9 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
             pad {
                 for {set i 0} {$i < $amount} {incr i} {
                     lassign [sram_chain $inst] cells net
-                    set head [lindex $cells 0]
-                    $head setDoNotTouch 0
-                    pad_loads [free_name sram_clock_pad_[key $inst]] [list [$head findITerm A]]
-                    $head setDoNotTouch 1
+                    set front [chain_front $inst $cells]
+                    if {[llength $cells]} { [$front getInst] setDoNotTouch 0 }
+                    pad_loads [free_name sram_clock_pad_[key $inst]] [list $front]
                     lappend touched $net
                 }
                 say "round $round: [$inst getName] $amount pads more"
@@ -284,14 +301,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
                     odb::dbNet_destroy $out
                 }
                 set key [key $inst]
-                if {$variant eq "single"} {
-                    set out [clock_buffer sram_clock_$key $sram_clock_master $x [expr {$y + 0.27}] $net]
-                    set head [$block findInst sram_clock_$key]
-                    [$inst findITerm clk] connect $out
-                } else {
-                    sram_clock_chain $inst $net $x $y $buffer_x $buffer_y
-                    set head [$block findInst sram_clock_${key}_tap]
-                }
+                set head [sram_clock_form $inst $variant $net $x $y $buffer_x $buffer_y]
                 set pads [expr {round(($predicted - $lead_aim) / $pad_delay)}]
                 for {set i 0} {$i < $pads} {incr i} {
                     set head [[pad_loads [free_name sram_clock_pad_$key] [list [$head findITerm A]]] getInst]
@@ -306,18 +316,20 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
                 incr applied
             }
             aclk_pad {
-                set hop [expr {[llength [lsearch -all -glob [lmap cell [$block getInsts] { $cell getName }] aclk_pad_*]] % 2 ? -$aclk_pad_hop : $aclk_pad_hop}]
-                $inst setDoNotTouch 0
-                pad_loads [free_name aclk_pad] [list [$inst findITerm A]] $hop [kit_cell $aclk_pad_cell]
-                $inst setDoNotTouch 1
+                set head $inst
+                for {set i 0} {$i < $amount} {incr i} {
+                    $head setDoNotTouch 0
+                    set head [[pad_loads [free_name aclk_fine] [list [$head findITerm A]]] getInst]
+                }
                 lappend touched $aclk_port_net
-                say "round $round: one aclk pad more"
+                say "round $round: $amount aclk fine pads more"
                 incr applied
             }
         }
     }
     foreach cell [$block getInsts] {
-        if {[string match sram_clock_* [$cell getName]] || [string match aclk_pad_* [$cell getName]]} {
+        if {[string match sram_clock_* [$cell getName]] || [string match aclk_pad_* [$cell getName]]
+            || [string match aclk_fine_* [$cell getName]]} {
             $cell setDoNotTouch 1
         }
     }

@@ -90,9 +90,20 @@ set aclk_pad_cell BUFx12
 set aclk_pad_hop 40.0
 set sram_clock_cell BUFx8
 set sram_tap_cell BUFx8
+# Repeaters on a far tap's way, as strong as the tile trunk's
+set sram_repeater_cell BUFx16f
 set sram_clock_lead 40.0
+# The SRAM farthest from the clk port, in the north-east corner, found no
+# tree net early enough for its lead: its best tap, 76 um away, left it 41 ps
+# late at the tree stage and 7 ps late once routed. It stays on the tree,
+# and the builder clocks it early.
+set sram_on_tree {u_ybuf_3.u_macro}
+set cts_latency_as_skew 1
 set sram_tap_buffer_delay 50.0
 set sram_tap_bias 15.0
+# A tree net this near an SRAM's pin may feed the SRAM's buffer alone, which
+# drives the wire to the pin and saves the tap buffer's delay.
+set sram_single_reach 50.0
 set sram_tap_ps_per_um 0.5
 set sram_tap_tries 30
 set sram_tap_reach 100.0
