@@ -1,28 +1,28 @@
 name,figure,value
 duckweed_opa,bench_cycles_per_update,2
-duckweed_opa,cell_area_um2,5801.06
+duckweed_opa,cell_area_um2,5810.17
 duckweed_opa,core_area_um2,73658.2
 duckweed_opa,die_area_um2,76124
 duckweed_opa,excepted_endpoints,6
 duckweed_opa,exceptions,5
-duckweed_opa,hold_slack_ns,0.007148
+duckweed_opa,hold_slack_ns,0.000815
 duckweed_opa,max_delays_ns,0.904
 duckweed_opa,period_ns,0.904
-duckweed_opa,power_mw,161.963
-duckweed_opa,setup_slack_ns,0.02674
-duckweed_opa,synth_cells,30426
+duckweed_opa,power_mw,161.061
+duckweed_opa,setup_slack_ns,0.042195
+duckweed_opa,synth_cells,30601
 duckweed_opa,timed_endpoints,35924
-duckweed_opa,wire_length_um,348818
+duckweed_opa,wire_length_um,350147
 opa_tile,bench_cycles_per_update,2
-opa_tile,cell_area_um2,2345.05
+opa_tile,cell_area_um2,2372.11
 opa_tile,core_area_um2,3734.35
 opa_tile,die_area_um2,4031.08
 opa_tile,excepted_endpoints,0
-opa_tile,exceptions,4
-opa_tile,hold_slack_ns,0.00764
+opa_tile,exceptions,2
+opa_tile,hold_slack_ns,0.008555
 opa_tile,period_ns,0.904
-opa_tile,power_mw,10.261
-opa_tile,setup_slack_ns,0.008832
-opa_tile,synth_cells,14683
+opa_tile,power_mw,10.1533
+opa_tile,setup_slack_ns,0.013446
+opa_tile,synth_cells,14856
 opa_tile,timed_endpoints,8598
-opa_tile,wire_length_um,84081
+opa_tile,wire_length_um,83147.8
