@@ -108,9 +108,10 @@ reset-xcheck:
 
 hold-buffers:
 	$(MISS) hold_buffers_opa_tile -- $(PYTHON) scripts/hold_buffers.py --def build/opa_tile/$(CHECK_STAGE).def \
-	    --platform $(PLATFORM_DIR)
+	    --platform $(PLATFORM_DIR) --report build/opa_tile/reports/hold_buffers.txt
 	$(MISS) hold_buffers_duckweed_opa -- $(PYTHON) scripts/hold_buffers.py --def build/duckweed_opa/$(CHECK_STAGE).def \
-	    --platform $(PLATFORM_DIR) $(foreach lef,$(duckweed_opa_MACRO_LEFS),--lef $(lef))
+	    --platform $(PLATFORM_DIR) $(foreach lef,$(duckweed_opa_MACRO_LEFS),--lef $(lef)) \
+	    --report build/duckweed_opa/reports/hold_buffers.txt
 
 # SLVT share of each level's final netlist, the one handed over, with the
 # cells that the tree, hold repair and the ECO stage added

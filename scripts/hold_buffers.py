@@ -64,27 +64,41 @@ def main():
     parser.add_argument("--platform", help="the kit's platform folder, for its cell LEFs")
     parser.add_argument("--lef", action="append", default=[], help="further LEF files")
     parser.add_argument("--limit", type=float, default=0.07, help="failing share (default 0.07)")
+    parser.add_argument("--report", help="a file that gets the same lines")
     arguments = parser.parse_args()
+    lines = []
 
+    def say(line):
+        print(line)
+        lines.append(line)
+
+    status = measure(arguments, say)
+    if arguments.report:
+        with open(arguments.report, "w") as stream:
+            stream.write("\n".join(lines) + "\n")
+    return status
+
+
+def measure(arguments, say):
     lefs = list(arguments.lef)
     if arguments.platform:
         lefs = sorted(glob.glob(os.path.join(arguments.platform, "lef", "asap7sc7p5t_28_*_1x_*.lef"))) + lefs
     for path in [arguments.def_file] + lefs:
         if not os.path.exists(path):
-            print(f"FAIL hold buffers: {path} is missing")
+            say(f"FAIL hold buffers: {path} is missing")
             return 1
     if not lefs:
-        print("FAIL hold buffers: no LEF given")
+        say("FAIL hold buffers: no LEF given")
         return 1
     masters = read_masters(lefs)
     components = read_components(arguments.def_file)
     if not components:
-        print(f"FAIL hold buffers: {arguments.def_file} has no components")
+        say(f"FAIL hold buffers: {arguments.def_file} has no components")
         return 1
 
     unknown = sorted({master for _, master in components if master not in masters})
     if unknown:
-        print(f"FAIL hold buffers: {len(unknown)} masters without a LEF ({unknown[:5]})")
+        say(f"FAIL hold buffers: {len(unknown)} masters without a LEF ({unknown[:5]})")
         return 1
 
     # The repair names its hold buffers hold*. HB delay cells are counted
@@ -106,18 +120,18 @@ def main():
             delay[0] += 1
             delay[1] += entry["area"]
     if not cells:
-        print("FAIL hold buffers: no standard cells")
+        say("FAIL hold buffers: no standard cells")
         return 1
 
     hold_count = named[0] + delay[0]
     hold_area = named[1] + delay[1]
     share = hold_area / area
     passed = share < arguments.limit - 1e-12
-    print(f"cells {cells}, cell area {area:.2f} um2 (taps, fill and decap left out)")
-    print(f"hold buffers named hold*: {named[0]}, {named[1]:.2f} um2")
-    print(f"HB delay cells under other names: {delay[0]}, {delay[1]:.2f} um2")
-    print(f"{'PASS' if passed else 'FAIL'} hold buffers: {hold_count} cells, {hold_area:.2f} um2, "
-          f"{100 * share:.2f}% of the cell area, under {100 * arguments.limit:.0f}% wanted")
+    say(f"cells {cells}, cell area {area:.2f} um2 (taps, fill and decap left out)")
+    say(f"hold buffers named hold*: {named[0]}, {named[1]:.2f} um2")
+    say(f"HB delay cells under other names: {delay[0]}, {delay[1]:.2f} um2")
+    say(f"{'PASS' if passed else 'FAIL'} hold buffers: {hold_count} cells, {hold_area:.2f} um2, "
+        f"{100 * share:.2f}% of the cell area, under {100 * arguments.limit:.0f}% wanted")
     return 0 if passed else 1
 
 

@@ -52,3 +52,17 @@ def test_master_without_lef_fails(tmp_path):
         capture_output=True, text=True)
     assert result.returncode == 1
     assert "masters without a LEF" in result.stdout
+
+
+def test_report_holds_the_printed_lines(tmp_path):
+    report = tmp_path / "hold_buffers.txt"
+    result = run("under", "--report", str(report))
+    assert result.returncode == 0
+    assert report.read_text() == result.stdout
+
+
+def test_report_of_a_failure_holds_the_fail_line(tmp_path):
+    report = tmp_path / "hold_buffers.txt"
+    result = run("over", "--report", str(report))
+    assert result.returncode == 1
+    assert report.read_text().splitlines()[-1].startswith("FAIL hold buffers:")
