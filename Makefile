@@ -136,7 +136,7 @@ flat:
 # tile-to-tile pins on matching tracks across every channel
 pin-alignment:
 	$(MISS) pin_alignment -- $(PYTHON) scripts/pin_alignment.py --lef $(TILE_VIEWS)/opa_tile.lef \
-	    --def build/duckweed_opa/$(CHECK_STAGE).def
+	    --def build/duckweed_opa/$(CHECK_STAGE).def --report build/duckweed_opa/reports/pin_alignment.txt
 
 own-checks: layout pin-alignment scan-shift reset-xcheck hold-buffers slvt-share clock-skew flat
 

@@ -64,7 +64,7 @@ def read_lef(path, master_name):
         else:
             at += 1
     if size is None:
-        raise SystemExit(f"pin_alignment: {path} has no macro {master_name}")
+        raise LookupError(f"{path} has no macro {master_name}")
     return size, pins
 
 
@@ -328,20 +328,38 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True, help="placed DEF of the top")
     parser.add_argument("--master", default="opa_tile")
     parser.add_argument("--max-channel", type=float, default=10.0, help="widest channel in um")
+    parser.add_argument("--report", help="a file that gets the same lines")
     args = parser.parse_args()
+    lines = []
 
-    failures, counts, checked = check(args.lef, args.def_path, args.master, args.max_channel)
+    def say(line):
+        print(line)
+        lines.append(line)
+
+    status = measure(args, say)
+    if args.report:
+        with open(args.report, "w") as stream:
+            stream.write("\n".join(lines) + "\n")
+    return status
+
+
+def measure(args, say):
+    try:
+        failures, counts, checked = check(args.lef, args.def_path, args.master, args.max_channel)
+    except (OSError, LookupError) as error:
+        say(f"pin_alignment: FAIL, {error}")
+        return 1
     for group in sorted(counts):
-        print(f"{group:24s} {counts[group]:6d}")
+        say(f"{group:24s} {counts[group]:6d}")
     for failure in failures[:50]:
-        print("FAIL", failure)
+        say(f"FAIL {failure}")
     if len(failures) > 50:
-        print(f"FAIL ... {len(failures) - 50} more")
+        say(f"FAIL ... {len(failures) - 50} more")
     if checked == 0:
-        print("pin_alignment: FAIL, no tile-to-tile net found")
+        say("pin_alignment: FAIL, no tile-to-tile net found")
         return 1
     verdict = "PASS" if not failures else "FAIL"
-    print(f"pin_alignment: {verdict}, {checked} tile-to-tile nets, {len(failures)} misaligned")
+    say(f"pin_alignment: {verdict}, {checked} tile-to-tile nets, {len(failures)} misaligned")
     return 0 if not failures else 1
 
 

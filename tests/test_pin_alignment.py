@@ -56,7 +56,7 @@ GOOD = {"t00": (0, 14400, "N"), "t01": (19200, 14400, "N"), "t10": (0, 0, "N"), 
 
 
 class PinAlignment(unittest.TestCase):
-    def run_check(self, pins, places, extra=(), tap=False):
+    def run_check(self, pins, places, extra=(), tap=False, report=False):
         with tempfile.TemporaryDirectory() as folder:
             lef = os.path.join(folder, "tile.lef")
             placed = os.path.join(folder, "top.def")
@@ -64,8 +64,15 @@ class PinAlignment(unittest.TestCase):
                 out.write(lef_text(pins))
             with open(placed, "w") as out:
                 out.write(def_text(places, tap))
-            return subprocess.run([sys.executable, SCRIPT, "--lef", lef, "--def", placed, "--master", "tile", *extra],
-                                  capture_output=True, text=True)
+            written = os.path.join(folder, "pin_alignment.txt")
+            if report:
+                extra = [*extra, "--report", written]
+            result = subprocess.run([sys.executable, SCRIPT, "--lef", lef, "--def", placed, "--master", "tile", *extra],
+                                    capture_output=True, text=True)
+            if report:
+                with open(written) as text:
+                    result.report = text.read()
+            return result
 
     def test_aligned(self):
         result = self.run_check(PINS, GOOD)
@@ -106,6 +113,17 @@ class PinAlignment(unittest.TestCase):
         result = self.run_check(PINS, GOOD, ["--max-channel", "5"])
         self.assertEqual(result.returncode, 1, result.stdout)
         self.assertIn("channel to t01 is 9.600 um", result.stdout)
+
+    def test_report_holds_the_printed_lines(self):
+        result = self.run_check(PINS, GOOD, report=True)
+        self.assertEqual(result.returncode, 0, result.stdout)
+        self.assertEqual(result.report, result.stdout)
+
+    def test_report_of_a_missing_macro(self):
+        result = self.run_check(PINS, GOOD, ["--master", "other"], report=True)
+        self.assertEqual(result.returncode, 1, result.stdout)
+        self.assertIn("pin_alignment: FAIL, ", result.report)
+        self.assertIn("has no macro other", result.report)
 
 
 if __name__ == "__main__":
