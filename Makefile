@@ -150,21 +150,78 @@ bump-sites:
 bump-sites-check:
 	$(BUMP_SITES) --check
 
-# hand-off views of both levels: GDS, LEF, Liberty by corner, netlist, SPEF, SDC
-HANDOFF = build/handoff
-.PHONY: handoff signoff
-handoff: layout opa_tile-views duckweed_opa-views
-	$(foreach level,$(LEVELS),mkdir -p $(HANDOFF)/$(level) && \
-	    cp build/$(level)/7_final.gds $(HANDOFF)/$(level)/$(level).gds && \
-	    cp build/$(level)/6_eco.v $(HANDOFF)/$(level)/$(level).v && \
-	    cp build/$(level)/views/$(level).lef build/$(level)/views/$(level)_*.lib $(HANDOFF)/$(level)/ && \
-	    cp build/$(level)/spef/*.spef constraints/$(level).*.sdc $(HANDOFF)/$(level)/ &&) true
-	@ls -R $(HANDOFF)
+# whole sign-off run of each level, redone when one of its inputs changes
+# A run empties its own folder first, so the stamps are kept beside it.
+SIGNOFF_STAMPS = build/signoff/stamps
+SIGNOFF_SOURCES = $(duckweed_opa_RTL) $(wildcard tb/*.sv tb/models/*.sv tests/cases/*.hex) signoff/pending
+signoff_inputs = $(SIGNOFF_SOURCES) designs/$(1).json signoff/$(1).toml signoff/$(1).limits.toml \
+    constraints/$(1).func.sdc constraints/$(1).shift.sdc build/$(1)/1_synth.v build/$(1)/6_eco.def build/$(1)/7_final.gds
+
+$(SIGNOFF_STAMPS)/opa_tile: FORCE | layout
+	$(call content_stamp,$(call signoff_inputs,opa_tile))
+
+$(SIGNOFF_STAMPS)/opa_tile.done: $(SIGNOFF_STAMPS)/opa_tile
+	signoff run signoff/opa_tile.toml --out build/signoff/opa_tile -j $(THREADS)
+	touch $@
+
+# The top's run takes each tile's power from the tile's own whole run, so it
+# comes after that run and again whenever that run is redone.
+$(SIGNOFF_STAMPS)/duckweed_opa: FORCE | layout bump-sites-check
+	$(call content_stamp,$(call signoff_inputs,duckweed_opa) signoff/duckweed_opa.sources.toml \
+	    $(duckweed_opa_DEPENDS) $(duckweed_opa_MACRO_GDS))
+
+$(SIGNOFF_STAMPS)/duckweed_opa.done: $(SIGNOFF_STAMPS)/duckweed_opa $(SIGNOFF_STAMPS)/opa_tile.done
+	signoff run signoff/duckweed_opa.toml --out build/signoff/duckweed_opa -j $(THREADS)
+	touch $@
 
 # every level from its sources to GDS, the whole sign-off run of each, then
 # the project's own checks
-signoff: handoff
-	$(BUMP_SITES) --check
-	signoff run signoff/opa_tile.toml --out build/signoff/opa_tile -j $(THREADS)
-	signoff run signoff/duckweed_opa.toml --out build/signoff/duckweed_opa -j $(THREADS)
+.PHONY: signoff
+signoff: layout opa_tile-views duckweed_opa-views
+	rm -f $(SIGNOFF_STAMPS)/*.done
+	$(MAKE) --no-print-directory $(SIGNOFF_STAMPS)/duckweed_opa.done
 	$(MAKE) --no-print-directory own-checks flow-check
+
+# hand-off package, one folder a level with its manifest
+HANDOFF = build/handoff
+HANDOFF_MANIFEST = $(PYTHON) scripts/handoff_manifest.py
+HANDOFF_CHECKS = pin-alignment hold-buffers slvt-share clock-skew flat
+
+# files by level, as path in the folder=source
+handoff_files = gds/$(1).gds=build/$(1)/7_final.gds lef/$(1).lef=build/$(1)/views/$(1).lef \
+    $(foreach corner,$(VIEW_CORNERS),lib/$(1)_$(corner).lib=build/$(1)/views/$(1)_$(corner).lib) \
+    netlist/$(1).v=build/$(1)/6_eco.v \
+    $(foreach corner,$(FINAL_CORNERS),spef/$(1)_$(corner).spef=build/$(1)/spef/$(1)_$(corner).spef) \
+    $(foreach mode,func shift,sdc/$(1).$(mode).sdc=constraints/$(1).$(mode).sdc) \
+    reports/signoff/report.json=build/signoff/$(1)/report.json reports/signoff/excerpt.txt=runs/signoff/$(1).txt \
+    reports/hold_buffers.txt=build/$(1)/reports/hold_buffers.txt reports/slvt_share.txt=build/$(1)/reports/slvt_share.txt
+handoff_path = $(word 1,$(subst =, ,$(1)))
+handoff_source = $(word 2,$(subst =, ,$(1)))
+
+opa_tile_HANDOFF = $(call handoff_files,opa_tile)
+duckweed_opa_HANDOFF = $(call handoff_files,duckweed_opa) \
+    reports/pin_alignment.txt=build/duckweed_opa/reports/pin_alignment.txt \
+    reports/flat_timing.txt=build/flat/flat_timing.txt \
+    $(foreach corner,slow fast,reports/clock_skew_$(corner).txt=build/duckweed_opa/reports/clock_skew_$(corner).txt) \
+    $(foreach net,VDD VSS,reports/signoff/ir/$(net).log=build/signoff/duckweed_opa/ir/$(net).log) \
+    $(foreach file,$(wildcard model/*.py tests/cases/*.hex),$(file)=$(file))
+
+ifneq ($(filter handoff handoff-%,$(MAKECMDGOALS)),)
+ifeq ($(strip $(RUN)),)
+$(error make handoff needs the name of the run, such as RUN=release_$(shell git rev-parse --short HEAD))
+endif
+endif
+
+HANDOFF_LEVELS = $(addprefix handoff-,$(LEVELS))
+.PHONY: handoff $(HANDOFF_LEVELS)
+handoff: $(HANDOFF_LEVELS)
+
+# The own checks whose reports are handed over run again, because nothing
+# stamps their reports to the layout. A file that cannot be copied stops
+# nothing here, so that the manifest's check names every missing one.
+$(HANDOFF_LEVELS): handoff-%: layout duckweed_opa-views $(SIGNOFF_STAMPS)/duckweed_opa.done $(HANDOFF_CHECKS) cases-check
+	sha256sum --quiet -c build/$*/spef/$*.netlist.sha256
+	rm -rf $(HANDOFF)/$*
+	@$(foreach file,$($*_HANDOFF),install -D -m 644 $(call handoff_source,$(file)) \
+	    $(HANDOFF)/$*/$(call handoff_path,$(file));) true
+	$(HANDOFF_MANIFEST) --folder $(HANDOFF)/$* --run '$(RUN)' $(foreach file,$($*_HANDOFF),$(call handoff_path,$(file)))
