@@ -1,115 +1,420 @@
 Duckweed-OPA integration notes
 ==============================
 
-Duckweed-OPA is a rectangular ASAP7 hard macro of 368.550 x 206.550 um,
-fixed at RTL freeze, that holds one complex FP32 outer-product engine. It uses metal up to M7 for signals and M8 and M9 for its power mesh.
-Its behaviour at the ports and registers is given in the Duckweed-OPA
-interface document, and its design in the Duckweed-OPA specification. These
-notes cover what the chip has to provide around it.
+Duckweed-OPA is an ASAP7 hard macro of 368.550 x 206.550 um that holds the
+complex FP32 outer-product engine of a DSP core's matrix extension and runs
+at 1105.92 MHz. Eight hardened tiles (opa_tile) stand in two rows of four in
+its south-east corner. The top level's own logic and its ten 256 x 64 SRAMs
+fill a band along the west edge and one along the north edge, and a 544-bit
+passing bus crosses the block from north to south. What the block does at
+its ports and registers is given in the Duckweed-OPA interface document, and
+how it does it in the Duckweed-OPA specification. These notes give what the
+chip must provide to place, connect, time and power the block.
 
-Ports and edges
----------------
+Figures come from run @RUN@, whose whole sign-off run gave SIGNOFF
+PASS at both levels, and each table names its run. Positions are in um from
+the block's south-west corner in orientation N, as in its LEF.
 
-Every port except the passing bus is on the west edge. The passing bus
-enters on the north edge and leaves on the south edge, with column c's pins
-(pb_*_data[128c + 127:128c] and pb_*_ctrl[8c + 7:8c]) over and under tile
-column c.
+Outline and pins
+----------------
 
-.. list-table::
+The die is a rectangle of 368.550 x 206.550 um (76,124 um2), fixed at RTL
+freeze, and its core lies 2.16 um inside each edge (run @RUN@). The tiles
+are placed unmirrored, each 62.208 x 64.800 um, with channels of 9.984 um
+between them, so column c starts at x = 87.600 + 72.192c. Row 0 (the north
+row) spans y = 79.488 to 144.288 and row 1 y = 4.704 to 69.504.
+
+The block has 1,888 signal pins. Every port except the passing bus is on
+the west edge, on M4. Each west pin is a 0.084 x 0.024 um shape at the
+edge, at least 0.096 um (two M4 tracks) from the next. Each port group sits
+in a window beside the logic that serves it, and within its window the
+pins follow the layout and not the bit order, so the LEF is the reference
+for each pin.
+
+.. list-table:: West edge, M4 (run @RUN@)
    :header-rows: 1
-   :widths: 28 10 10 52
+   :widths: 22 62 16
 
-   * - Group
-     - Edge
-     - Clock
-     - External delay assumed, input and output
-   * - clk, aclk, rst_n, aresetn
-     - W
-     -
-     -
-   * - ld_*, res_*
-     - W
-     - clk
-     - 407 ps
-   * - s_axi_*, irq
-     - W
-     - aclk
-     - 904 ps
-   * - pb_in_*
-     - N
-     - clk
-     - 362 ps
-   * - pb_out_*
-     - S
-     - clk
-     - 362 ps
-   * - scan_en, test_mode, scan_in[15:0], scan_out[15:0]
-     - W
-     -
-     - 40% of the 10 ns shift period
+   * - y
+     - Ports
+     - Pins
+   * - 160.380 to 180.732
+     - res_data[127:0], res_valid, res_ready, res_last, beside the drain
+       SRAMs in the north-west corner
+     - 131
+   * - 79.548 to 160.284
+     - ld_data[511:0], ld_addr[7:0] (86.940 to 88.188), ld_valid,
+       ld_ready, ld_wr_x, ld_wr_y (92.604 to 92.892)
+     - 524
+   * - 72.540 to 76.476
+     - aclk at 72.540, aresetn at 73.308, rst_n at 74.076, clk at 76.476,
+       level with the channel between the tile rows
+     - 4
+   * - 57.756 to 69.468
+     - s_axi_* and irq, except the thirteen below
+     - 94
+   * - 23.196 to 24.348
+     - s_axi_awaddr[1:0], s_axi_araddr[1:0], s_axi_wdata[31:24] and
+       s_axi_wstrb[3], which the block does not read
+     - 13
+   * - 2.076 to 23.100
+     - scan_in[7:0] (22.332 to 23.004), scan_in[15:8] (2.076 to 2.748),
+       scan_out[15:0] (20.796 to 22.236), scan_en (23.100), test_mode
+       (20.700)
+     - 34
 
-The minimum external delay is 0 on every port. Inputs are assumed to be
-driven by a BUFx4_ASAP7_75t_R and outputs to see 5 fF. Every output comes
-from a register, and the handshake outputs pass one AND gate with the reset
-after it.
+The passing bus enters on the north edge and leaves on the south edge, on
+M5. Each pin is a 0.024 x 0.084 um shape centred on the edge, so it reaches
+0.042 um beyond the outline. Column c of the bus is pb_*_data[128c+127:128c]
+with pb_*_ctrl[8c+7:8c], and its pins lie over and under tile column c, on
+the tracks of the tile pins that they feed or are driven by. pb_out_data[k]
+lies exactly below pb_in_data[k], and the same holds for pb_*_ctrl. Within
+a column the pins run in bit order from west to east, data first and then
+control, 0.144 um apart with nine steps of 0.192 um. Each column repeats
+the pattern of column 0 72.192 um further east.
+
+.. list-table:: Passing-bus columns, north and south edges, M5 (run @RUN@)
+   :header-rows: 1
+   :widths: 10 16 12 22 20 20
+
+   * - Column
+     - Data bits
+     - Control bits
+     - Tile column x
+     - pb_*_data x
+     - pb_*_ctrl x
+   * - 0
+     - 127:0
+     - 7:0
+     - 87.600 to 149.808
+     - 108.780 to 127.452
+     - 127.644 to 128.652
+   * - 1
+     - 255:128
+     - 15:8
+     - 159.792 to 222.000
+     - 180.972 to 199.644
+     - 199.836 to 200.844
+   * - 2
+     - 383:256
+     - 23:16
+     - 231.984 to 294.192
+     - 253.164 to 271.836
+     - 272.028 to 273.036
+   * - 3
+     - 511:384
+     - 31:24
+     - 304.176 to 366.384
+     - 325.356 to 344.028
+     - 344.220 to 345.228
+
+Blocks north and south of Duckweed-OPA that carry the bus on should put
+their pins on the same x, so each bus net is one straight wire. The bus
+leaves the south edge exactly three clk cycles after it enters the north
+edge, in every cycle. It is neither reset nor clock-gated, so it runs
+through both resets as long as clk runs.
+
+Every output comes from a register. The pb_out ports are driven through one
+BUFx2 each, placed in the rows under tile row 1 on the line of its pin, and
+the handshake outputs (ld_ready, res_valid, every AXI ready and valid, irq)
+pass an AND with their domain's reset after the register.
+
+Layers and blockages
+--------------------
+
+The block routes signals on M2 to M7, and the tiles inside it on M2 to M6.
+Its supply uses M7 straps between the signals, and M8 and M9 carry nothing
+but the supply mesh. The LEF obstructs M1 to M9, and the threshold-voltage
+layers, over the whole outline (and over the 0.042 um that the north and
+south pins reach beyond it), so the chip can route nothing across the
+block on any layer. Chip nets must go around it, and connect to it only at
+its signal pins and at the M9 supply straps under the bumps (see "Power").
+
+.. list-table:: Layers (run @RUN@)
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Layer
+     - Use in the block
+   * - M1 to M3
+     - cells, rails, local routing
+   * - M4
+     - routing, west edge pins
+   * - M5
+     - routing, north and south edge pins, supply straps over the SRAMs
+   * - M6
+     - routing, supply straps of the tiles and over the SRAMs
+   * - M7
+     - the top's signals, and supply straps of 0.544 um every 10.8 um a
+       net joined to the tiles' M6 straps
+   * - M8, M9
+     - supply mesh only, M9 being the supply pins
 
 Clocks
 ------
 
-clk runs at 1105.92 MHz (904 ps) and aclk at 552.96 MHz (1808 ps). aclk must
-be clk's source divided by two, with its rising edges on every second rising
-edge of clk, because the block times the paths between the two domains as
-synchronous paths of 904 ps and has no synchronizers between them.
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 16 58
 
-The chip must deliver clk and aclk to the block's ports within 30 ps of each
-other at every corner. The block's constraints add these 30 ps to the setup
-and hold uncertainty of the crossing, so a larger difference is not covered
-by its sign-off.
+   * - Clock
+     - Period
+     - Frequency
+     - Domain
+   * - clk
+     - 904 ps
+     - 1105.92 MHz
+     - everything except the register block
+   * - aclk
+     - 1808 ps
+     - 552.96 MHz
+     - AXI4-Lite slave, registers and irq
 
-Inside the block, every clk and aclk register has at most 646 ps of
-insertion delay from its port at SS. In shift mode both clocks run at
-100 MHz.
+aclk must be clk's source divided by two outside the block, with its rising
+edges on every second rising edge of clk. The block times the paths between
+the two domains as synchronous paths of 904 ps and has no synchronizers
+between them. The chip must deliver the two clocks to the block's ports
+within 30 ps of each other at every corner. The block's constraints add
+those 30 ps to the uncertainty of every crossing path (57 ps for setup and
+38 ps for hold), so a larger difference is not covered by its sign-off.
+
+Inside the block each clock has one tree from its west port. The tables
+below give the insertion delay that the block presents to the chip. The
+first comes from the block's clock-tree check, which times every register
+of the top and the tiles flat, with extracted parasitics, at SS and FF. The
+second gives the mean arrival from which sign-off counts the port delays,
+at all three corners.
+
+.. list-table:: Clock tree, flat over the top and the tiles (run @RUN@)
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Figure (ps)
+     - SS
+     - FF
+     - Limit
+   * - Mean arrival at the clk registers
+     - 381.7
+     - 229.9
+     -
+   * - Mean arrival at the aclk registers
+     - 374.3
+     - 227.1
+     -
+   * - Latest register (insertion delay)
+     - 431.4
+     - 259.8
+     - 646 at SS
+   * - Skew over every clk and aclk register
+     - 44.0
+     - 29.0
+     - 120
+   * - aclk registers against clk registers
+     - -7.4
+     - -2.8
+     - 20
+   * - Port registers, farthest from their clock's mean
+     - 13.6
+     - 8.6
+     - 30
+
+.. list-table:: Mean arrival for the port delays, func mode (run @RUN@)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure (ps)
+     - SS
+     - TT
+     - FF
+   * - clk
+     - 388.8
+     - 290.0
+     - 235.0
+   * - aclk
+     - 379.6
+     - 285.7
+     - 232.2
+   * - Port registers off the clk mean, farthest
+     - 9.6
+     - 9.5
+     - 10.4
+   * - Port registers off the aclk mean, farthest
+     - 2.1
+     - 1.9
+     - 1.8
+
+The port delays in "Port budgets" count from this mean arrival, not from
+the clock port. The chip's tree should therefore treat each clock port of
+the block as a sink with this insertion delay, so that the registers on the
+chip's side of a port see the clock when the block's registers do.
+
+In shift mode both clocks run at 100 MHz (10 ns) from the same edge.
 
 Resets
 ------
 
-rst_n resets the clk domain and aresetn the aclk domain, both active low.
-They may change at any time. Each is synchronized inside the block by two
-flops of its own clock, for assertion as well as release, and takes effect
-at the second (rarely the third) rising edge of that clock.
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 10 40 28
+
+   * - Reset
+     - Clock
+     - Active
+     - Synchronizer
+     - Minimum length
+   * - rst_n
+     - clk
+     - low
+     - u_clk_reset_sync, two flops of clk
+     - 16 clk cycles
+   * - aresetn
+     - aclk
+     - low
+     - u_aclk_reset_sync, two flops of aclk
+     - 8 aclk cycles
+
+Both resets may change at any time. Each passes assertion as well as
+release through its synchronizer and takes effect at the second rising
+edge of its clock after the port changes, or the third when the change
+falls in the first edge's setup window. The domain's handshake outputs are
+0 from that edge until the reset ends inside the block, at the second edge
+after the port is released. ld_ready and the AXI ready outputs are 1 from
+then on, and a transfer in the following cycle is taken. The minimum
+lengths cover the
+synchronizer, the tiles' registered reset and the flush of every pipeline,
+queue and handshake (the Duckweed-OPA specification, section "Minimum
+lengths").
 
 * Both clocks must run while either reset is asserted.
-* rst_n must be held for at least 16 clk cycles and aresetn for at least
-  8 aclk cycles.
-* Both must be asserted after power-up. Afterwards either can be asserted
-  alone, and the two can be asserted and released in any order.
-* aresetn drops any AXI transfer in progress. The AXI master should be reset
-  with it, or treat it as the end of every outstanding transfer.
+* Both resets must be asserted after power-up. After that either can be
+  asserted alone, and the two can be asserted and released in any order.
+* aresetn drops any AXI transfer in progress, so the AXI master should be
+  reset with it or treat it as the end of every outstanding transfer.
 * The operand buffers keep their contents through both resets, and the
   passing bus is not reset at all.
 
-Passing bus
------------
+What each reset clears and keeps is given in the Duckweed-OPA interface
+document, section "Resets". The path from each reset port to the first flop
+of its synchronizer is held to at most 904 ps inside the block and has no
+hold requirement, so the chip needs no timing on rst_n and aresetn beyond
+glitch-free edges and the minimum lengths. With test_mode = 1 both
+synchronizers are bypassed and each reset follows its port directly. In
+functional use test_mode must be 0.
 
-The 512 data bits and 32 control bits leave the south edge exactly three clk
-cycles after they enter the north edge, in every cycle, whatever the block
-is doing. The bus is not reset and not clock-gated, and the block neither
-reads nor changes it.
+Port budgets
+------------
+
+The budgets below are the block's constraints and the specification's
+limits, which sign-off checks. They hold at SS (0.63 V, 100 C), TT (0.70 V,
+25 C) and FF (0.77 V, 0 C), with 5% OCV (derate 0.95 early, 1.05 late),
+27 ps of setup and 8 ps of hold uncertainty, and 57 ps and 38 ps on paths
+between clk and aclk. Every input is assumed driven by a BUFx4_ASAP7_75t_R
+and every output to drive 5 fF. Port delays count from the mean arrival in
+"Clocks", and the minimum delay is 0 on every port.
+
+.. list-table:: Functional mode (scan_en = 0, test_mode = 0)
+   :header-rows: 1
+   :widths: 46 10 22 22
+
+   * - Ports
+     - Clock
+     - External delay, input and output
+     - Left to the block
+   * - ld_valid, ld_addr[7:0], ld_wr_x, ld_wr_y, ld_data[511:0], ld_ready
+     - clk
+     - 407 ps
+     - 497 ps
+   * - res_ready, res_valid, res_last, res_data[127:0]
+     - clk
+     - 407 ps
+     - 497 ps
+   * - pb_in_data, pb_in_ctrl, pb_out_data, pb_out_ctrl
+     - clk
+     - 362 ps
+     - 542 ps
+   * - s_axi_* and irq
+     - aclk
+     - 904 ps
+     - 904 ps of 1808
+   * - scan_in[14:0], scan_out[14:0], scan_en, test_mode
+     - clk
+     - 361.6 ps (40%)
+     - 542.4 ps
+   * - scan_in[15], scan_out[15]
+     - aclk
+     - 723.2 ps (40%)
+     - 1084.8 ps
+   * - rst_n, aresetn
+     -
+     - none, asynchronous
+     - 904 ps to the first synchronizer flop
+
+Sign-off holds scan_en and test_mode at 0 in this mode.
+
+.. list-table:: Shift mode (scan_en = 1, test_mode = 1)
+   :header-rows: 1
+   :widths: 56 10 34
+
+   * - Ports
+     - Clock
+     - External delay, input and output
+   * - s_axi_*, irq, aresetn, scan_in[15], scan_out[15]
+     - aclk
+     - 4,000 ps (40% of 10 ns)
+   * - every other port except clk and aclk, rst_n included
+     - clk
+     - 4,000 ps (40% of 10 ns)
+
+The block is constrained and signed off in these two modes only. Run @RUN@
+meets them with at least 42.2 ps of setup slack and 0.8 ps of hold slack
+over both modes and the three corners (sign-off).
 
 Power
 -----
 
-The block has one supply, VDD and VSS, and is fed from flip-chip bumps
-that the chip places over it. The bumps land on the block's M9 mesh, whose
-straps run north to south, 2.0 um wide, with each net's straps 7.2 um
-apart. Counted from the die's west edge, the first VSS strap is centred at
-6.16 um and the first VDD strap at 9.76 um.
+The block has one supply, VDD and VSS, at 0.70 V nominal, and takes it only
+from above, through bumps that the chip places over the block onto its M9
+straps. The top's mesh is built for that feed.
+
+.. list-table:: Supply mesh of the top (run @RUN@)
+   :header-rows: 1
+   :widths: 10 14 12 18 24 22
+
+   * - Layer
+     - Direction
+     - Width
+     - Pitch, one net
+     - First VSS, first VDD
+     - Straps, VSS and VDD
+   * - M7
+     - vertical
+     - 0.544 um
+     - 10.8 um
+     - x = 4.16, x = 9.56
+     - 34, 34
+   * - M8
+     - horizontal
+     - 2.0 um
+     - 7.2 um
+     - y = 6.16, y = 9.76
+     - 28, 28
+   * - M9
+     - vertical
+     - 2.0 um
+     - 7.2 um
+     - x = 6.16, x = 9.76
+     - 51, 50
+
+Positions are strap centres. On M8 and M9 each VDD strap lies 3.6 um from
+the VSS strap before it, with 1.6 um of space between them, and 2 um is the
+widest strap these layers allow. The LEF gives the M9 straps as the VDD and
+VSS pins.
 
 The chip must provide this bump array over the block:
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 72
+   :widths: 24 76
 
    * - Item
      - Requirement
@@ -125,61 +430,216 @@ The chip must provide this bump array over the block:
      - as many columns and rows as fit with the whole pad on the die,
        centred on the die
 
-For the die of 368.550 x 206.550 um this gives 7 columns and 4 rows, 14
-bumps a rail, with the south-west bump centred at (34.275, 28.275) um.
+On this die that gives 7 columns and 4 rows, 14 bumps a rail. Bump (i, j)
+is centred at x = 34.275 + 50i and y = 28.275 + 50j, for i from 0 to 6 and
+j from 0 to 3, and carries VDD where i + j is even. Each pad covers three or
+four straps of its own net. Sign-off feeds the top's grid at these pads,
+holding each covered strap at the supply at six points 5 um apart, which
+gives 264 feed points a rail (run @RUN@). The feed points are generated
+from the routed layout, so a change of die or mesh generates them again.
 
-A die this small would get only one or two bumps a rail from a C4 array at
-150 um or more, and the block's top metal is too thin to spread that, so
-we assume a fine-pitch array of copper pillars at 50 um, with pads of half
-the pitch as is usual for such arrays. A pad has to be at least one strap
-pitch plus one strap width wide (7.2 + 2.0 = 9.2 um) to cover a whole
-strap of its own net wherever the array falls on the block, and a 25 um
-pad covers three or four. At the workload's 162 mW and 0.7 V each rail
-carries about 231 mA, or 16.5 mA a bump.
+We need an array this fine because the block is small and M9 is thin. A C4
+array at 150 um or more would put only one or two bumps of a rail on the
+die, and the mesh cannot spread that. A pad has to be at least one strap
+pitch plus one strap width wide (7.2 + 2.0 = 9.2 um) to cover a whole strap
+of its own net wherever the array falls, and a 25 um pad, half the pitch as
+usual for fine-pitch copper pillars, covers three or four. The run record
+"Top level: static IR drop at the bump sites" shows what the feed and the
+mesh each cost:
 
-Sign-off feeds the top's grid at these pads, holding each covered strap at
-the supply over the length of the pad. The static IR-drop limit of 3% a
-rail counts from the pads to the cells. It is split 2% for the block's top
-level and 1% inside each tile, with each SRAM taken at 3 mW and the tiles
-loaded with the power measured under the sustained workload. The chip's
-own drop above the pads is not part of this budget.
+.. list-table:: Top level IR drop by feed and mesh
+   :header-rows: 1
+   :widths: 22 30 22 13 13
 
-Test
+   * - Run
+     - Mesh on M8 and M9, one net
+     - Feed
+     - VDD
+     - VSS
+   * - ir_straps_tiles
+     - 1.6 um straps, 21.6 um apart
+     - every M9 strap
+     - 1.58%
+     - 1.37%
+   * - ir_bumps_tiles
+     - 1.6 um straps, 21.6 um apart
+     - bump array
+     - 4.00%
+     - 4.19%
+   * - grid_dea66a2
+     - 2 um straps, 7.2 um apart
+     - bump array
+     - 1.66%
+     - 1.43%
+   * - @RUN@
+     - 2 um straps, 7.2 um apart
+     - bump array
+     - 1.64%
+     - 1.54%
+
+Runs ir_straps_tiles and ir_bumps_tiles were made on the earlier die, on
+which the same rules gave 8 x 4 bumps.
+
+Power is measured on the sustained workload (K = 8, func mode, TT), with
+the activity of the testbench's run and extracted parasitics. Each tile
+counts with the power of its own whole sign-off run, and each SRAM with its
+Liberty power plus the 3 mW that the specification's limits add.
+
+.. list-table:: Power on the sustained workload, sign-off (run @RUN@)
+   :header-rows: 1
+   :widths: 46 12 20 22
+
+   * - Part
+     - Count
+     - Each (mW)
+     - Total (mW)
+   * - opa_tile
+     - 8
+     - 10.15
+     - 81.23
+   * - fakeram_256x64, Liberty
+     - 10
+     - 3.12 to 3.15
+     - 31.43
+   * - fakeram_256x64, added by the limits
+     - 10
+     - 3.00
+     - 30.00
+   * - top's own cells
+     -
+     -
+     - 18.40
+   * - Duckweed-OPA
+     -
+     -
+     - 161.06
+
+At 0.70 V each rail carries about 230 mA, or 16.4 mA a bump.
+
+The static IR-drop limit of 3% a rail counts from the pads to the cells. It
+is split 2% for the top, from the pads to its cells and to the tiles'
+straps, and 1% inside each tile, because the two drops add at a tile's
+cells. The chip's own drop above the pads is not part of this budget.
+
+.. list-table:: Static IR drop, sign-off (run @RUN@)
+   :header-rows: 1
+   :widths: 12 10 28 28 22
+
+   * - Level
+     - Limit
+     - VDD
+     - VSS
+     - Fed at
+   * - top
+     - 2%
+     - 1.64%, 11.5 mV at u_tile_r1_c2
+     - 1.54%, 10.8 mV at a clk tree buffer (296.784, 191.700)
+     - the bump array
+   * - opa_tile
+     - 1%
+     - 0.51%, 3.55 mV
+     - 0.24%, 1.68 mV
+     - its M6 strap pins
+
+Added up, the worst figures of the two levels give 1.64 + 0.51 = 2.15% on
+VDD and 1.54 + 0.24 = 1.78% on VSS, against 3%.
+
+Scan
 ----
 
-With test_mode = 1 and scan_en = 1, sixteen scan chains shift at 100 MHz on
-both clocks. Chains 0 to 7 run through the tile rows, 8 to 14 hold the top's
-clk flops and 15 its aclk flops. A row chain passes the four tiles of its
-row, with a lockup latch at each tile's exit, and ends in one flop of the
-top beside the last tile, so its length is the tiles' flops plus one. The
-scan flops have an inverting output, so a chain inverts its data once per
-flop: a chain of odd length delivers the complement of what was shifted
-in. The chain lengths are in the flow's scan report of each level. In
-functional use scan_en and test_mode must be held at 0.
+The block has sixteen scan chains, shifted at 100 MHz on both clocks with
+scan_en = 1 and test_mode = 1. scan_en drives every clock gate's test
+enable, so every gated register shifts.
 
-Views handed over
------------------
+.. list-table:: Scan chains (run @RUN@)
+   :header-rows: 1
+   :widths: 14 10 52 24
+
+   * - Chains
+     - Clock
+     - Contents
+     - Scan flops
+   * - 4r + j, j = 0 or 2 (0, 2, 4, 6)
+     - clk
+     - chain j of the four tiles in row r, then one flop of the top
+     - 4 x 482 + 1 = 1,929
+   * - 4r + j, j = 1 or 3 (1, 3, 5, 7)
+     - clk
+     - chain j of the four tiles in row r, then one flop of the top
+     - 4 x 483 + 1 = 1,933
+   * - 8 to 14
+     - clk
+     - the top's clk flops
+     - 931, 930, 931, 931, 931, 930, 931
+   * - 15
+     - aclk
+     - the top's aclk flops
+     - 134
+
+A row chain runs from scan_in[4r + j] through tile (r, 0) to tile (r, 3)
+and back to scan_out[4r + j] on the west edge. Each tile leaves each of its
+chains through a lockup latch (DLLx1, transparent while clk is low), so the
+next tile's first flop has half a cycle of hold margin. The last latch of
+a row feeds one rising-edge scan flop of the top just north of tile
+(r, 3), which drives the port. The tile chain lengths come from the tile's
+scan report and those of chains 8 to 15 from the top's. The scan flops
+(SDFH) pass the chain on from their inverted output, so a pattern generator
+must take each chain's inversions from the netlist.
+
+The four flops of the two reset synchronizers (u_stage_0 and u_stage_1 of
+u_clk_reset_sync and u_aclk_reset_sync) are the only flops without scan,
+and test_mode = 1 bypasses them. The ten SRAMs are on no chain.
+
+Figures that rest on the SRAM model
+-----------------------------------
+
+The fakeram_256x64 macros have a typical Liberty view only, which is used
+at every corner. The block's constraints and sign-off therefore derate the
+SRAMs by 10% (0.90 early, 1.10 late) instead of the 5% of every other cell.
+The following figures rest on that view and are estimates:
+
+* the slack of every path into or out of an SRAM, at every corner, and the
+  worst internal slack where such a path sets it,
+* the power of the SRAMs (31.43 mW of Liberty power plus the 30 mW that the
+  limits add, in run @RUN@), and so the block's power and the top's IR
+  drop on both rails.
+
+The port budgets and the tiles' own timing do not rest on the SRAM model,
+because every port and every tile pin is registered inside the block.
+
+Hand-off
+--------
+
+``make handoff RUN=name`` builds the hand-off of run name, one folder for
+each level (duckweed_opa and opa_tile). The top's folder is enough to
+place, connect, time and power the block, and the tile's folder serves
+flat analysis across the hierarchy. Each folder holds:
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 72
+   :widths: 26 74
 
-   * - View
+   * - Item
      - Contents
    * - GDS
-     - the top and the tile
+     - the level's layout, the top's with the tiles merged
    * - LEF
-     - the top's abstract and the tile's abstract
+     - the level's abstract: outline, pins and obstructions
    * - Liberty
-     - the top's timing model. Its figures rest on the SRAMs' typical-only
-       view and are estimates
-   * - Verilog netlists
-     - the top and the tile, after layout
+     - timing models at SS, TT and FF
+   * - Netlist
+     - the final Verilog netlist
    * - SPEF
-     - extracted parasitics of the top and the tile
+     - the final netlist's parasitics, one file for each extraction corner
    * - SDC
-     - constraints of both levels, for func and shift mode
+     - the constraints of func and shift mode
    * - Reference model
-     - the bit-exact Python model of the arithmetic
+     - the bit-exact Python model and its case files
    * - Sign-off reports
-     - the reports of both levels
+     - the whole sign-off run (its JSON report and an excerpt)
+   * - Own checks
+     - reports of pin alignment, flat timing, the clock tree, hold-buffer
+       area, SLVT share and IR drop at the bumps
+   * - Manifest
+     - size and SHA-256 of every file, with the commit and the run they
+       come from
