@@ -203,7 +203,8 @@ duckweed_opa_HANDOFF = $(call handoff_files,duckweed_opa) \
     reports/pin_alignment.txt=build/duckweed_opa/reports/pin_alignment.txt \
     reports/flat_timing.txt=build/flat/flat_timing.txt \
     $(foreach corner,slow fast,reports/clock_skew_$(corner).txt=build/duckweed_opa/reports/clock_skew_$(corner).txt) \
-    $(foreach net,VDD VSS,reports/signoff/ir/$(net).log=build/signoff/duckweed_opa/ir/$(net).log) \
+    $(foreach file,VDD.log VSS.log VDD.voltage.csv VSS.voltage.csv,reports/signoff/ir/$(file)=build/signoff/duckweed_opa/ir/$(file)) \
+    reports/signoff/ir/sources.toml=signoff/duckweed_opa.sources.toml \
     $(foreach file,$(wildcard model/*.py tests/cases/*.hex),$(file)=$(file))
 
 ifneq ($(filter handoff handoff-%,$(MAKECMDGOALS)),)

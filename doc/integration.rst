@@ -607,39 +607,81 @@ The following figures rest on that view and are estimates:
 The port budgets and the tiles' own timing do not rest on the SRAM model,
 because every port and every tile pin is registered inside the block.
 
-Hand-off
---------
+Hand-off package
+----------------
 
-``make handoff RUN=name`` builds the hand-off of run name, one folder for
-each level (duckweed_opa and opa_tile). The top's folder is enough to
-place, connect, time and power the block, and the tile's folder serves
-flat analysis across the hierarchy. Each folder holds:
+The block is handed over in one folder a level, opa_tile for the tile and
+duckweed_opa for the top, which the release writes with ``make handoff``
+after the whole sign-off run of both levels. Paths below are inside a
+level's folder, with LEVEL for its name.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 74
+   :widths: 36 64
 
-   * - Item
+   * - Path
      - Contents
-   * - GDS
-     - the level's layout, the top's with the tiles merged
-   * - LEF
-     - the level's abstract: outline, pins and obstructions
-   * - Liberty
-     - timing models at SS, TT and FF
-   * - Netlist
-     - the final Verilog netlist
-   * - SPEF
-     - the final netlist's parasitics, one file for each extraction corner
-   * - SDC
-     - the constraints of func and shift mode
-   * - Reference model
-     - the bit-exact Python model and its case files
-   * - Sign-off reports
-     - the whole sign-off run (its JSON report and an excerpt)
-   * - Own checks
-     - reports of pin alignment, flat timing, the clock tree, hold-buffer
-       area, SLVT share and IR drop at the bumps
-   * - Manifest
-     - size and SHA-256 of every file, with the commit and the run they
-       come from
+   * - gds/LEVEL.gds
+     - the layout. The top's holds the tiles' layouts
+   * - lef/LEVEL.lef
+     - the abstract
+   * - lib/LEVEL_slow.lib, LEVEL_typical.lib, LEVEL_fast.lib
+     - the timing model at SS, TT and FF. The top's rests on the SRAMs'
+       typical-only view, so its figures are estimates
+   * - netlist/LEVEL.v
+     - the netlist after layout, which is proved equal to the RTL
+   * - spef/LEVEL_slow.spef, LEVEL_fast.spef
+     - extracted parasitics of that netlist for the slow and the fast
+       corner. The kit has one set of extraction rules, so the two files
+       are equal
+   * - sdc/LEVEL.func.sdc, LEVEL.shift.sdc
+     - constraints of the functional and the scan-shift mode
+   * - reports/signoff/report.json
+     - the report of the level's whole sign-off run
+   * - reports/signoff/excerpt.txt
+     - the summary of the level's last recorded sign-off run, as kept with
+       the project's run records. It names its own run
+   * - reports/hold_buffers.txt, reports/slvt_share.txt
+     - hold-buffer area and SLVT share of the final layout
+   * - reports/pin_alignment.txt (top)
+     - tile-to-tile pins on matching tracks
+   * - reports/flat_timing.txt (top)
+     - flat timing across the hierarchy at SS and FF
+   * - reports/clock_skew_slow.txt, clock_skew_fast.txt (top)
+     - insertion delay, skew and SRAM clock leads at SS and FF
+   * - reports/signoff/ir/VDD.log, VSS.log (top)
+     - static IR drop of each rail in the whole sign-off run, worst and
+       average
+   * - reports/signoff/ir/VDD.voltage.csv, VSS.voltage.csv (top)
+     - the voltage at every supply pin of every cell and macro in that run
+   * - reports/signoff/ir/sources.toml (top)
+     - the feed points at the bump array (see Power), where that run held
+       each rail at the supply
+   * - model/, tests/cases/ (top)
+     - the bit-exact reference model and the case files that it writes.
+       ``python3 model/gen_cases.py --check``, run in the folder, writes
+       them again and compares
+
+Each folder also holds MANIFEST.txt. Its first lines name the level, the
+run and the commit that the folder was built from, with -dirty after the
+commit where the work tree held changes that were not committed, and the
+number of files. After a blank line and a header line, every other file of
+the folder follows in path order with its size in bytes and its SHA-256:
+
+::
+
+    level LEVEL
+    run RUN
+    commit COMMIT
+    files COUNT
+
+    path bytes sha256
+    gds/LEVEL.gds BYTES SHA256
+
+The manifest is written only when every expected file is present and not
+empty and no other file is in the folder. The files can be checked against
+it with
+
+::
+
+    awk 'NF == 3 && $1 != "path" {print $3 "  " $1}' MANIFEST.txt | sha256sum -c
