@@ -5,7 +5,8 @@ The plan was reviewed before any design work by readers who had only the
 requirements and the plan. They worked concrete cases through it in three
 passes, on ordinary operation, on limits, errors and mode changes, and on
 budgets, and reported only faults they could show. A second review of the
-same kind found SR-1 to SR-3. Every fix below is in the specification. Cases
+same kind found SR-1 to SR-3, and a review of the implementation at commit
+0a47180 found DR-11 to DR-14. Every fix below is in the specification. Cases
 that were worked and found sound include the three-multiply identities, the
 systolic alignment, the two-cycle accumulate loop, the drain capacity, the
 tile and die sizes, the port budgets and the 1% and 2% IR-drop split.
@@ -119,6 +120,42 @@ The testbench runs are selected by their plusarg.
      - Run route_1e7a19a: the clock tree script finds every port register
        group within 10.9 ps of its clock's mean at SS and 8.2 ps at FF, and
        sign-off's clock check at the top passes at every corner
+   * - DR-11
+     - low
+     - The tile's test_mode input is read by nothing inside the tile, since
+       its resets are synchronous and its clock gates take scan_en. The
+       top still buffers and routes test_mode to eight tile pins, and the
+       tile's sign-off configuration carries an unread-input exception for
+       it.
+     - test_mode removed from opa_tile's ports and from the top's
+       distribution to the tiles; the top keeps its own test_mode for the
+       reset synchronizers' bypass. Recorded as an RTL change after freeze.
+     - The tile's whole sign-off run with no unread-input exception, and
+       both levels' runs after it (run closure_48b30c7)
+   * - DR-12
+     - low
+     - The SLVT share is reported from the placed netlists only, while the
+       clock tree, hold repair and the routed ECO stage add cells later, so
+       the handed-over netlists are never measured against the 32% limit.
+     - make slvt-share counts the flavours in each level's final netlist
+       and fails above 32%, as one of the own checks.
+     - Run closure_48b30c7: tile 9.3%, top 2.1% of the standard cells
+   * - DR-13
+     - low
+     - The testbench's document gives the simulator's own command line
+       outside the folder that holds everything tool-specific.
+     - The command lines moved to the tools' notes; the testbench's
+       document speaks of the simulator and of make bench.
+     - Not a run: a search of the tree outside that folder finds none of
+       the four tools' names
+   * - DR-14
+     - low
+     - Hold cells take 6.6% of the top's cell area against the 7% limit,
+       so the RTL change of DR-11 or a new tree can push it over.
+     - Kept under 7% by the hold-buffer check, with the cause to be found
+       in the hold-cell breakdown if it crosses.
+     - Run closure_48b30c7: 6.51% of the top's cell area, 5.12% of the
+       tile's
    * - SR-1
      - high
      - rst_n asserts asynchronously 100 ps before a clk edge. The
