@@ -224,6 +224,16 @@ Empty cells were not measured.
      - 0
      - 2,345, 5,801
      - this table
+   * - closure_48b30c7
+     - both
+     - make signoff from a clean checkout, SIGNOFF PASS at both levels
+     - +13.4, +42.2 (sign-off)
+     - 0
+     - +8.6, +0.8 (sign-off)
+     - 0
+     - 0
+     - 2,372, 5,810
+     - closure.rst
 
 The hold figures before the clock tree come from the 50 ps neighbour lead
 on the tile's inputs and from the ports, and are left to hold repair after
@@ -271,3 +281,11 @@ minutes, with DEFs equal to those of runs freeze_13c6072 (tile) and
 final_79ba8e9 (top), and both whole sign-off runs, record check included,
 give SIGNOFF PASS. The own checks and the floorplan check that follow
 pass, with flat timing on the extracted SPEF of both levels.
+
+Run closure_48b30c7 is `make signoff THREADS=6` in a clean checkout of
+commit 48b30c7, after test_mode left the tile and the far SRAM stayed on
+the top's clock tree. It rebuilt both levels to GDS and their views in
+under 3 minutes, with DEFs and netlists equal to those that the closure
+record's final layout gave, and both whole sign-off runs, record check
+included, give SIGNOFF PASS. The own checks and the floorplan check pass.
+The whole command took 34 minutes.
