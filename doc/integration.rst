@@ -11,7 +11,7 @@ its ports and registers is given in the Duckweed-OPA interface document, and
 how it does it in the Duckweed-OPA specification. These notes give what the
 chip must provide to place, connect, time and power the block.
 
-Figures come from run @RUN@, whose whole sign-off run gave SIGNOFF
+Figures come from run closure_48b30c7, whose whole sign-off run gave SIGNOFF
 PASS at both levels, and each table names its run. Positions are in um from
 the block's south-west corner in orientation N, as in its LEF.
 
@@ -19,7 +19,7 @@ Outline and pins
 ----------------
 
 The die is a rectangle of 368.550 x 206.550 um (76,124 um2), fixed at RTL
-freeze, and its core lies 2.16 um inside each edge (run @RUN@). The tiles
+freeze, and its core lies 2.16 um inside each edge (run closure_48b30c7). The tiles
 are placed unmirrored, each 62.208 x 64.800 um, with channels of 9.984 um
 between them, so column c starts at x = 87.600 + 72.192c. Row 0 (the north
 row) spans y = 79.488 to 144.288 and row 1 y = 4.704 to 69.504.
@@ -31,7 +31,7 @@ in a window beside the logic that serves it, and within its window the
 pins follow the layout and not the bit order, so the LEF is the reference
 for each pin.
 
-.. list-table:: West edge, M4 (run @RUN@)
+.. list-table:: West edge, M4 (run closure_48b30c7)
    :header-rows: 1
    :widths: 22 62 16
 
@@ -73,7 +73,7 @@ a column the pins run in bit order from west to east, data first and then
 control, 0.144 um apart with nine steps of 0.192 um. Each column repeats
 the pattern of column 0 72.192 um further east.
 
-.. list-table:: Passing-bus columns, north and south edges, M5 (run @RUN@)
+.. list-table:: Passing-bus columns, north and south edges, M5 (run closure_48b30c7)
    :header-rows: 1
    :widths: 10 16 12 22 20 20
 
@@ -130,7 +130,7 @@ south pins reach beyond it), so the chip can route nothing across the
 block on any layer. Chip nets must go around it, and connect to it only at
 its signal pins and at the M9 supply straps under the bumps (see "Power").
 
-.. list-table:: Layers (run @RUN@)
+.. list-table:: Layers (run closure_48b30c7)
    :header-rows: 1
    :widths: 20 80
 
@@ -185,7 +185,7 @@ of the top and the tiles flat, with extracted parasitics, at SS and FF. The
 second gives the mean arrival from which sign-off counts the port delays,
 at all three corners.
 
-.. list-table:: Clock tree, flat over the top and the tiles (run @RUN@)
+.. list-table:: Clock tree, flat over the top and the tiles (run closure_48b30c7)
    :header-rows: 1
    :widths: 52 16 16 16
 
@@ -218,7 +218,7 @@ at all three corners.
      - 8.6
      - 30
 
-.. list-table:: Mean arrival for the port delays, func mode (run @RUN@)
+.. list-table:: Mean arrival for the port delays, func mode (run closure_48b30c7)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -365,7 +365,7 @@ Sign-off holds scan_en and test_mode at 0 in this mode.
      - clk
      - 4,000 ps (40% of 10 ns)
 
-The block is constrained and signed off in these two modes only. Run @RUN@
+The block is constrained and signed off in these two modes only. Run closure_48b30c7
 meets them with at least 42.2 ps of setup slack and 0.8 ps of hold slack
 over both modes and the three corners (sign-off).
 
@@ -376,7 +376,7 @@ The block has one supply, VDD and VSS, at 0.70 V nominal, and takes it only
 from above, through bumps that the chip places over the block onto its M9
 straps. The top's mesh is built for that feed.
 
-.. list-table:: Supply mesh of the top (run @RUN@)
+.. list-table:: Supply mesh of the top (run closure_48b30c7)
    :header-rows: 1
    :widths: 10 14 12 18 24 22
 
@@ -435,7 +435,7 @@ is centred at x = 34.275 + 50i and y = 28.275 + 50j, for i from 0 to 6 and
 j from 0 to 3, and carries VDD where i + j is even. Each pad covers three or
 four straps of its own net. Sign-off feeds the top's grid at these pads,
 holding each covered strap at the supply at six points 5 um apart, which
-gives 264 feed points a rail (run @RUN@). The feed points are generated
+gives 264 feed points a rail (run closure_48b30c7). The feed points are generated
 from the routed layout, so a change of die or mesh generates them again.
 
 We need an array this fine because the block is small and M9 is thin. A C4
@@ -471,7 +471,7 @@ mesh each cost:
      - bump array
      - 1.66%
      - 1.43%
-   * - @RUN@
+   * - closure_48b30c7
      - 2 um straps, 7.2 um apart
      - bump array
      - 1.64%
@@ -485,7 +485,7 @@ the activity of the testbench's run and extracted parasitics. Each tile
 counts with the power of its own whole sign-off run, and each SRAM with its
 Liberty power plus the 3 mW that the specification's limits add.
 
-.. list-table:: Power on the sustained workload, sign-off (run @RUN@)
+.. list-table:: Power on the sustained workload, sign-off (run closure_48b30c7)
    :header-rows: 1
    :widths: 46 12 20 22
 
@@ -521,7 +521,7 @@ is split 2% for the top, from the pads to its cells and to the tiles'
 straps, and 1% inside each tile, because the two drops add at a tile's
 cells. The chip's own drop above the pads is not part of this budget.
 
-.. list-table:: Static IR drop, sign-off (run @RUN@)
+.. list-table:: Static IR drop, sign-off (run closure_48b30c7)
    :header-rows: 1
    :widths: 12 10 28 28 22
 
@@ -551,7 +551,7 @@ The block has sixteen scan chains, shifted at 100 MHz on both clocks with
 scan_en = 1 and test_mode = 1. scan_en drives every clock gate's test
 enable, so every gated register shifts.
 
-.. list-table:: Scan chains (run @RUN@)
+.. list-table:: Scan chains (run closure_48b30c7)
    :header-rows: 1
    :widths: 14 10 52 24
 
@@ -601,7 +601,7 @@ The following figures rest on that view and are estimates:
 * the slack of every path into or out of an SRAM, at every corner, and the
   worst internal slack where such a path sets it,
 * the power of the SRAMs (31.43 mW of Liberty power plus the 30 mW that the
-  limits add, in run @RUN@), and so the block's power and the top's IR
+  limits add, in run closure_48b30c7), and so the block's power and the top's IR
   drop on both rails.
 
 The port budgets and the tiles' own timing do not rest on the SRAM model,

@@ -930,7 +930,8 @@ the integration notes require of the chip (50 um pitch, 25 um pads, VDD and
 VSS in a checkerboard). M9 is thin, so the mesh carries most of the drop
 between bumps. With 1.6 um straps 21.6 um apart a net the top dropped 4.2%,
 so M8 and M9 have straps of their maximum width of 2 um, 7.2 um apart a
-net, and the top then drops 1.66%.
+net, and the top then drops 1.64% on VDD and 1.54% on VSS (run
+closure_48b30c7).
 
 The top's analysis must load each tile's supply connections with the tile
 power measured under the sustained workload, taking the higher of the two

@@ -13,53 +13,56 @@ from north to south.
 
 ![Routed top level](runs/pictures/duckweed_opa_route.png)
 
-The picture is the routed top of run final_79ba8e9, with the supply straps
-left out: x SRAM pairs and drain SRAMs in the west band, y SRAMs in the north
-band, and the eight routed tiles in the south-east corner.
+The picture is the routed top of run closure_48b30c7, with the supply
+straps left out: x SRAM pairs and drain SRAMs in the west band, y SRAMs in
+the north band, and the eight routed tiles in the south-east corner.
 
-**Status: signed off.** `make signoff` from a clean checkout of commit
-e910861 (run release_e910861) rebuilt both levels to GDS and gave SIGNOFF
-PASS in the whole sign-off run of each level, and every one of the
-project's own checks passed, so `signoff/pending` lists nothing. The RTL is
-frozen (specification, section "RTL freeze"), with the tile outline fixed
-at 62.208 x 64.800 um (64% utilization) and 9.984 um channels. Figures that
-rest on the SRAMs' typical-only view are estimates.
+**Status: commit 48b30c7 is signed off.** `make signoff` from a clean
+checkout of that commit (run closure_48b30c7) rebuilt both levels to GDS
+and gave SIGNOFF PASS in the whole sign-off run of each level, record check
+included, and every one of the project's own checks passed, so
+`signoff/pending` lists nothing. The RTL is frozen (specification, section
+"RTL freeze"), with one change since, which took test_mode out of the tile.
+The tile outline is fixed at 62.208 x 64.800 um (64% utilization) with
+9.984 um channels. Figures that rest on the SRAMs' typical-only view are
+estimates.
 
 ## Targets and results
 
-Figures are from run final_79ba8e9: `make layout` at commit 79ba8e9, the
-whole sign-off run of each level (the tile's at commit 13c6072, whose tile
-layout is the same), and the project's own checks. Run release_e910861
-rebuilt the same layouts, bit for bit in their DEF, from a clean checkout.
-Timing is with extracted parasitics, 5% OCV and the specified uncertainty.
+Figures are from run closure_48b30c7: `make signoff THREADS=6` in a clean
+checkout of commit 48b30c7, which is the whole sign-off run of each level
+and the project's own checks. Timing is with extracted parasitics, 5% OCV
+and the specified uncertainty.
 
 | Target | Limit | Tile | Top | Source |
 |---|---|---|---|---|
-| Setup, every mode and corner | 904 ps, no negative slack | +8.8 ps | +26.7 ps | sign-off slack |
-| Hold, every mode and corner | no negative slack | +7.6 ps | +7.1 ps | sign-off slack |
-| Flat timing, every neighbour path | setup and hold met at SS and FF | all 63 path groups met; worst tile-to-tile or tile-to-top path +182.7 ps setup (SS), +36.8 ps hold (FF) | | `make flat` |
+| Setup, every mode and corner | 904 ps, no negative slack | +13.4 ps | +42.2 ps | sign-off slack |
+| Hold, every mode and corner | no negative slack | +8.6 ps | +0.8 ps (shift, FF) | sign-off slack |
+| Flat timing, every neighbour path | setup and hold met at SS and FF | all 63 path groups met; worst tile-to-tile or tile-to-top path +171.5 ps setup (SS), +8.3 ps hold (FF) | | `make flat` |
 | Tile-to-tile pins on matching tracks | every net | 1,970 of 1,970 nets, and all 544 passing-bus ports under their pins | | `make pin-alignment` |
 | Throughput | at most 2.00 cycles per update | 2.00 at K = 8, K = 256 and over 300 tiles | | testbench |
-| Insertion delay | at most 646 ps | | 412 ps at SS, 256 ps at FF | `make clock-skew` |
-| Skew across the hierarchy | at most 120 ps | | 44 ps at SS, 36 ps at FF | `make clock-skew` |
+| Insertion delay | at most 646 ps | | 431 ps at SS, 260 ps at FF | `make clock-skew` |
+| Skew across the hierarchy | at most 120 ps | | 44 ps at SS, 29 ps at FF | `make clock-skew` |
 | Neighbouring tile clock pins | within 20 ps at SS and FF | | 1.3 ps | `make clock-skew` |
-| SRAM clock lead | about 40 ps (25 to 55 at SS, at least 10 at FF) | | 29.1 to 48.3 ps at SS, 17.8 to 36.9 ps at FF | `make clock-skew` |
-| aclk against clk | same insertion delay (within 20 ps) | | -11.6 ps at SS, -4.0 ps at FF | `make clock-skew` |
-| Port registers | within 30 ps of the mean at every corner | | 16.8 ps | `make clock-skew`, sign-off clocks |
-| Hold-buffer area | under 7% of cell area | 4.4% | 6.6% | `make hold-buffers` |
-| SLVT share | at most 32% of cells | 11.3% (placed) | 3.4% (placed) | `make flow-check` |
+| SRAM clock lead | about 40 ps (25 to 55 at SS, at least 10 at FF) | | 30.3 to 46.2 ps at SS, 17.8 to 27.7 ps at FF | `make clock-skew` |
+| aclk against clk | same insertion delay (within 20 ps) | | -7.4 ps at SS, -2.8 ps at FF | `make clock-skew` |
+| Port registers | within 30 ps of the mean at every corner | | 13.6 ps | `make clock-skew`, sign-off clocks |
+| Hold-buffer area | under 7% of cell area | 5.12% | 6.51% | `make hold-buffers` |
+| SLVT share | at most 32% of cells | 9.3% of 17,634 (final netlist) | 2.1% of 43,011 (final netlist) | `make slvt-share` |
 | Channels | at most 10 um | 9.984 um | | floorplan |
-| Tile utilization | 64% at RTL freeze | 58.7% placed, 63.3% routed | | floorplan check, final report |
-| IR drop | 1% tile, 2% top (3 mW a SRAM) | 0.44% | 1.66% (VDD), 1.43% (VSS), fed at the bump array | sign-off ir |
+| Tile utilization | 64% at RTL freeze | 59.2% placed | | floorplan check |
+| Die area | goals 4,031.1 um2 and 76,124.1 um2 | 4,031.1 um2 | 76,124.0 um2 | sign-off goals |
+| IR drop | 1% tile, 2% top (3 mW a SRAM) | 0.51% (VDD), 0.24% (VSS) | 1.64% (VDD), 1.54% (VSS), fed at the bump array | sign-off ir |
 | Coverage | 90% of lines and branches | 100%, 100% | 100%, 100% | sign-off coverage |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 16 of 20 | 30 of 30, 19 of 20 | sign-off mutants |
 | DRC and LVS | no class beyond a stock block's | pass | pass | sign-off |
-| Cells | about 37,000 a tile, 32,000 top's own | 14,683 (synthesis), 17,179 routed | 30,426 (synthesis) | synthesis |
+| Cells | planned 32,000 a tile, 64,000 top's own | 14,856 (synthesis), 17,634 routed | 30,601 (synthesis) | synthesis |
 
 Die areas: tile 4,031 um2 (core 3,734 um2), top 76,124 um2
-(368.550 x 206.550 um). The top dissipates 162.0 mW on the sustained
-workload (sign-off power check), with each tile at 10.26 mW. The tile came
-out at 44% of its cell estimate; the specification, section "Size", says
-why.
+(368.550 x 206.550 um). The top dissipates 161.1 mW on the sustained
+workload (sign-off power check), with each tile at 10.15 mW. The tile came
+out at 14,856 cells, 46% of its planned size of 32,000; the specification,
+section "Size", says why the first estimate was far off.
 
 ## Testbench
 
@@ -82,10 +85,26 @@ with the RTL, the scan shift and four-state reset simulations, flat timing,
 pin alignment, the hold-buffer area, the clock-tree check, IR drop at the
 chip's bump array, and the whole sign-off runs of both levels.
 
-Known weaknesses, none of them a miss: the top's hold cells take 6.6% of its
-cell area against the 7% limit, and a sign-off run of the top with `--only`
-counts the tiles at 0 W unless the tile's whole run is in the build folder,
-which `make signoff` ensures by running the tile first.
+Known weaknesses, none of them a miss:
+
+- The top's hold slack is +0.8 ps, in shift mode at FF, from aresetn to
+  u_regs.b_error_q, a path that exists only while test_mode bypasses the
+  reset synchronizer. In the functional mode it is +4.9 ps at FF. Flat
+  timing reads +3.8 ps of hold over the whole design at FF.
+- The top's hold cells take 6.51% of its cell area against the 7% limit.
+- One SRAM, u_ybuf_3, has no tree net early enough for its clock lead, so
+  it stays on the register tree and the tree builder clocks it early. That
+  made the top's tree later, from 357 to 382 ps of mean insertion at SS in
+  the flow's routed report (the run record "Closure after test_mode left
+  the tile").
+- Sign-off measures power, and so the top's IR drop, on the K = 8 workload
+  run, while the specification asks for the higher of the K = 8 and K = 256
+  runs. Power-only sign-off runs on the K = 256 run of the same layouts gave
+  10.16 mW a tile (10.15 mW at K = 8) and 160.2 mW at the top (161.1 mW), so
+  the top's IR drop counts each tile 0.05% below its higher run.
+- A sign-off run of the top with `--only` counts the tiles at 0 W unless the
+  tile's whole run is in the build folder, which `make signoff` ensures by
+  running the tile first.
 
 ## Building and testing
 
