@@ -7,6 +7,8 @@ import os
 import re
 import sys
 
+import report_lines
+
 # Cells without logic, left out of the cell area as sign-off counts it
 PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 HOLD_NAME = re.compile(r"^hold\d*")
@@ -66,17 +68,7 @@ def main():
     parser.add_argument("--limit", type=float, default=0.07, help="failing share (default 0.07)")
     parser.add_argument("--report", help="a file that gets the same lines")
     arguments = parser.parse_args()
-    lines = []
-
-    def say(line):
-        print(line)
-        lines.append(line)
-
-    status = measure(arguments, say)
-    if arguments.report:
-        with open(arguments.report, "w") as stream:
-            stream.write("\n".join(lines) + "\n")
-    return status
+    return report_lines.run(measure, arguments, arguments.report)
 
 
 def measure(arguments, say):

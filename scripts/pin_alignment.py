@@ -6,6 +6,8 @@ import re
 import sys
 from collections import defaultdict
 
+import report_lines
+
 
 def tokens(path):
     with open(path) as text:
@@ -330,17 +332,7 @@ def main():
     parser.add_argument("--max-channel", type=float, default=10.0, help="widest channel in um")
     parser.add_argument("--report", help="a file that gets the same lines")
     args = parser.parse_args()
-    lines = []
-
-    def say(line):
-        print(line)
-        lines.append(line)
-
-    status = measure(args, say)
-    if args.report:
-        with open(args.report, "w") as stream:
-            stream.write("\n".join(lines) + "\n")
-    return status
+    return report_lines.run(measure, args, args.report)
 
 
 def measure(args, say):

@@ -12,6 +12,8 @@ import argparse
 import re
 import sys
 
+import report_lines
+
 CELL = re.compile(r"^[A-Za-z0-9]+_ASAP7_75t_(R|L|SL)$")
 PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 KEYWORDS = {"module", "endmodule", "input", "output", "inout", "wire", "assign", "supply0", "supply1"}
@@ -75,23 +77,10 @@ def main():
     parser.add_argument("--limit", type=float, default=0.32, help="largest passing share (default 0.32)")
     parser.add_argument("--report", help="a file that gets the same lines")
     arguments = parser.parse_args()
-    status = measure(arguments)
-    if arguments.report:
-        with open(arguments.report, "w") as stream:
-            stream.write("\n".join(LINES) + "\n")
-    return status
+    return report_lines.run(measure, arguments, arguments.report)
 
 
-LINES = []
-
-
-def say(line):
-    print(line)
-    LINES.append(line)
-
-
-def measure(arguments):
-
+def measure(arguments, say):
     try:
         flavours, macro_count, physical, unknown, modules = count(arguments.netlist, set(arguments.macro))
     except OSError as error:

@@ -57,39 +57,33 @@ def test_commit_and_its_marker_follow_the_work_tree(tmp_path):
     assert commit == f"commit {head}{dirty}"
 
 
+def assert_refused(result, folder, text=""):
+    """The generator failed, said why, and wrote no manifest."""
+    assert result.returncode == 1
+    assert result.stdout.startswith("FAIL")
+    assert text in result.stdout
+    assert not (folder / "MANIFEST.txt").exists()
+
+
 def test_missing_file_fails(tmp_path):
     folder = folder_with(tmp_path)
     (folder / "netlist" / "blk.v").unlink()
-    result = run(folder, "--run", "release_test")
-    assert result.returncode == 1
-    assert result.stdout.startswith("FAIL")
-    assert "missing netlist/blk.v" in result.stdout
-    assert not (folder / "MANIFEST.txt").exists()
+    assert_refused(run(folder, "--run", "release_test"), folder, "missing netlist/blk.v")
 
 
 def test_missing_run_name_fails(tmp_path):
     folder = folder_with(tmp_path)
-    result = run(folder)
-    assert result.returncode == 1
-    assert result.stdout.startswith("FAIL")
-    assert "no run name" in result.stdout
-    assert not (folder / "MANIFEST.txt").exists()
+    assert_refused(run(folder), folder, "no run name")
 
 
 def test_blank_run_name_fails(tmp_path):
     folder = folder_with(tmp_path)
-    result = run(folder, "--run", "")
-    assert result.returncode == 1
-    assert result.stdout.startswith("FAIL")
+    assert_refused(run(folder, "--run", ""), folder)
 
 
 def test_empty_file_fails(tmp_path):
     folder = folder_with(tmp_path, dict(FILES, **{"netlist/blk.v": b""}))
-    result = run(folder, "--run", "release_test")
-    assert result.returncode == 1
-    assert result.stdout.startswith("FAIL")
-    assert "empty netlist/blk.v" in result.stdout
-    assert not (folder / "MANIFEST.txt").exists()
+    assert_refused(run(folder, "--run", "release_test"), folder, "empty netlist/blk.v")
 
 
 def test_unexpected_file_fails(tmp_path):
