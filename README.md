@@ -134,9 +134,9 @@ levels to GDS and their hand-off views, checks that the bump sites in
 bump-sites` writes them again), runs the whole sign-off of the tile and
 then of the top, and then the own checks and the floorplan check.
 
-A release is `make signoff` followed by `make handoff RUN=NAME`, with a
-name such as release_ and the short commit. It writes the package for chip integration to
-`build/handoff/`, one folder a level: GDS, LEF, Liberty at SS, TT and FF, the
+A release is `make signoff` followed by `make handoff RUN=NAME`, where the
+name is the run's, such as release_ and the short commit. It writes the
+package for chip integration to `build/handoff/`, one folder a level: GDS, LEF, Liberty at SS, TT and FF, the
 final netlist with its SPEF at each extraction corner, the SDC of both
 modes, the report of the whole sign-off run and the own checks' reports,
 and in the top's folder the reference model with its case files. Each
