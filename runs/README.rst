@@ -234,6 +234,16 @@ Empty cells were not measured.
      - 0
      - 2,372, 5,810
      - closure.rst
+   * - release_0c1402f
+     - both
+     - release 1.0: make signoff, the release runs and make handoff from a clean checkout, SIGNOFF PASS at both levels
+     - +13.4, +42.2 (sign-off)
+     - 0
+     - +8.6, +0.8 (sign-off)
+     - 0
+     - 0
+     - 2,372, 5,810
+     - this table
 
 The hold figures before the clock tree come from the 50 ps neighbour lead
 on the tile's inputs and from the ports, and are left to hold repair after
@@ -289,3 +299,11 @@ under 3 minutes, with DEFs and netlists equal to those that the closure
 record's final layout gave, and both whole sign-off runs, record check
 included, give SIGNOFF PASS. The own checks and the floorplan check pass.
 The whole command took 34 minutes.
+
+Run release_0c1402f is release 1.0: in a clean checkout of commit
+0c1402f, `make signoff THREADS=6`, then `signoff run` with `--release` for
+each level, then `make handoff RUN=release_0c1402f`. It rebuilt DEFs and
+netlists equal to those of run closure_48b30c7. The plain and the release
+runs give SIGNOFF PASS at both levels, the release runs find nothing more,
+every own check passes, and the hand-off manifests check out (14 files for
+the tile, 48 for the top). The whole sequence took 65 minutes.

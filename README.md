@@ -64,6 +64,31 @@ workload (sign-off power check), with each tile at 10.15 mW. The tile came
 out at 14,856 cells, 46% of its planned size of 32,000; the specification,
 section "Size", says why the first estimate was far off.
 
+## Release 1.0
+
+Release 1.0 is commit 0c1402f, made by run release_0c1402f in a clean
+checkout of that commit: `make signoff THREADS=6`, then the sign-off command
+with `--release` at both levels, then `make handoff RUN=release_0c1402f`.
+Both levels gave SIGNOFF PASS in the plain and in the release runs, every
+own check passed, and `signoff/pending` is empty. The release runs found
+nothing beyond the plain ones. The layouts are the same, bit for bit in
+their DEFs and netlists, as those of run closure_48b30c7, so every figure
+above holds for the release.
+
+The package (`build/handoff/`, not committed) holds, for each level, the
+GDS (the top's with the tiles merged), LEF, Liberty at SS, TT and FF, the
+final netlist and its SPEF, the SDC of both modes, the whole sign-off
+report and the own checks' reports, and in the top's folder the reference
+model and its case files, with a manifest of sizes and SHA-256 sums (14
+files for the tile, 48 for the top). The integration notes list it.
+
+Closed: every target of the table above, the design review's findings
+DR-1 to DR-14 and SR-1 to SR-3, the hand-off package and the integration
+notes. Open or weak, as listed under "What is closed and what is open": the
+top's hold slack of +0.8 ps in shift mode, its hold cells at 6.51% of 7%,
+the far SRAM left on the clock tree, power measured on the K = 8 workload,
+and every figure that rests on the SRAMs' typical-only view.
+
 ## Testbench
 
 The self-checking testbench (`tb/opa_tb.sv`) is written from the
