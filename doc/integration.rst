@@ -250,6 +250,43 @@ chip's side of a port see the clock when the block's registers do.
 
 In shift mode both clocks run at 100 MHz (10 ns) from the same edge.
 
+Each clock pin of the timing views carries a minimum_period, the least
+period at which every register-to-register path inside the level meets
+setup at that corner, with the level's own 27 ps setup uncertainty and 5%
+derate counted. Paths from and to the ports are not in it, because their
+arcs in the views cover them. The figures below are the views' values and
+leave the 904 ps period 19.5 ps of margin in a tile at SS.
+
+.. list-table:: Minimum period in the timing views, ps (run RUNNAME)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Clock pin
+     - SS
+     - TT
+     - FF
+   * - opa_tile clk
+     - 884.5
+     - 638.1
+     - 507.5
+   * - duckweed_opa clk
+     - 871.7
+     - 624.8
+     - 506.6
+   * - duckweed_opa aclk
+     - 602.5
+     - 414.4
+     - 309.2
+
+The views of release 1.0 gave the tile 904.0 ps at SS, which was the clock
+period itself and not a property of the tile. The view writer's own figure
+follows the period of the constraints at SS (written from constraints with
+a 1000 ps period, it gave 999.996 ps), and the timer warns that its least
+period is a guess because it opens latches, so we take the figure to come
+from time borrowed through the scan lockup latches. The views are now
+written with the figure of the level's own register paths instead, and the
+flow's report views_min_period_CORNER.txt gives both.
+
 Resets
 ------
 
@@ -638,9 +675,9 @@ level's folder, with LEVEL for its name.
      - constraints of the functional and the scan-shift mode
    * - reports/signoff/report.json
      - the report of the level's whole sign-off run
-   * - reports/signoff/excerpt.txt
-     - the summary of the level's last recorded sign-off run, as kept with
-       the project's run records. It names its own run
+   * - reports/signoff/summary.txt
+     - the console summary of that same run, one line a check and the
+       verdict
    * - reports/hold_buffers.txt, reports/slvt_share.txt
      - hold-buffer area and SLVT share of the final layout
    * - reports/pin_alignment.txt (top)

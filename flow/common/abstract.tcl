@@ -39,5 +39,42 @@ if {$view eq "lef"} {
     } else {
         estimate_parasitics -placement
     }
-    write_timing_model -library_name ${design}_$view -cell_name $design $views_dir/${design}_$view.lib
+    set lib_file $views_dir/${design}_$view.lib
+    write_timing_model -library_name ${design}_$view -cell_name $design $lib_file
+
+    # The model's minimum period on a clock pin follows the clock's own
+    # period wherever a scan lockup latch borrows time, so at the slow corner
+    # it read the clock period itself. Each clock pin gets the least period
+    # of the level's own register paths at this corner instead, with the
+    # constraints' setup uncertainty and derates.
+    set stream [open $lib_file r]
+    set text [read $stream]
+    close $stream
+    if {![regexp {time_unit : "1ps";} $text]} {
+        error "views: $lib_file is not in ps"
+    }
+    set arc_pattern {related_pin : "PIN";\s*timing_type : minimum_period;\s*rise_constraint\(scalar\) \{\s*values\("([-+0-9.eE]+)"\);\s*\}\s*fall_constraint\(scalar\) \{\s*values\("([-+0-9.eE]+)"\);}
+    set report [open $build_dir/reports/views_min_period_$view.txt w]
+    puts $report "clock pin  model (ps)  own paths (ps)"
+    foreach clock [all_clocks] {
+        set pin [get_full_name [lindex [get_property $clock sources] 0]]
+        set pattern [string map [list PIN $pin] $arc_pattern]
+        set found [regexp -all -indices $pattern $text]
+        if {$found != 1} {
+            error "views: $found minimum_period arcs on $pin in $lib_file, expected 1"
+        }
+        regexp -indices $pattern $text whole rise fall
+        set model_ps [string range $text {*}$rise]
+        set own_ps [format %.3f [expr {[sta::find_clk_min_period $clock 0] * 1e12}]]
+        if {$own_ps <= 0} {
+            error "views: no register path gives $pin a minimum period"
+        }
+        set text [string replace $text {*}$fall $own_ps]
+        set text [string replace $text {*}$rise $own_ps]
+        puts $report [format "%-9s  %10.3f  %14.3f" $pin $model_ps $own_ps]
+    }
+    close $report
+    set stream [open $lib_file w]
+    puts -nonewline $stream $text
+    close $stream
 }
