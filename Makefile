@@ -160,8 +160,13 @@ signoff_inputs = $(SIGNOFF_SOURCES) designs/$(1).json signoff/$(1).toml signoff/
 $(SIGNOFF_STAMPS)/opa_tile: FORCE | layout
 	$(call content_stamp,$(call signoff_inputs,opa_tile))
 
+# The console summary of each whole run is kept beside its folder, since a
+# run empties the folder, and the hand-off package carries it.
+signoff_whole = signoff run signoff/$(1).toml --out build/signoff/$(1) -j $(THREADS) | tee build/signoff/$(1).summary.txt; \
+    exit $${PIPESTATUS[0]}
+
 $(SIGNOFF_STAMPS)/opa_tile.done: $(SIGNOFF_STAMPS)/opa_tile
-	signoff run signoff/opa_tile.toml --out build/signoff/opa_tile -j $(THREADS)
+	$(call signoff_whole,opa_tile)
 	touch $@
 
 # The top's run takes each tile's power from the tile's own whole run, so it
@@ -171,7 +176,7 @@ $(SIGNOFF_STAMPS)/duckweed_opa: FORCE | layout bump-sites-check
 	    $(duckweed_opa_DEPENDS) $(duckweed_opa_MACRO_GDS))
 
 $(SIGNOFF_STAMPS)/duckweed_opa.done: $(SIGNOFF_STAMPS)/duckweed_opa $(SIGNOFF_STAMPS)/opa_tile.done
-	signoff run signoff/duckweed_opa.toml --out build/signoff/duckweed_opa -j $(THREADS)
+	$(call signoff_whole,duckweed_opa)
 	touch $@
 
 # every level from its sources to GDS, the whole sign-off run of each, then
@@ -193,7 +198,7 @@ handoff_files = gds/$(1).gds=build/$(1)/7_final.gds lef/$(1).lef=build/$(1)/view
     netlist/$(1).v=build/$(1)/6_eco.v \
     $(foreach corner,$(FINAL_CORNERS),spef/$(1)_$(corner).spef=build/$(1)/spef/$(1)_$(corner).spef) \
     $(foreach mode,func shift,sdc/$(1).$(mode).sdc=constraints/$(1).$(mode).sdc) \
-    reports/signoff/report.json=build/signoff/$(1)/report.json reports/signoff/excerpt.txt=runs/signoff/$(1).txt \
+    reports/signoff/report.json=build/signoff/$(1)/report.json reports/signoff/summary.txt=build/signoff/$(1).summary.txt \
     reports/hold_buffers.txt=build/$(1)/reports/hold_buffers.txt reports/slvt_share.txt=build/$(1)/reports/slvt_share.txt
 handoff_path = $(word 1,$(subst =, ,$(1)))
 handoff_source = $(word 2,$(subst =, ,$(1)))
