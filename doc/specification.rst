@@ -939,6 +939,13 @@ workload runs (K = 8 and K = 256). The analysis fails if any opa_tile
 instance has no load, because a top grid that carries no tile current
 passes its 2% without testing it.
 
+Each level's sign-off measures power on one run, so each level names the
+workload run that gives it the higher power. For the tile this is K = 256,
+whose updates keep the multipliers and banks busy with fewer idle cycles
+between tiles. For the top it is K = 8, whose drain after every eighth
+update keeps the drain SRAMs and the result port busy. The two runs differ
+by less than 1% at either level (see the run record of release 1.0.1).
+
 Scan and clock gating
 ---------------------
 

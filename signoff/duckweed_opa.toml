@@ -9,6 +9,11 @@ synth = "build/duckweed_opa/1_synth.v"
 def = "build/duckweed_opa/6_eco.def"
 gds = "build/duckweed_opa/7_final.gds"
 
+# Power on the workload run of the two whose top power is higher (K = 8,
+# with a drain after every eighth update).
+[power]
+workload = "test=workload_k8"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/duckweed_opa.func.sdc"]

@@ -13,6 +13,12 @@ gds = "build/opa_tile/7_final.gds"
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
 
+# Power on the workload run of the two whose tile power is higher (K = 256,
+# see the specification's "Power and IR drop"), which the top's IR drop
+# then takes for every tile.
+[power]
+workload = "test=workload_k256"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/opa_tile.func.sdc"]
