@@ -1077,7 +1077,9 @@ reference model. Each run is selected by a plusarg.
    * - +test=random_ops
      - Random commands with special values (zeros of both signs, subnormals,
        infinities, NaNs, values near 2^-126 and near overflow), FP16 operands,
-       conjugation and all four rotations, on the first update and later ones
+       conjugation and all four rotations, on the first update and later ones.
+       The directed operands include multiplier operands that put the Booth
+       triple 111 in every digit.
    * - +test=load_during_command
      - Loads in every free cycle while a command runs on other entries,
        then a command on the newly loaded entries
@@ -1090,12 +1092,20 @@ reference model. Each run is selected by a plusarg.
    * - +test=reset_midtraffic
      - Each reset alone in mid-traffic, and each reset asserted during a
        transfer on each port, checking that no handshake completes while
-       its domain is in reset
+       its domain is in reset. Then rst_n is asserted in every clk cycle
+       from the CMD_GO write of a command of 8 updates with DRAIN to its
+       last result beat, at 16 cycles, at 17 to 32 cycles and under random
+       back-pressure. After each of these resets STATUS must read 0, and a
+       CLEAR command and a continued one on the same bank must match the
+       reference exactly, with DONE_COUNT at 2.
    * - +test=reset_first_access
      - An access on each port in the first cycle after each reset ends
    * - +test=reset_minimum
      - Both resets at minimum length, alone and together, from a random
        start state, and asserted in each cycle of a clk to aclk transfer
+   * - +test=passing_bus
+     - Random passing-bus data every cycle, checked three cycles later,
+       through both resets
 
 The model's own tests (tests/test_model.py) cover the rounding order, the
 flush rule with tininess after rounding, canonical NaN, FP16 widening and

@@ -278,14 +278,23 @@ module opa_tb;
   end
 
   // Handshake outputs in reset. The synchronizer model says when each reset
-  // has taken effect, and from that edge on no handshake may complete.
+  // has taken effect, and from that edge on no handshake may complete. In
+  // the first cycle after a reset ends, every ready of its domain is 1 and
+  // nothing is offered yet.
+
+  bit clk_was_quiet = 1'b0;
+  bit aclk_was_quiet = 1'b0;
 
   initial forever begin
     @(posedge tb_clk);
     if (clk_quiet) begin
       check(ld_ready === 1'b0, "ld_ready is not 0 while rst_n has taken effect");
       check(res_valid === 1'b0, "res_valid is not 0 while rst_n has taken effect");
+    end else if (clk_was_quiet) begin
+      check(ld_ready === 1'b1, $sformatf("ld_ready is %b in the first cycle after rst_n ends", ld_ready));
+      check(res_valid === 1'b0, $sformatf("res_valid is %b in the first cycle after rst_n ends", res_valid));
     end
+    clk_was_quiet = clk_quiet;
   end
 
   initial forever begin
@@ -297,7 +306,15 @@ module opa_tb;
       check(s_axi_arready === 1'b0, "s_axi_arready is not 0 while aresetn has taken effect");
       check(s_axi_rvalid === 1'b0, "s_axi_rvalid is not 0 while aresetn has taken effect");
       check(irq === 1'b0, "irq is not 0 while aresetn has taken effect");
+    end else if (aclk_was_quiet) begin
+      check(s_axi_awready === 1'b1 && s_axi_wready === 1'b1 && s_axi_arready === 1'b1,
+            $sformatf("awready, wready and arready are %b%b%b in the first cycle after aresetn ends",
+                      s_axi_awready, s_axi_wready, s_axi_arready));
+      check(s_axi_bvalid === 1'b0 && s_axi_rvalid === 1'b0 && irq === 1'b0,
+            $sformatf("bvalid, rvalid and irq are %b%b%b in the first cycle after aresetn ends",
+                      s_axi_bvalid, s_axi_rvalid, irq));
     end
+    aclk_was_quiet = aclk_quiet;
   end
 
   // Passing bus
@@ -468,6 +485,14 @@ module opa_tb;
   logic [127:0] held_data = '0;
   logic held_last = 1'b0;
 
+  // rst_n empties the drain buffers and the result port, so from the edge at
+  // which it takes effect no beat may come out until a CMD_GO write has been
+  // taken. The write server reopens the port and counts these writes.
+  bit results_closed = 1'b0;
+  int clk_resets_taken = 0;
+  int go_taken_count = 0;
+  longint go_taken_edge = 0;
+
   function automatic string element_name(input int beat, input int half);
     return $sformatf("C[%0d][%0d]", 2 * half + (beat % 2), beat / 2);
   endfunction
@@ -514,6 +539,8 @@ module opa_tb;
 
   initial forever begin
     @(posedge tb_clk);
+    if (results_closed && !clk_quiet)
+      check(res_valid !== 1'b1, "result port: res_valid after rst_n with no CMD_GO taken since");
     if (clk_reset_acted) begin
       if (held_valid && !clk_quiet) begin
         check(res_valid === 1'b1, "result port: res_valid fell before the beat was taken");
@@ -560,6 +587,8 @@ module opa_tb;
       expected_optional.delete();
       beat_index = 0;
       held_valid = 1'b0;
+      results_closed = 1'b1;
+      clk_resets_taken++;
     end
 
     case (ready_mode)
@@ -739,6 +768,11 @@ module opa_tb;
             presenting = 1'b0;
             outstanding++;
             idle_b = 0;
+            if (addr[11:2] == REG_CMD_GO[11:2]) begin
+              results_closed = 1'b0;
+              go_taken_count++;
+              go_taken_edge = clk_edges;
+            end
           end
         end
         if (count > 400 || idle_b > 400) begin
@@ -1700,21 +1734,51 @@ module opa_tb;
 
   // x = (-P, P) with y = (Q, 0) makes s zero, so p = (-k3, k2) with k3 = P * Q
   // and k2 = (-P) * (-Q). x = (P, 0) with y = (Q, Q) gives p = (k1, k1) with
-  // k1 = P * Q.
-  task automatic tie_products();
-    logic [31:0] first;
-    logic [31:0] second;
-
-    for (int n = 0; n < TIE_PAIRS; n++) begin
-      first = TIE_PAIR[n][63:32];
-      second = TIE_PAIR[n][31:0];
-      queue_load(2 * n, 1'b1, 1'b1, {splat(second, 32'h0), splat(negate(first), first)});
-      queue_load(2 * n + 1, 1'b1, 1'b1, {splat(second, second), splat(first, 32'h0)});
+  // k1 = P * Q. Q is the Booth-encoded operand of all three multipliers.
+  task automatic product_pairs(input logic [31:0] first [$], input logic [31:0] second [$]);
+    for (int n = 0; n < first.size(); n++) begin
+      queue_load(2 * n, 1'b1, 1'b1, {splat(second[n], 32'h0), splat(negate(first[n]), first[n])});
+      queue_load(2 * n + 1, 1'b1, 1'b1, {splat(second[n], second[n]), splat(first[n], 32'h0)});
     end
     wait_loads_done();
-    for (int entry = 0; entry < 2 * TIE_PAIRS; entry++)
+    for (int entry = 0; entry < 2 * first.size(); entry++)
       command(entry, entry, 1, mode_word(entry % 4, 0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b1, 1'b1));
     wait_idle(20000);
+  endtask
+
+  task automatic tie_products();
+    logic [31:0] first [$];
+    logic [31:0] second [$];
+
+    for (int n = 0; n < TIE_PAIRS; n++) begin
+      first.push_back(TIE_PAIR[n][63:32]);
+      second.push_back(TIE_PAIR[n][31:0]);
+    end
+    product_pairs(first, second);
+  endtask
+
+  // Q with the Booth triple 111, a zero digit, at digit d (significand bits
+  // 2d + 1 to 2d - 1) for every digit that can hold it, then at digits 7 and
+  // 8 together and at every digit
+  task automatic booth_digits();
+    logic [31:0] first [$];
+    logic [31:0] second [$];
+    logic [31:0] value;
+
+    for (int digit = 1; digit <= 11; digit++) begin
+      value = random_moderate();
+      value[22:0] = value[22:0] | (23'h7 << (2 * digit - 1));
+      first.push_back(random_moderate());
+      second.push_back(value);
+    end
+    value = random_moderate();
+    value[17:13] = 5'b11111;
+    first.push_back(random_moderate());
+    second.push_back(value);
+    value[22:0] = 23'h7F_FFFF;
+    first.push_back(random_moderate());
+    second.push_back(value);
+    product_pairs(first, second);
   endtask
 
   task automatic run_random_ops();
@@ -1737,6 +1801,7 @@ module opa_tb;
     directed_operands();
     near_path_pairs();
     tie_products();
+    booth_digits();
 
     ready_percent = 90;
     load_gap_percent = 0;
@@ -2085,6 +2150,86 @@ module opa_tb;
       reg_expect(REG_IRQ_STATUS, 32'h3, 32'h0, "IRQ_STATUS after completions during aresetn");
   endtask
 
+  // rst_n in one clk cycle of a command of 8 updates with DRAIN, counted from
+  // the cycle in which its CMD_GO write is taken. Two beats are loaded into
+  // entries 224 and up as the reset starts. After the reset a CLEAR command
+  // and a continued one on the same bank must match the bench exactly, and
+  // DONE_COUNT must count just those two.
+  task automatic reset_in_command(input int offset, input int cycles, input int bank);
+    logic [31:0] go_addr;
+    logic [31:0] go_mode;
+    logic [31:0] status;
+    logic [1:0] resp;
+    bit aborted;
+    int go_count;
+    int resets_before;
+    string what;
+
+    what = $sformatf("rst_n of %0d cycles at cycle %0d of a command", cycles, offset);
+    go_addr = addr_word(8 * (offset % 23), 8 * ((offset + 11) % 23) + 1, 8);
+    go_mode = mode_word(bank, offset % 4, offset % 2, (offset / 2) % 2, 1'b0, 1'b0, 1'b1, 1'b1);
+    reg_write(REG_CMD_ADDR, go_addr);
+    reg_write(REG_CMD_MODE, go_mode);
+    shadow_cmd_addr = go_addr;
+    shadow_cmd_mode = go_mode;
+    shadow_valid = 1'b1;
+    model_command(go_addr, go_mode);
+    go_count = go_taken_count;
+    resets_before = clk_resets_taken;
+
+    // The tile may come out whole before the reset takes effect, or not at all
+    fork
+      begin
+        axi_write(REG_CMD_GO, 32'h1, 4'h1, resp, aborted);
+        check(resp === RESP_OKAY, $sformatf("%s: CMD_GO answered %b", what, resp));
+        commands_accepted++;
+        if (clk_resets_taken == resets_before)
+          commit_command(go_mode, 1'b1);
+      end
+      begin
+        wait (go_taken_count > go_count);
+        repeat (offset) @(posedge tb_clk);
+        queue_load(224 + offset % 32, 1'b1, 1'b1, random_vectors(0));
+        queue_load(224 + (offset + 16) % 32, 1'b1, 1'b0, random_vectors(0));
+        mid_cycle_delay();
+        rst_n = 1'b0;
+        #(period_ns * cycles);
+        rst_n = 1'b1;
+      end
+    join
+    after_resets(1'b1, 1'b0);
+    reg_expect(REG_STATUS, 32'hFFFF_FFFF, 32'h0, {"STATUS after ", what});
+    wait_loads_done();
+
+    command(8 * ((offset + 5) % 23), 8 * ((offset + 17) % 23), 1 + offset % 3,
+            mode_word(bank, (offset + 1) % 4, 1'b0, offset % 2, 1'b0, 1'b0, 1'b1, 1'b1));
+    command(8 * ((offset + 9) % 23) + 4, 8 * ((offset + 2) % 23) + 2, 1 + offset % 2,
+            mode_word(bank, (offset + 2) % 4, (offset / 3) % 2, 1'b0, 1'b0, 1'b0, 1'b0, 1'b1));
+    wait_idle(4000);
+    reg_read(REG_STATUS, status);
+    check(status[23:16] === 8'(done_since_reset),
+          $sformatf("%s: STATUS.DONE_COUNT %0d, expected %0d", what, status[23:16], done_since_reset));
+  endtask
+
+  // Sweeps the reset's start over every cycle from the CMD_GO to the last
+  // result beat of an undisturbed run of the same command, at the minimum
+  // length, longer, and with random back-pressure
+  task automatic reset_sweep();
+    int span;
+
+    ready_mode = 0;
+    command(0, 1, 8, mode_word(0, 0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b1, 1'b1));
+    wait_idle(4000);
+    span = int'(tile_end_cycle[tile_end_cycle.size() - 1] - go_taken_edge);
+    note($sformatf("reset sweep: last beat %0d cycles after the CMD_GO", span));
+    for (int pass = 0; pass < 3; pass++) begin
+      ready_mode = (pass == 2) ? 1 : 0;
+      ready_percent = 50;
+      for (int offset = 0; offset <= span + 2 + 24 * (pass / 2); offset++)
+        reset_in_command(offset, RST_N_MIN_CYCLES + ((pass == 1) ? 1 + offset % 16 : 0), offset % 4);
+    end
+  endtask
+
   task automatic run_reset_midtraffic();
     ready_mode = 1;
     ready_percent = 60;
@@ -2096,6 +2241,7 @@ module opa_tb;
       aresetn_midtraffic(n);
     end
     wait_idle(8000);
+    reset_sweep();
   endtask
 
   // First access after each reset
@@ -2525,7 +2671,7 @@ module opa_tb;
       "load_during_command": watchdog_cycles = 40000;
       "short_commands": watchdog_cycles = 40000;
       "backpressure": watchdog_cycles = 60000;
-      "reset_midtraffic": watchdog_cycles = 60000;
+      "reset_midtraffic": watchdog_cycles = 80000;
       "reset_first_access": watchdog_cycles = 40000;
       "reset_minimum": watchdog_cycles = 120000;
       "passing_bus": watchdog_cycles = 10000;
