@@ -257,7 +257,7 @@ derate counted. Paths from and to the ports are not in it, because their
 arcs in the views cover them. The figures below are the views' values and
 leave the 904 ps period 19.5 ps of margin in a tile at SS.
 
-.. list-table:: Minimum period in the timing views, ps (run RUNNAME)
+.. list-table:: Minimum period in the timing views, ps (views that make wrote at commit eae9e4a)
    :header-rows: 1
    :widths: 40 20 20 20
 
