@@ -45,7 +45,8 @@ LEVELS = opa_tile duckweed_opa
 .PHONY: test model-test cases-check bench early equiv flow-check place layout views layout-signoff
 
 # the test command of CI
-test: layout model-test cases-check bench early flow-check equiv own-checks layout-signoff
+test: layout model-test cases-check bench early flow-check equiv own-checks layout-signoff \
+    eco1-layout duckweed_opa_eco1-equiv eco1-bench eco1-layout-signoff eco1-checks
 
 # both levels at full size to GDS, the tile's routed views in between
 place: opa_tile-place opa_tile-views duckweed_opa-place
@@ -172,7 +173,7 @@ $(SIGNOFF_STAMPS)/opa_tile.done: $(SIGNOFF_STAMPS)/opa_tile
 # The top's run takes each tile's power from the tile's own whole run, so it
 # comes after that run and again whenever that run is redone.
 $(SIGNOFF_STAMPS)/duckweed_opa: FORCE | layout bump-sites-check
-	$(call content_stamp,$(call signoff_inputs,duckweed_opa) signoff/duckweed_opa.sources.toml \
+	$(call content_stamp,$(call signoff_inputs,duckweed_opa) signoff/duckweed_opa.sources.toml signoff/duckweed_opa.common.toml \
 	    $(duckweed_opa_DEPENDS) $(duckweed_opa_MACRO_GDS))
 
 $(SIGNOFF_STAMPS)/duckweed_opa.done: $(SIGNOFF_STAMPS)/duckweed_opa $(SIGNOFF_STAMPS)/opa_tile.done
@@ -182,35 +183,44 @@ $(SIGNOFF_STAMPS)/duckweed_opa.done: $(SIGNOFF_STAMPS)/duckweed_opa $(SIGNOFF_ST
 # every level from its sources to GDS, the whole sign-off run of each, then
 # the project's own checks
 .PHONY: signoff
-signoff: layout opa_tile-views duckweed_opa-views
+signoff: layout opa_tile-views duckweed_opa-views eco1-layout eco1-views
 	rm -f $(SIGNOFF_STAMPS)/*.done
 	$(MAKE) --no-print-directory $(SIGNOFF_STAMPS)/duckweed_opa.done
 	$(MAKE) --no-print-directory own-checks flow-check
+	$(MAKE) --no-print-directory $(SIGNOFF_STAMPS)/duckweed_opa_eco1.done
+	$(MAKE) --no-print-directory eco1-checks
 
 # hand-off package, one folder a level with its manifest
 HANDOFF = build/handoff
 HANDOFF_MANIFEST = $(PYTHON) scripts/handoff_manifest.py
 HANDOFF_CHECKS = pin-alignment hold-buffers slvt-share clock-skew flat
 
-# files by level, as path in the folder=source
-handoff_files = gds/$(1).gds=build/$(1)/7_final.gds lef/$(1).lef=build/$(1)/views/$(1).lef \
-    $(foreach corner,$(VIEW_CORNERS),lib/$(1)_$(corner).lib=build/$(1)/views/$(1)_$(corner).lib) \
-    netlist/$(1).v=build/$(1)/6_eco.v \
-    $(foreach corner,$(FINAL_CORNERS),spef/$(1)_$(corner).spef=build/$(1)/spef/$(1)_$(corner).spef) \
+# files by level, as path in the folder=source, with the level's build
+# folder and the name of its sign-off run as the second argument where they
+# differ from its name
+handoff_files = gds/$(1).gds=build/$(2)/7_final.gds lef/$(1).lef=build/$(2)/views/$(1).lef \
+    $(foreach corner,$(VIEW_CORNERS),lib/$(1)_$(corner).lib=build/$(2)/views/$(1)_$(corner).lib) \
+    netlist/$(1).v=build/$(2)/6_eco.v \
+    $(foreach corner,$(FINAL_CORNERS),spef/$(1)_$(corner).spef=build/$(2)/spef/$(1)_$(corner).spef) \
     $(foreach mode,func shift,sdc/$(1).$(mode).sdc=constraints/$(1).$(mode).sdc) \
-    reports/signoff/report.json=build/signoff/$(1)/report.json reports/signoff/summary.txt=build/signoff/$(1).summary.txt \
-    reports/hold_buffers.txt=build/$(1)/reports/hold_buffers.txt reports/slvt_share.txt=build/$(1)/reports/slvt_share.txt
+    reports/signoff/report.json=build/signoff/$(2)/report.json reports/signoff/summary.txt=build/signoff/$(2).summary.txt \
+    reports/hold_buffers.txt=build/$(2)/reports/hold_buffers.txt reports/slvt_share.txt=build/$(2)/reports/slvt_share.txt
+top_handoff_files = $(call handoff_files,duckweed_opa,$(1)) \
+    reports/pin_alignment.txt=build/$(1)/reports/pin_alignment.txt \
+    reports/flat_timing.txt=build/$(2)/flat_timing.txt \
+    $(foreach corner,slow fast,reports/clock_skew_$(corner).txt=build/$(1)/reports/clock_skew_$(corner).txt) \
+    $(foreach file,VDD.log VSS.log VDD.voltage.csv VSS.voltage.csv,reports/signoff/ir/$(file)=build/signoff/$(1)/ir/$(file)) \
+    reports/signoff/ir/sources.toml=signoff/duckweed_opa.sources.toml \
+    $(foreach file,$(wildcard model/*.py tests/cases/*.hex),$(file)=$(file))
 handoff_path = $(word 1,$(subst =, ,$(1)))
 handoff_source = $(word 2,$(subst =, ,$(1)))
 
-opa_tile_HANDOFF = $(call handoff_files,opa_tile)
-duckweed_opa_HANDOFF = $(call handoff_files,duckweed_opa) \
-    reports/pin_alignment.txt=build/duckweed_opa/reports/pin_alignment.txt \
-    reports/flat_timing.txt=build/flat/flat_timing.txt \
-    $(foreach corner,slow fast,reports/clock_skew_$(corner).txt=build/duckweed_opa/reports/clock_skew_$(corner).txt) \
-    $(foreach file,VDD.log VSS.log VDD.voltage.csv VSS.voltage.csv,reports/signoff/ir/$(file)=build/signoff/duckweed_opa/ir/$(file)) \
-    reports/signoff/ir/sources.toml=signoff/duckweed_opa.sources.toml \
-    $(foreach file,$(wildcard model/*.py tests/cases/*.hex),$(file)=$(file))
+opa_tile_HANDOFF = $(call handoff_files,opa_tile,opa_tile)
+duckweed_opa_HANDOFF = $(call top_handoff_files,duckweed_opa,flat)
+# Release 1.1 is the ECO top with the tile of release 1.0, whose views come along.
+duckweed_opa_eco1_HANDOFF = $(call top_handoff_files,duckweed_opa_eco1,flat_eco1) \
+    tile/gds/opa_tile.gds=build/opa_tile/7_final.gds tile/lef/opa_tile.lef=build/opa_tile/views/opa_tile.lef \
+    $(foreach corner,$(VIEW_CORNERS),tile/lib/opa_tile_$(corner).lib=build/opa_tile/views/opa_tile_$(corner).lib)
 
 ifneq ($(filter handoff handoff-%,$(MAKECMDGOALS)),)
 ifeq ($(strip $(RUN)),)
@@ -219,8 +229,8 @@ endif
 endif
 
 HANDOFF_LEVELS = $(addprefix handoff-,$(LEVELS))
-.PHONY: handoff $(HANDOFF_LEVELS)
-handoff: $(HANDOFF_LEVELS)
+.PHONY: handoff $(HANDOFF_LEVELS) handoff-duckweed_opa_eco1
+handoff: $(HANDOFF_LEVELS) handoff-duckweed_opa_eco1
 
 # The own checks whose reports are handed over run again, because nothing
 # stamps their reports to the layout. A file that cannot be copied stops
@@ -231,3 +241,170 @@ $(HANDOFF_LEVELS): handoff-%: layout duckweed_opa-views $(SIGNOFF_STAMPS)/duckwe
 	@$(foreach file,$($*_HANDOFF),install -D -m 644 $(call handoff_source,$(file)) \
 	    $(HANDOFF)/$*/$(call handoff_path,$(file));) true
 	$(HANDOFF_MANIFEST) --folder $(HANDOFF)/$* --run '$(RUN)' $(foreach file,$($*_HANDOFF),$(call handoff_path,$(file)))
+
+handoff-duckweed_opa_eco1: eco1-layout eco1-views $(SIGNOFF_STAMPS)/duckweed_opa_eco1.done eco1-checks cases-check
+	sha256sum --quiet -c $(ECO1)/spef/duckweed_opa.netlist.sha256
+	rm -rf $(HANDOFF)/duckweed_opa_eco1
+	@$(foreach file,$(duckweed_opa_eco1_HANDOFF),install -D -m 644 $(call handoff_source,$(file)) \
+	    $(HANDOFF)/duckweed_opa_eco1/$(call handoff_path,$(file));) true
+	$(HANDOFF_MANIFEST) --folder $(HANDOFF)/duckweed_opa_eco1 --run '$(RUN)' \
+	    $(foreach file,$(duckweed_opa_eco1_HANDOFF),$(call handoff_path,$(file)))
+
+# Release 1.1: the result interrupt, as an ECO on the released top's routed
+# layout. The patch in eco/ is applied to a copy of the sources, whose RTL
+# is synthesized for the equivalence and sign-off reference, and the ECO
+# stage edits the released 6_eco database in a build folder of its own.
+ECO1 = build/duckweed_opa_eco1
+ECO1_PATCH = eco/duckweed_opa_eco1.patch
+ECO1_COPIED = designs/duckweed_opa.json tb/README.rst $(sort $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv tb/scan/*.sv))
+ECO1_RTL = $(addprefix $(ECO1)/src/,$(duckweed_opa_RTL))
+ECO1_ENV = $(call level_env,duckweed_opa,$(ECO1)) FLOW_DIR=flow/duckweed_opa_eco1 \
+    ECO_START_CHAINS=build/duckweed_opa/reports/scan_chains.txt
+ECO1_INPUTS = flow/duckweed_opa_eco1/settings.tcl $(duckweed_opa_LEVEL_INPUTS) $(duckweed_opa_MACRO_LIBS_FAST)
+
+.PHONY: eco1-src eco1-synth eco1-eco eco1-final eco1-views eco1-layout
+
+$(ECO1)/stamps/src: FORCE
+	$(call content_stamp,$(ECO1_PATCH) $(ECO1_COPIED))
+
+$(ECO1)/src/patched: $(ECO1)/stamps/src
+	rm -rf $(ECO1)/src
+	mkdir -p $(ECO1)/src
+	cp --parents $(ECO1_COPIED) $(ECO1)/src/
+	patch -s -d $(ECO1)/src -p1 < $(ECO1_PATCH)
+	touch $@
+
+# the sign-off command's description of the ECO level, from the patched copy
+$(ECO1)/design.json: $(ECO1)/src/patched scripts/eco_design.py
+	$(PYTHON) scripts/eco_design.py --design $(ECO1)/src/designs/duckweed_opa.json --src $(ECO1)/src --out $@
+
+$(ECO1)/stamps/1_synth: FORCE | $(ECO1)/src/patched $(duckweed_opa_DEPENDS)
+	$(call content_stamp,$(ECO1_RTL) $(duckweed_opa_SDC) $(duckweed_opa_MACRO_LIBS_SLOW) $(duckweed_opa_MACRO_LEFS) \
+	    tools/synth.tcl flow/common/kit.tcl,$(TOOL_VERSIONS) $(duckweed_opa_BLACKBOX) $(SYNTH_EFFORT))
+
+$(ECO1)/1_synth.v: $(ECO1)/stamps/1_synth
+	@mkdir -p $(ECO1)/logs $(ECO1)/reports
+	$(ECO1_ENV) SYNTH_NETLIST=$@ SYNTH_REPORTS=$(ECO1)/reports SYNTH_RTL="$(ECO1_RTL)" SYNTH_SDC=$(duckweed_opa_SDC) \
+	    SYNTH_BLACKBOX="$(duckweed_opa_BLACKBOX)" SYNTH_MACRO_LIBS="$(duckweed_opa_MACRO_LIBS_SLOW)" \
+	    SYNTH_MACRO_LEFS="$(duckweed_opa_MACRO_LEFS)" SYNTH_EFFORT=$(SYNTH_EFFORT) $(RUN_SYNTH) > $(ECO1)/logs/1_synth.log 2>&1 \
+	    || { tail -40 $(ECO1)/logs/1_synth.log; exit 1; }
+	@cat $(ECO1)/reports/synth_summary.txt
+
+# the released top's routed layout, as make rebuilds it
+$(ECO1)/stamps/0_start: FORCE | build/duckweed_opa/6_eco.odb
+	$(call content_stamp,build/duckweed_opa/6_eco.odb build/duckweed_opa/6_eco.def)
+
+$(ECO1)/0_start.odb: $(ECO1)/stamps/0_start
+	cp build/duckweed_opa/6_eco.odb $@
+	cp build/duckweed_opa/6_eco.def $(ECO1)/0_start.def
+
+$(ECO1)/stamps/6_eco: FORCE | $(ECO1)/0_start.odb
+	$(call content_stamp,$(ECO1)/0_start.odb build/duckweed_opa/reports/scan_chains.txt $(ECO1_INPUTS) \
+	    flow/duckweed_opa_eco1/result_interrupt.tcl \
+	    flow/common/route_checks.tcl flow/common/corner_report.tcl,$(TOOL_VERSIONS) $(THREADS))
+
+$(ECO1)/6_eco.odb: $(ECO1)/stamps/6_eco
+	@mkdir -p $(ECO1)/logs $(ECO1)/reports
+	$(ECO1_ENV) $(RUN_PNR) flow/duckweed_opa_eco1/result_interrupt.tcl > $(ECO1)/logs/6_eco.log 2>&1 \
+	    || { tail -40 $(ECO1)/logs/6_eco.log; exit 1; }
+	@cat $(ECO1)/reports/6_eco_summary.txt
+
+$(ECO1)/6_eco.def $(ECO1)/6_eco.v: $(ECO1)/6_eco.odb ;
+
+$(ECO1)/stamps/7_final: FORCE | $(ECO1)/6_eco.odb
+	$(call content_stamp,$(ECO1)/6_eco.odb $(ECO1_INPUTS) flow/common/final.tcl flow/common/corner_report.tcl,$(TOOL_VERSIONS))
+
+$(ECO1)/spef/duckweed_opa_slow.spef: $(ECO1)/stamps/7_final
+	$(ECO1_ENV) $(RUN_PNR) flow/common/final.tcl > $(ECO1)/logs/7_final.log 2>&1 || { tail -40 $(ECO1)/logs/7_final.log; exit 1; }
+	sha256sum $(ECO1)/6_eco.v > $(ECO1)/spef/duckweed_opa.netlist.sha256
+
+$(ECO1)/spef/duckweed_opa_fast.spef: $(ECO1)/spef/duckweed_opa_slow.spef ;
+
+# GDS with the tiles' layouts of release 1.0
+$(ECO1)/stamps/gds: FORCE | $(ECO1)/6_eco.odb $(duckweed_opa_MACRO_GDS)
+	$(call content_stamp,$(ECO1)/6_eco.def $(KIT_TECH) $(KIT_LEFS) $(KIT_GDS) $(duckweed_opa_MACRO_LEFS) \
+	    $(duckweed_opa_MACRO_GDS) scripts/gds_merge.py,$(duckweed_opa_GDS_ALLOW_EMPTY))
+
+$(ECO1)/7_final.gds: $(ECO1)/stamps/gds
+	$(PYTHON_EXE) scripts/gds_merge.py --def $(ECO1)/6_eco.def --top duckweed_opa --tech $(KIT_TECH) \
+	    $(foreach lef,$(KIT_LEFS) $(duckweed_opa_MACRO_LEFS),--lef $(lef)) \
+	    $(foreach gds,$(KIT_GDS) $(duckweed_opa_MACRO_GDS),--gds $(gds)) \
+	    --allow-empty '$(duckweed_opa_GDS_ALLOW_EMPTY)' --out $@ > $(ECO1)/logs/7_gds.log 2>&1 \
+	    || { tail -20 $(ECO1)/logs/7_gds.log; exit 1; }
+	@tail -1 $(ECO1)/logs/7_gds.log
+
+# abstract views of the ECO top, one corner a session
+$(ECO1)/stamps/views: FORCE | $(ECO1)/6_eco.odb
+	$(call content_stamp,$(ECO1)/6_eco.odb $(ECO1_INPUTS) $(duckweed_opa_MACRO_LIBS_TYPICAL) flow/common/abstract.tcl,$(TOOL_VERSIONS))
+
+$(ECO1)/views/duckweed_opa.lef: $(ECO1)/stamps/views
+	$(ECO1_ENV) VIEW=lef ABSTRACT_SOURCE=6_eco $(RUN_PNR) flow/common/abstract.tcl > $(ECO1)/logs/views_lef.log 2>&1 \
+	    || { tail -40 $(ECO1)/logs/views_lef.log; exit 1; }
+
+$(ECO1)/views/duckweed_opa_%.lib: $(ECO1)/stamps/views
+	$(ECO1_ENV) VIEW=$* ABSTRACT_SOURCE=6_eco $(RUN_PNR) flow/common/abstract.tcl > $(ECO1)/logs/views_$*.log 2>&1 \
+	    || { tail -40 $(ECO1)/logs/views_$*.log; exit 1; }
+
+eco1-src: $(ECO1)/src/patched $(ECO1)/design.json
+eco1-synth: $(ECO1)/1_synth.v
+eco1-eco: $(ECO1)/6_eco.odb
+eco1-final: $(foreach corner,$(FINAL_CORNERS),$(ECO1)/spef/duckweed_opa_$(corner).spef) $(ECO1)/7_final.gds
+eco1-views: $(ECO1)/views/duckweed_opa.lef $(foreach corner,$(VIEW_CORNERS),$(ECO1)/views/duckweed_opa_$(corner).lib)
+eco1-layout: eco1-synth eco1-final
+
+$(eval $(call equiv_level,duckweed_opa,$(ECO1),6_eco,clk aclk,scan_en=0 test_mode=0,$(ECO1_RTL)))
+
+# sign-off's bench and layout checks on the ECO level, for CI
+.PHONY: eco1-bench eco1-layout-signoff eco1-checks
+eco1-bench: $(ECO1)/design.json
+	signoff run signoff/duckweed_opa_eco1.toml --only $(BENCH_CHECKS) --out build/signoff/duckweed_opa_eco1.bench -j $(THREADS)
+
+eco1-layout-signoff: eco1-layout $(ECO1)/design.json
+	signoff run signoff/duckweed_opa_eco1.toml --only $(LAYOUT_CHECKS),frozen --out build/signoff/duckweed_opa_eco1.layout -j $(THREADS)
+
+# the project's own checks on the ECO layout, with the tiles of release 1.0
+ECO1_NETLIST = $(ECO1)/6_eco.v
+ECO1_MISS = $(MISS) $(1)_duckweed_opa_eco1 --
+
+eco1-checks: eco1-layout
+	$(call ECO1_MISS,pin_alignment) $(PYTHON) scripts/pin_alignment.py --lef $(TILE_VIEWS)/opa_tile.lef \
+	    --def $(ECO1)/6_eco.def --report $(ECO1)/reports/pin_alignment.txt
+	$(call ECO1_MISS,scan_shift) $(PYTHON) scripts/scan_shift.py --top duckweed_opa --netlist $(ECO1_NETLIST) \
+	    --settings flow/duckweed_opa --report $(ECO1)/reports/scan_chains.txt \
+	    --block-netlist opa_tile=$(TILE_NETLIST)=flow/opa_tile \
+	    --out build/scan/duckweed_opa_eco1 --simulator "$(call GATE_SIM,scan_shift_tb)"
+	$(call ECO1_MISS,reset_xcheck_rtl) $(PYTHON) scripts/reset_xcheck.py --rtl $(ECO1_RTL) \
+	    --bench $(ECO1)/src/tb/reset_xcheck_tb.sv --out build/xcheck/eco1_rtl --simulator "$(call GATE_SIM,reset_xcheck_tb)"
+	$(call ECO1_MISS,reset_xcheck_netlist) $(PYTHON) scripts/reset_xcheck.py --netlist $(ECO1_NETLIST) \
+	    --netlist $(TILE_NETLIST) --bench $(ECO1)/src/tb/reset_xcheck_tb.sv --out build/xcheck/eco1_6_eco \
+	    --simulator "$(call GATE_SIM,reset_xcheck_tb)"
+	$(call ECO1_MISS,hold_buffers) $(PYTHON) scripts/hold_buffers.py --def $(ECO1)/6_eco.def \
+	    --platform $(PLATFORM_DIR) $(foreach lef,$(duckweed_opa_MACRO_LEFS),--lef $(lef)) \
+	    --report $(ECO1)/reports/hold_buffers.txt
+	$(call ECO1_MISS,slvt_share) $(PYTHON) scripts/slvt_share.py --netlist $(ECO1_NETLIST) \
+	    --macro fakeram_256x64 --macro opa_tile --report $(ECO1)/reports/slvt_share.txt
+	$(foreach corner,slow fast,$(call ECO1_MISS,clock_skew_$(corner)) env $(ECO1_ENV) \
+	    CORNER=$(corner) CLOCK_STAGE=6_eco CLOCK_PARASITICS=$(ECO1)/spef/duckweed_opa_$(corner).spef \
+	    $(RUN_PNR) scripts/clock_skew.tcl > $(ECO1)/logs/clock_skew_$(corner).log 2>&1 \
+	    || { tail -30 $(ECO1)/logs/clock_skew_$(corner).log; exit 1; }; \
+	    tail -25 $(ECO1)/reports/clock_skew_$(corner).txt;)
+	$(call ECO1_MISS,flat_timing) $(PYTHON) scripts/flat_timing.py $(FLAT_ARGS) --stage 6_eco \
+	    --top-folder duckweed_opa_eco1 --out build/flat_eco1
+
+# whole sign-off run of the ECO level, after the tile's
+$(SIGNOFF_STAMPS)/duckweed_opa_eco1: FORCE | eco1-layout $(ECO1)/design.json bump-sites-check
+	$(call content_stamp,$(SIGNOFF_SOURCES) $(ECO1_RTL) $(wildcard $(ECO1)/src/tb/*.sv) $(ECO1)/design.json \
+	    signoff/duckweed_opa_eco1.toml signoff/duckweed_opa_eco1.limits.toml signoff/duckweed_opa.common.toml \
+	    signoff/duckweed_opa.sources.toml constraints/duckweed_opa.func.sdc constraints/duckweed_opa.shift.sdc \
+	    $(ECO1)/0_start.def $(ECO1)/1_synth.v $(ECO1)/6_eco.def $(ECO1)/7_final.gds \
+	    $(duckweed_opa_DEPENDS) $(duckweed_opa_MACRO_GDS))
+
+$(SIGNOFF_STAMPS)/duckweed_opa_eco1.done: $(SIGNOFF_STAMPS)/duckweed_opa_eco1 $(SIGNOFF_STAMPS)/opa_tile.done
+	$(call signoff_whole,duckweed_opa_eco1)
+	touch $@
+
+# picture of the ECO's cells for the run record
+eco1-picture: eco1-layout
+	LEFS="$(KIT_LEFS) $(duckweed_opa_MACRO_LEFS)" DEF=$(ECO1)/6_eco.def PNG=runs/pictures/duckweed_opa_eco1.png \
+	    CELLS='eco1_* u_regs.ctrl_q?2?*' RESOLUTION=0.02 QT_QPA_PLATFORM=offscreen \
+	    openroad -gui -exit -no_splash scripts/eco_picture.tcl

@@ -15,32 +15,42 @@ BLOCK = "opa_tile"
 CORNER_NAMES = {"slow": "SS", "fast": "FF"}
 
 
-def snapshot(build, stages, corners, inputs):
-    """Copy the layouts into one folder, so that every corner times the same files."""
+def snapshot(build, stages, corners, inputs, folders=None):
+    """Copy the layouts into one folder, so that every corner times the same files.
+
+    Each level is read from its folder under build (an ECO level from a
+    folder of its own) and copied under the level's name.
+    """
+    folders = {level: (folders or {}).get(level, level) for level in list(stages) + [BLOCK]}
     wanted = []
     for level, stage in stages.items():
         wanted += [f"{level}/{stage}.v", f"{level}/{stage}.def"]
         if stage == "6_eco":
             # The final stage records the netlist that its SPEF belongs to.
             spefs = [f"{level}/spef/{level}_{corner}.spef" for corner in corners]
-            recorded = os.path.join(build, level, "spef", f"{level}.netlist.sha256")
-            netlist = os.path.join(build, level, f"{stage}.v")
+            recorded = os.path.join(build, folders[level], "spef", f"{level}.netlist.sha256")
+            netlist = os.path.join(build, folders[level], f"{stage}.v")
             if not os.path.exists(recorded) or not os.path.exists(netlist):
                 return [os.path.relpath(recorded, build)]
             with open(netlist, "rb") as stream:
                 digest = hashlib.sha256(stream.read()).hexdigest()
             if open(recorded).read().split()[:1] != [digest]:
-                return [f"{level}/spef of {level}/{stage}.v (extracted from another netlist)"]
+                return [f"{folders[level]}/spef of {folders[level]}/{stage}.v (extracted from another netlist)"]
             wanted += spefs
     wanted.append(f"{BLOCK}/views/{BLOCK}.lef")
     wanted += [f"{BLOCK}/views/{BLOCK}_{corner}.lib" for corner in corners]
-    missing = [name for name in wanted if not os.path.exists(os.path.join(build, name))]
+
+    def source(name):
+        level, rest = name.split("/", 1)
+        return os.path.join(build, folders[level], rest)
+
+    missing = [name for name in wanted if not os.path.exists(source(name))]
     if missing:
         return missing
     shutil.rmtree(inputs, ignore_errors=True)
     for name in wanted:
         os.makedirs(os.path.dirname(os.path.join(inputs, name)), exist_ok=True)
-        shutil.copy2(os.path.join(build, name), os.path.join(inputs, name))
+        shutil.copy2(source(name), os.path.join(inputs, name))
     return []
 
 
@@ -80,6 +90,7 @@ def main():
     parser.add_argument("--stage", default="4_place")
     parser.add_argument("--block-stage", help="the tile's stage, if not the top's")
     parser.add_argument("--build", default="build")
+    parser.add_argument("--top-folder", default=TOP, help="the top's folder under --build, for an ECO level")
     parser.add_argument("--out", default="build/flat")
     parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR", ""))
     parser.add_argument("--corners", nargs="+", default=["slow", "fast"], choices=sorted(CORNER_NAMES))
@@ -93,7 +104,8 @@ def main():
                              + (f"_{arguments.block_stage}" if arguments.block_stage else ""))
     inputs = os.path.join(stage_dir, "inputs")
     stages = {TOP: arguments.stage, BLOCK: arguments.block_stage or arguments.stage}
-    missing = snapshot(arguments.build, stages, arguments.corners, inputs)
+    folders = {TOP: arguments.top_folder, BLOCK: BLOCK}
+    missing = snapshot(arguments.build, stages, arguments.corners, inputs, folders)
     if missing:
         print(f"FAIL flat timing: missing inputs {missing}")
         return 1

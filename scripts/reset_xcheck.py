@@ -42,6 +42,7 @@ def main():
     parser.add_argument("--netlist", action="append", default=[],
                         help="gate netlists, the top's and its hardened blocks'")
     parser.add_argument("--patch", help="a fault applied to a copy of the RTL")
+    parser.add_argument("--bench", default=BENCH, help="the bench, for a patched copy of it")
     parser.add_argument("--out", required=True)
     parser.add_argument("--simulator", required=True,
                         help="command that takes a file list as its last word")
@@ -68,7 +69,7 @@ def main():
         wrappers = os.path.join(arguments.out, "cell_flavours.v")
         gate_netlist.write_flavour_wrappers(wrappers, used - blocks - set(MACROS), 0.05)
         files.append(wrappers)
-    files += [SRAM_MODEL] + list(sources) + [BENCH]
+    files += [SRAM_MODEL] + list(sources) + [arguments.bench]
     file_list = os.path.join(arguments.out, "files.f")
     with open(file_list, "w") as stream:
         stream.write("\n".join(os.path.abspath(path) for path in files) + "\n")

@@ -28,13 +28,17 @@ def make_build(folder, digest_of=None):
 
 
 class SnapshotTest(unittest.TestCase):
-    def snapshot(self, **options):
+    def snapshot(self, top_folder=None, **options):
         with tempfile.TemporaryDirectory() as folder:
             build = os.path.join(folder, "build")
             make_build(build, **options)
+            folders = None
+            if top_folder:
+                os.rename(os.path.join(build, flat_timing.TOP), os.path.join(build, top_folder))
+                folders = {flat_timing.TOP: top_folder}
             inputs = os.path.join(folder, "inputs")
             stages = {flat_timing.TOP: "6_eco", flat_timing.BLOCK: "6_eco"}
-            missing = flat_timing.snapshot(build, stages, ["slow", "fast"], inputs)
+            missing = flat_timing.snapshot(build, stages, ["slow", "fast"], inputs, folders)
             copied = os.path.exists(os.path.join(inputs, flat_timing.TOP, "spef", f"{flat_timing.TOP}_slow.spef"))
             return missing, copied
 
@@ -42,6 +46,20 @@ class SnapshotTest(unittest.TestCase):
         missing, copied = self.snapshot()
         self.assertEqual(missing, [])
         self.assertTrue(copied)
+
+    def test_eco_folder_is_read_under_the_top_name(self):
+        missing, copied = self.snapshot(top_folder="duckweed_opa_eco1")
+        self.assertEqual(missing, [])
+        self.assertTrue(copied)
+
+    def test_top_missing_from_its_folder_fails(self):
+        with tempfile.TemporaryDirectory() as folder:
+            build = os.path.join(folder, "build")
+            make_build(build)
+            stages = {flat_timing.TOP: "6_eco", flat_timing.BLOCK: "6_eco"}
+            missing = flat_timing.snapshot(build, stages, ["slow", "fast"], os.path.join(folder, "inputs"),
+                                           {flat_timing.TOP: "duckweed_opa_eco1"})
+            self.assertTrue(missing)
 
     def test_other_netlist_fails(self):
         missing, copied = self.snapshot(digest_of="module other; endmodule\n")
