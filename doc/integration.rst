@@ -611,7 +611,7 @@ enable, so every gated register shifts.
    * - 15
      - aclk
      - the top's aclk flops
-     - 134
+     - 134 (135 in release 1.1, whose RESULT_IE flop follows ctrl_q[0])
 
 A row chain runs from scan_in[4r + j] through tile (r, 0) to tile (r, 3)
 and back to scan_out[4r + j] on the west edge. Each tile leaves each of its
@@ -644,13 +644,33 @@ The following figures rest on that view and are estimates:
 The port budgets and the tiles' own timing do not rest on the SRAM model,
 because every port and every tile pin is registered inside the block.
 
+Release 1.1
+-----------
+
+Release 1.1 adds a result interrupt to the register block (CTRL.RESULT_IE,
+IRQ_STATUS.RESULT) and reads version 2 in ID (0x4F504102), as the
+interface document gives them. It was made as an ECO on the routed top of
+release 1.0, so the outline, every pin, the tiles, the SRAMs, the supply
+grid and the clock tree are unchanged, and so is everything in these notes
+outside this section and the scan table. An integrator of release 1.0
+changes only software: the driver can enable RESULT_IE to be told when a
+finished tile waits at the result port instead of polling
+STATUS.RESULT_TILES, and a check of ID must accept the new version. Nothing
+changes at the pins, in the LEF or in the constraints, and the timing views
+of the top are written from the ECO layout again (figures in the README,
+section "Release 1.1").
+
 Hand-off package
 ----------------
 
 The block is handed over in one folder a level, opa_tile for the tile and
-duckweed_opa for the top, which the release writes with ``make handoff``
-after the whole sign-off run of both levels. Paths below are inside a
-level's folder, with LEVEL for its name.
+duckweed_opa for the top of release 1.0, and duckweed_opa_eco1 for the top
+of release 1.1, which the release writes with ``make handoff`` after the
+whole sign-off run of every level. Paths below are inside a level's folder,
+with LEVEL for its name (duckweed_opa in both tops' folders). The release
+1.1 folder also holds the tile's views of release 1.0 under tile/ (gds/,
+lef/ and lib/, as in the tile's own folder), since its GDS holds that
+tile's layout.
 
 .. list-table::
    :header-rows: 1

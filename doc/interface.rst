@@ -124,6 +124,12 @@ the entry is read, so the same entry can be read in either format.
 Registers
 ---------
 
+Two releases of the block differ in their register block alone. Release 1.1
+adds a result interrupt (CTRL.RESULT_IE and IRQ_STATUS.RESULT) and reads
+version 2 in ID. Release 1.0 reads ID 0x4F504101, and its CTRL bit 2 and
+IRQ_STATUS bit 2 are not implemented and read 0. Everything else on this
+page holds for both.
+
 The register block is an AXI4-Lite slave with a 4 KB window. Address bits 1:0
 are ignored, and a write changes only the bytes whose strobe is set (CMD_GO
 and IRQ_STATUS act on any write whose strobe of byte 0 is set). Unmapped
@@ -142,13 +148,14 @@ answers SLVERR. Writes to read-only fields are ignored.
    * - 0x000
      - ID
      - RO
-     - 0x4F504101
-     - Block identity and version
+     - 0x4F504102
+     - Block identity and version (0x4F504101 in release 1.0)
    * - 0x004
      - CTRL
      - RW
      - 0
-     - [0] DONE_IE, [1] ERROR_IE: interrupt enables
+     - [0] DONE_IE, [1] ERROR_IE, [2] RESULT_IE: interrupt enables
+       (RESULT_IE from release 1.1)
    * - 0x008
      - STATUS
      - RO
@@ -158,8 +165,9 @@ answers SLVERR. Writes to read-only fields are ignored.
    * - 0x00C
      - IRQ_STATUS
      - RW1C
-     - 0
-     - [0] DONE, [1] ERROR. Writing 1 clears a bit.
+     - 0, RESULT aside
+     - [0] DONE, [1] ERROR. Writing 1 clears a bit. [2] RESULT (from
+       release 1.1) is read-only.
    * - 0x010
      - CMD_ADDR
      - RW
@@ -207,6 +215,16 @@ Out of reset STATUS reads 0, except CLK_RESET while the clk domain is in reset.
 irq is 1 while (IRQ_STATUS & CTRL) is not zero. IRQ_STATUS.DONE is set when
 DONE_COUNT changes, and IRQ_STATUS.ERROR when a CMD_GO write is refused. A set
 event wins over a clear written in the same cycle.
+
+IRQ_STATUS.RESULT is not stored. It reads 1 while STATUS.RESULT_TILES is not
+zero and ignores writes, so a RESULT interrupt stays up until the waiting
+tiles have been taken from the result port or RESULT_IE is cleared. Like
+STATUS, it reads 0 while the clk domain is in reset, and no reset clears
+it otherwise. irq is registered and changes at the first aclk edge after
+RESULT_TILES changes, the same edge at which a read would first return the
+new IRQ_STATUS.RESULT. For example, software that sets CTRL to 0x4 and queues a command
+with DRAIN sees irq rise once the finished tile is counted in RESULT_TILES,
+and fall once the last beat of the last waiting tile has been taken.
 
 Commands
 --------
@@ -307,10 +325,12 @@ asserted and released in any order and at any time relative to each other.
        beats, drain buffers' contents and pointers, result port, DONE_COUNT.
        ld_ready and res_valid are 0 from the edge at which the reset takes
        effect until it ends.
-     - register block, CTRL, IRQ_STATUS, CMD_ADDR, CMD_MODE, operand buffers,
-       passing bus. Bank contents become undefined.
+     - register block, CTRL, IRQ_STATUS.DONE and ERROR, CMD_ADDR, CMD_MODE,
+       operand buffers, passing bus. Bank contents become undefined, and
+       IRQ_STATUS.RESULT reads 0 as RESULT_TILES does.
    * - aresetn alone
-     - CTRL, IRQ_STATUS, CMD_ADDR, CMD_MODE, any AXI transfer in progress.
+     - CTRL, IRQ_STATUS.DONE and ERROR, CMD_ADDR, CMD_MODE, any AXI transfer
+       in progress. IRQ_STATUS.RESULT goes on following RESULT_TILES.
        Every AXI ready and valid output and irq are 0 from the edge at which
        the reset takes effect until it ends.
      - everything on the clk side: queued and running commands go on and

@@ -583,10 +583,11 @@ What each reset alone does:
        because the aclk side's copy of DONE_COUNT follows the clk side's
        while CLK_RESET is seen. A CMD_GO accepted just before CLK_RESET is
        seen may have answered OKAY and is cleared with the queue. Operand
-       buffer contents, CTRL, IRQ_STATUS, CMD_ADDR, CMD_MODE and the
-       passing bus are kept.
+       buffer contents, CTRL, IRQ_STATUS.DONE and ERROR, CMD_ADDR, CMD_MODE
+       and the passing bus are kept, and IRQ_STATUS.RESULT (release 1.1)
+       reads 0.
    * - aresetn alone
-     - CTRL, IRQ_STATUS, CMD_ADDR and CMD_MODE are cleared and any AXI
+     - CTRL, IRQ_STATUS.DONE and ERROR, CMD_ADDR and CMD_MODE are cleared and any AXI
        transfer in progress is dropped. Queued and running commands go on
        and their results come out of the result port. A CMD_GO whose write
        response had not been taken may or may not have reached the queue.
@@ -1049,6 +1050,74 @@ Changes after freeze:
      - The tile has 815 pins, 176 of them on the west edge. The top keeps
        its own test_mode for the reset synchronizers' bypass. The tile
        outline and its other pins stay where they were
+
+Release 1.1 ECO
+---------------
+
+Release 1.1 adds a result interrupt to the register block (CTRL.RESULT_IE,
+IRQ_STATUS.RESULT, ID version 2, as the interface document gives them). It
+is made as a functional ECO on the routed top of release 1.0, so the tiles,
+the SRAMs, the floorplan, the clock tree and every untouched net stay as
+they are. The released RTL, constraints and scripts are not changed, and
+make still builds release 1.0 from them. The change is the patch
+eco/duckweed_opa_eco1.patch (opa_regs, the testbench and the reset check's
+bench), which make applies to a copy of the sources under
+build/duckweed_opa_eco1/src.
+
+The ECO stage (flow/duckweed_opa_eco1/result_interrupt.tcl) starts from the
+released top's 6_eco database as make rebuilds it. It finds the registers
+that the change joins by their RTL names and builds the new logic from kit
+cells next to them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Logic
+     - Cells
+   * - read address decode of ID, CTRL and IRQ_STATUS
+     - AND4 of the high address bits twice, two inverters, three AND4
+   * - write of byte 0 to CTRL
+     - AND4 twice for the address, an inverter each for bit 0 and the strobe,
+       AND4 of the channel states, AND5, an inverter
+   * - CTRL.RESULT_IE
+     - an SDFH scan flop named u_regs.ctrl_q[2] like the others, with its
+       hold, load and synchronous reset in an AOI22 and an AND2, and an
+       inverter for its true value
+   * - IRQ_STATUS.RESULT
+     - AND3 twice over the complements of u_drain.result_tiles_q, a NAND2,
+       and an AND2 with the clk domain's reset, which comes through an HB2
+       delay cell (see below)
+   * - irq
+     - an AO21 that ORs RESULT_IE's next state with RESULT into irq_q's old
+       next state
+   * - read data bits 2, 1 and 0
+     - an AO22 and an AO21 for bit 2, an AO21 for bit 1 and an inverter and
+       AND2 for bit 0, each around the old next state of r_data_q
+   * - scan
+     - the new flop joins the aclk chain (scan_out[15]) after ctrl_q[0],
+       which makes that chain 135 flops long
+   * - total
+     - 29 cells, 69 nets with changed pins
+
+The loads on the resets are taken from the branch of each reset's buffer
+tree nearest the register block. In shift mode test_mode bypasses the reset
+synchronizer, so rst_n reached irq_q's D through three gates and missed
+hold at FF by 2 ps in the first sign-off run. The delay cell on the clk
+domain's reset into IRQ_STATUS.RESULT is there for that path. Each new cell starts at the mean position
+of the cells that it joins, and the legalizer places it with every existing
+cell locked. Fill and decap cells give way and are placed again. Only the
+nets with changed pins lose their wires, and the router routes them again
+incrementally. The layout is then extracted and timed at SS and FF. The
+stage stops on a router violation, an unrouted net or a hold miss that the
+change made, and it writes the chain report with the longer chain for the
+scan check.
+
+The ECO netlist is proved equal to the patched RTL by the equivalence check
+of make and of sign-off. Sign-off's configuration duckweed_opa_eco1 has the
+same limits as the top and a frozen table against the released layout
+(placement, pins, pin order and outline kept), and holds the change to no
+cell moved or removed, at most 34 cells added and at most 80 nets rerouted.
 
 Test plan
 ---------
