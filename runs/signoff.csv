@@ -13,6 +13,20 @@ duckweed_opa,setup_slack_ns,0.042195
 duckweed_opa,synth_cells,30601
 duckweed_opa,timed_endpoints,35924
 duckweed_opa,wire_length_um,350147
+duckweed_opa_eco1,bench_cycles_per_update,2
+duckweed_opa_eco1,cell_area_um2,5812.91
+duckweed_opa_eco1,core_area_um2,73658.2
+duckweed_opa_eco1,die_area_um2,76124
+duckweed_opa_eco1,excepted_endpoints,6
+duckweed_opa_eco1,exceptions,5
+duckweed_opa_eco1,hold_slack_ns,0.000956
+duckweed_opa_eco1,max_delays_ns,0.904
+duckweed_opa_eco1,period_ns,0.904
+duckweed_opa_eco1,power_mw,161.062
+duckweed_opa_eco1,setup_slack_ns,0.042195
+duckweed_opa_eco1,synth_cells,29721
+duckweed_opa_eco1,timed_endpoints,35928
+duckweed_opa_eco1,wire_length_um,350282
 opa_tile,bench_cycles_per_update,2
 opa_tile,cell_area_um2,2372.11
 opa_tile,core_area_um2,3734.35
