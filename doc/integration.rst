@@ -255,9 +255,11 @@ period at which every register-to-register path inside the level meets
 setup at that corner, with the level's own 27 ps setup uncertainty and 5%
 derate counted. Paths from and to the ports are not in it, because their
 arcs in the views cover them. The figures below are the views' values and
-leave the 904 ps period 19.5 ps of margin in a tile at SS.
+leave the 904 ps period 19.5 ps of margin in a tile at SS. Release 1.1's
+top has the same clk figures, and its aclk figures grow with the paths of
+the result interrupt.
 
-.. list-table:: Minimum period in the timing views, ps (views that make wrote at commit eae9e4a)
+.. list-table:: Minimum period in the timing views, ps (run release_323b6d3)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -277,6 +279,10 @@ leave the 904 ps period 19.5 ps of margin in a tile at SS.
      - 602.5
      - 414.4
      - 309.2
+   * - duckweed_opa aclk, release 1.1
+     - 618.3
+     - 425.7
+     - 317.8
 
 The views of release 1.0 gave the tile 904.0 ps at SS, which was the clock
 period itself and not a property of the tile. The view writer's own figure

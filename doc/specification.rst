@@ -945,7 +945,7 @@ workload run that gives it the higher power. For the tile this is K = 256,
 whose updates keep the multipliers and banks busy with fewer idle cycles
 between tiles. For the top it is K = 8, whose drain after every eighth
 update keeps the drain SRAMs and the result port busy. The two runs differ
-by less than 1% at either level (see the run record of release 1.0.1).
+by less than 1% at either level (run record of run release_323b6d3).
 
 Scan and clock gating
 ---------------------

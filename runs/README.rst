@@ -244,6 +244,46 @@ Empty cells were not measured.
      - 0
      - 2,372, 5,810
      - this table
+   * - release_2a74624
+     - both
+     - make signoff from a clean checkout, stopped at the tile's lock check
+     - +13.4 (tile)
+     - 0
+     - +8.6 (tile)
+     - 0
+     - 0
+     - 2,372
+     - release_323b6d3.rst
+   * - eco1_layout_probe
+     - ECO top
+     - first ECO layout (28 cells), sign-off without the bench, hold miss in shift mode
+     - +42.2 (sign-off)
+     - 0
+     - -2.0 (sign-off)
+     - 0
+     - 0
+     - 5,812
+     - eco1.rst
+   * - eco1_record
+     - ECO top
+     - ECO layout with the delay cell (29 cells), whole sign-off with --record, SIGNOFF PASS
+     - +42.2 (sign-off)
+     - 0
+     - +1.0 (sign-off)
+     - 0
+     - 0
+     - 5,813
+     - eco1.rst
+   * - release_323b6d3
+     - all three
+     - releases 1.0.1 and 1.1: make signoff, the release runs and make handoff from a clean checkout, SIGNOFF PASS at every level
+     - +13.4, +42.2, +42.2 (sign-off)
+     - 0
+     - +8.6, +0.8, +1.0 (sign-off)
+     - 0
+     - 0
+     - 2,372, 5,810, 5,813
+     - release_323b6d3.rst
 
 The hold figures before the clock tree come from the 50 ps neighbour lead
 on the tile's inputs and from the ports, and are left to hold repair after
@@ -307,3 +347,14 @@ netlists equal to those of run closure_48b30c7. The plain and the release
 runs give SIGNOFF PASS at both levels, the release runs find nothing more,
 every own check passes, and the hand-off manifests check out (14 files for
 the tile, 48 for the top). The whole sequence took 65 minutes.
+
+Run release_2a74624 was to be release 1.0.1 at commit 2a74624. Its tile
+run failed the lock check, because the locked limits had gained the ECO
+top's file (duckweed_opa_eco1.limits.toml), which that commit lacked; the
+run was stopped there. Runs eco1_layout_probe and eco1_record are the ECO
+top's first layout and its final one (the run record of release 1.1).
+Run release_323b6d3 is releases 1.0.1 and 1.1 at commit 323b6d3: in a clean
+checkout, `make signoff THREADS=6`, then `signoff run --release` on the
+tile, the top and the ECO top, then `make handoff RUN=release_323b6d3`.
+The tile's and the top's DEFs and netlists are equal to those of release
+1.0, and the ECO top's DEF to that of run eco1_record.
