@@ -128,7 +128,12 @@ gave:
      - 10.15 mW (K = 8)
    * - Top
      - 161.1 mW (K = 8)
-     - POWER_TOP_K256
+     - 160.3 mW (K = 256)
+
+Each level's signed-off run is still the higher, by 0.1% at the tile and
+0.5% at the top. These figures come from power-only sign-off runs of copies
+of the two configurations that name the other workload, written into the
+build folder (not committed).
 
 Mutants
 -------

@@ -190,7 +190,7 @@ Known weaknesses, none of them a miss:
 - Each level's power workload was chosen from power-only runs of release
   1.0's layouts (K = 256 for the tile, K = 8 for the top). No check
   compares the two runs on every build; run release_323b6d3 repeated the
-  comparison for its record.
+  comparison (tile 10.16 against 10.15 mW, top 161.1 against 160.3 mW).
 - The seven mutant survivors of the tile's and the top's draws remain;
   none can change a port under the interface document's rules. The ECO
   level's draw leaves mutant 27 (opa_fp32_add) and 92, and one mutant of
