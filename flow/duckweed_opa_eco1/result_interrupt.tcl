@@ -346,11 +346,9 @@ if {$violations != 0 || [llength $unrouted] != 0} {
 }
 eco_parasitics eco
 
-# Hold repair, only where the change made a miss
-set hold_rounds 0
+# The stage stops on a hold miss that the change made, in ps like the SDC.
 if {[worst_slack -min] < min(0.0, $start_hold)} {
-    incr hold_rounds
-    error "eco: hold [worst_slack -min] after the change, [format %.1f [expr {$start_hold * 1000}]] ps before"
+    error [format "eco: hold %.1f ps after the change, %.1f ps before" [worst_slack -min] $start_hold]
 }
 
 save_stage 6_eco

@@ -26,7 +26,9 @@ frozen (specification, section "RTL freeze"), with one change since, which
 took test_mode out of the tile, and release 1.1 changes it only through
 the ECO patch in `eco/`. The tile outline is fixed at 62.208 x 64.800 um
 (64% utilization) with 9.984 um channels. Figures that rest on the SRAMs'
-typical-only view are estimates.
+typical-only view are estimates. The commits after 323b6d3 change the
+documents and the records, and tidy the ECO stage's hold stop, which
+rebuilds the ECO layout byte for byte the same.
 
 ## Targets and results
 
