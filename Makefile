@@ -300,14 +300,25 @@ $(ECO1)/0_start.odb: $(ECO1)/stamps/0_start
 
 $(ECO1)/stamps/6_eco: FORCE | $(ECO1)/0_start.odb
 	$(call content_stamp,$(ECO1)/0_start.odb build/duckweed_opa/reports/scan_chains.txt $(ECO1_INPUTS) \
-	    flow/duckweed_opa_eco1/result_interrupt.tcl \
+	    flow/duckweed_opa_eco1/result_interrupt.tcl flow/duckweed_opa_eco1/mode_timing.tcl \
+	    constraints/duckweed_opa.shift.sdc $(duckweed_opa_MACRO_LIBS_TYPICAL) \
 	    flow/common/route_checks.tcl flow/common/corner_report.tcl,$(TOOL_VERSIONS) $(THREADS))
+
+# The stage stops where the change made a setup or hold miss in either
+# sign-off mode at any corner, and leaves no result behind.
+ECO1_OUTPUTS = $(ECO1)/6_eco.odb $(ECO1)/6_eco.def $(ECO1)/6_eco.v
 
 $(ECO1)/6_eco.odb: $(ECO1)/stamps/6_eco
 	@mkdir -p $(ECO1)/logs $(ECO1)/reports
+	rm -f $(ECO1_OUTPUTS)
 	$(ECO1_ENV) $(RUN_PNR) flow/duckweed_opa_eco1/result_interrupt.tcl > $(ECO1)/logs/6_eco.log 2>&1 \
-	    || { tail -40 $(ECO1)/logs/6_eco.log; exit 1; }
+	    || { tail -40 $(ECO1)/logs/6_eco.log; rm -f $(ECO1_OUTPUTS); exit 1; }
+	@$(foreach layout,0_start 6_eco,$(foreach mode,func shift,$(foreach corner,slow typical fast,\
+	    $(ECO1_ENV) ECO_MODE=$(mode) ECO_LAYOUT=$(layout) CORNER=$(corner) $(RUN_PNR) \
+	    flow/duckweed_opa_eco1/mode_timing.tcl > $(ECO1)/logs/6_eco_timing_$(mode)_$(corner)_$(layout).log 2>&1 \
+	    || { tail -80 $(ECO1)/logs/6_eco_timing_$(mode)_$(corner)_$(layout).log; rm -f $(ECO1_OUTPUTS); exit 1; };)))
 	@cat $(ECO1)/reports/6_eco_summary.txt
+	@grep -h "^worst" $(ECO1)/reports/6_eco_timing_*_6_eco.txt
 
 $(ECO1)/6_eco.def $(ECO1)/6_eco.v: $(ECO1)/6_eco.odb ;
 

@@ -344,13 +344,8 @@ if {$violations != 0 || [llength $unrouted] != 0} {
     save_stage 6_eco_failed
     error "eco: $violations violations, [llength $unrouted] unrouted nets ([lrange $unrouted 0 9])"
 }
+# Sign-off's two modes are timed on the saved layout, see mode_timing.tcl.
 eco_parasitics eco
-
-# The stage stops on a hold miss that the change made, in ps like the SDC.
-if {[worst_slack -min] < min(0.0, $start_hold)} {
-    error [format "eco: hold %.1f ps after the change, %.1f ps before" [worst_slack -min] $start_hold]
-}
-
 save_stage 6_eco
 report_corners 6_eco
 report_added_cells [cell_names] $start_cells $build_dir/reports/6_eco_added_cells.txt
