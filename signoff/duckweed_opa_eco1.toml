@@ -19,9 +19,9 @@ gds = "build/duckweed_opa_eco1/7_final.gds"
 start = "build/duckweed_opa_eco1/0_start.def"
 keep = ["placement", "pins", "pin_order", "outline"]
 
-# The change needs 28 cells, and the ECO stage counted 68 nets whose pins
-# it changed before this sign-off first ran, so these bars leave a little
-# room and no more.
+# The change adds 29 cells (28 of logic and one delay cell for shift-mode
+# hold) and routes again the 69 nets whose pins it changed, so these bars
+# leave a little room and no more.
 [[goal]]
 figure = "cells_moved"
 max = 0
