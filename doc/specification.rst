@@ -1108,10 +1108,13 @@ domain's reset into IRQ_STATUS.RESULT is there for that path. Each new cell star
 of the cells that it joins, and the legalizer places it with every existing
 cell locked. Fill and decap cells give way and are placed again. Only the
 nets with changed pins lose their wires, and the router routes them again
-incrementally. The layout is then extracted and timed at SS and FF. The
-stage stops on a router violation, an unrouted net or a hold miss that the
-change made, and it writes the chain report with the longer chain for the
-scan check.
+incrementally. The stage stops on a router violation or an unrouted net,
+and it writes the chain report with the longer chain for the scan check.
+The start and the result are then extracted and timed in both sign-off
+modes (func and shift) at SS, TT and FF, one corner a session. Because
+this timing read the first layout's shift-mode miss at +1.5 ps where
+sign-off read -2.0 ps, the stage lists every endpoint within 5 ps of slack
+and stops on one that the change made new or worse, printing its path.
 
 The ECO netlist is proved equal to the patched RTL by the equivalence check
 of make and of sign-off. Sign-off's configuration duckweed_opa_eco1 has the

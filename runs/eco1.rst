@@ -106,9 +106,9 @@ hold paths meet at FF without padding.
 What failed or went unchecked
 -----------------------------
 
-* The ECO stage times the functional mode only. Shift-mode hold is judged
-  by sign-off's slack check, in CI and in make signoff, which is where the
-  miss above was found.
+* At release 1.1 the ECO stage timed the functional mode only, so the
+  shift-mode miss above was first found by sign-off's slack check. The
+  stage has timed both modes since (see below).
 * The mutant draw of the ECO level differs from the top's. It reads the
   patched copy under the build folder, and the draw left mutant 27
   (opa_fp32_add, far_exp[6] stuck at 0 in the overflow compare) alive
@@ -117,3 +117,126 @@ What failed or went unchecked
   logic that no test written from the interface document can catch:
   without the clk reset term in IRQ_STATUS.RESULT, irq falls at most one
   aclk cycle later on rst_n, which the document allows.
+
+After release 1.1
+-----------------
+
+Release 1.1 stands: the changes below touch the bench's cases, the ECO
+stage's checks and the documents, and the ECO layout rebuilds with the same
+DEF and netlist (SHA-256 2ca4d728... and 4de47f51..., as in run
+release_323b6d3).
+
+The ECO stage's own stop
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stage used to stop on a hold miss in the layout flow's constraints,
+which leave scan_en and test_mode free and give rst_n no port budget, so
+it could not see the shift-mode path above. It now times the start and the
+result in func and shift at slow, typical and fast, in a session of its
+own for each (flow/duckweed_opa_eco1/mode_timing.tcl). Each session reads
+the extracted parasitics before the constraints, because the port budgets
+count from the mean clock arrival. With the constraints read first they
+took another reference register, and the start's functional hold at fast
+read -3.0 ps where it reads +2.3 ps with the parasitics first. Even so, this timing reads the first
+layout's miss 3.5 ps more optimistic than sign-off:
+
+.. code-block:: text
+
+   stage, shift, fast:    arrival 285.7  required 284.2  slack +1.5 ps
+   sign-off, shift, FF:   arrival 287.8  required 289.8  slack -2.0 ps
+
+so the stage lists every endpoint within 5 ps of slack, at the start and
+after the change, and stops on any endpoint in that list that is new or
+worse than at the start, printing its path. When it stops it removes its
+outputs, so make starts it again on the next call.
+
+We rebuilt the first layout in a scratch folder from a copy of the script
+without the delay cell. It stopped in shift mode at fast, as sign-off did:
+
+.. code-block:: text
+
+   eco: hold slack at u_regs.irq_q$_SDFF_PP0_/D in shift mode at fast is 1.50 ps, above before the change
+   eco: the change left 1 endpoints within 5.0 ps in shift mode at fast: u_regs.irq_q$_SDFF_PP0_/D hold 1.50 ps
+
+On the released ECO layout the stage passes. Its worst figures, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode and corner
+     - Setup, start / ECO
+     - Hold, start / ECO
+   * - func, slow
+     - +32.3 / +32.3
+     - +11.6 / +11.6
+   * - func, typical
+     - +193.0 / +192.6
+     - +7.7 / +7.7
+   * - func, fast
+     - +259.1 / +259.8
+     - +2.3 / +3.0
+   * - shift, slow
+     - +1686.8 / +1685.7
+     - +11.6 / +11.6
+   * - shift, typical
+     - +1777.6 / +1776.9
+     - +7.7 / +7.7
+   * - shift, fast
+     - +1824.8 / +1824.5
+     - +2.2 / +2.5
+
+irq_q's hold in shift mode at fast goes from +25.6 to +15.3 ps with the
+delay cell. The two endpoints within 5 ps (aresetn to u_regs.b_error_q in
+shift mode, and scan_in[4] into u_tile_r1_c0) were there at the start and
+get better. The stage's setup at SS reads about 10 ps below sign-off's
+(+32.3 against +42.2 ps), and its hold at FF 1.4 to 1.5 ps above it in
+shift mode (+2.2 and +2.5 ps against +0.8 and +1.0 ps). The twelve sessions take about 20 s in all.
+
+Synthesis of the patched RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Synthesis of the patched RTL gives 29,721 cells, against 30,601 for the
+released RTL, although the change adds logic. The patched copy is
+synthesized by the same script with the same settings, libraries, tile
+views, constraints, blackbox and thread count as the released top; only
+the paths of its sources differ. We synthesized the top again in a scratch
+folder, changing one thing at a time:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sources
+     - Cells
+     - Worst slack before repair (ps)
+   * - released RTL, as make builds it
+     - 30,601
+     - -96.1
+   * - released RTL, copied to another folder
+     - 30,601
+     - -96.1
+   * - released RTL, files read in reverse order
+     - 30,601
+     - -96.1
+   * - released RTL, two threads in place of six
+     - 30,601
+     - -96.1
+   * - released RTL with only ID's value changed (0x4F504101 to 0x4F504102)
+     - 29,854
+     - -137.7
+   * - patched RTL
+     - 29,721
+     - -69.3
+
+The path, the file order and the thread count change nothing, and a single
+constant in the read mux moves 747 cells. The named registers are the same
+in every variant apart from the new flop (u_regs has 139 and 140 named
+cells), and the difference lies in the unnamed logic. The worst paths
+before repair lie in the feeders' adders (g_yfeed and g_xfeed,
+far_operand_q and near_mag_q), far from opa_regs, and the total negative
+slack moves from -21,870 to -12,849 ps. Synthesis is repeatable for the
+same input but not stable under small edits: its timing-driven mapping
+takes another course through the feeders' adders when anything in the
+design changes. The setup is the released top's, so we left it as it is.
+The patched netlist serves only as the reference of the equivalence proof
+and of the gate-level bench; the ECO layout is the released layout with
+29 cells added, and its netlist is proved equal to the patched RTL.
