@@ -1151,7 +1151,11 @@ reference model. Each run is selected by a plusarg.
        infinities, NaNs, values near 2^-126 and near overflow), FP16 operands,
        conjugation and all four rotations, on the first update and later ones.
        The directed operands include multiplier operands that put the Booth
-       triple 111 in every digit.
+       triple 111 in every digit. The cases include sums that overflow with
+       a nonzero fraction in every adder (x and y pre-sums, post-adds and
+       accumulators, both signs), and far-path sums at exponent differences
+       of 2, 24, 25 and 26 with sticky bits set and with rounding that
+       carries into the exponent.
    * - +test=load_during_command
      - Loads in every free cycle while a command runs on other entries,
        then a command on the newly loaded entries

@@ -94,7 +94,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
         special values in FP32 and FP16, random commands on every bank,
         rotation and conjugation, CLEAR and continued tiles, the DONE
         interrupt, the directed operands below, then the cases
-@@ -68,7 +70,14 @@
+@@ -69,7 +71,14 @@
         behind a long command so that they run back to back
     * - +test=backpressure
       - res_ready low until STATUS.RESULT_TILES is 32 and the queue is full,
@@ -215,7 +215,7 @@ diff -ruN a/tb/opa_tb.sv b/tb/opa_tb.sv
      check_registers();
  
      load_entries(0, 256, 1);
-@@ -2004,6 +2047,210 @@
+@@ -2008,6 +2051,210 @@
      axi_random_timing = 1'b1;
      random_commands(40, 16);
      wait_idle(40000);

@@ -546,6 +546,140 @@ def random_mix():
     return case
 
 
+def splat(real, imag):
+    return elements([(real, imag)] * 4)
+
+
+def scaled(value, power):
+    """value * 2**power, for a normal result."""
+    return value + (power << 23)
+
+
+class Commands:
+    """Commands of one update or more, each with CLEAR and DRAIN, on the banks in turn."""
+
+    def __init__(self, case):
+        self.case = case
+        self.count = 0
+
+    def __call__(self, x_addr, y_addr, updates=1, rotation=0):
+        self.case.command(x_addr, y_addr, updates, bank=self.count % 4, rotation=rotation,
+                          clear=True, drain=True)
+        self.count += 1
+
+
+# Operands (x, y) whose sum overflows with a nonzero fraction in one adder.
+# x = (1, -1) gives p = (t, u), y = (1, 0) gives p = (s - b, s - a),
+# y = (1, d) with b = 0 gives p_im = a + a * (d - 1), and y = (1, d) with
+# a = 0 gives p_re = b - b * (1 + d).
+OVERFLOW_OPERANDS = [
+    # s
+    ((MAX_NORMAL, MAX_NORMAL), (ONE, 0)),
+    ((0xFF7FFFFF, 0xFE800000), (ONE, 0)),
+    # t
+    ((ONE, 0xBF800000), (MAX_NORMAL, MAX_NORMAL)),
+    ((ONE, 0xBF800000), (0xFE800000, 0xFF7FFFFF)),
+    # u
+    ((ONE, 0xBF800000), (0xFF7FFFFF, MAX_NORMAL)),
+    ((ONE, 0xBF800000), (0x7E800000, 0xFF7FFFFF)),
+    # p_im
+    ((MAX_NORMAL, 0), (ONE, 0x40000000)),
+    ((0xFF7FFFFF, 0), (ONE, 0x3FC00000)),
+    # p_re
+    ((0, MAX_NORMAL), (ONE, 0xC0000000)),
+    ((0, 0xFF7FFFFF), (ONE, 0xBFC00000)),
+]
+
+
+def overflow():
+    case = Case("overflow", 0x5EED0015)
+    run = Commands(case)
+
+    # feeders and post-adds
+    for n, (x, y) in enumerate(OVERFLOW_OPERANDS):
+        case.x[n] = splat(*x)
+        case.y[n] = splat(*y)
+        run(n, n)
+
+    # Both accumulators, adding and subtracting, onto a tile that already
+    # holds MAX. x = (1, 0) with y = (c, 0) gives p = (c, 0).
+    case.x[16] = splat(ONE, 0)
+    case.x[17] = splat(ONE, 0)
+    case.y[16] = splat(MAX_NORMAL, 0)
+    case.y[17] = splat(MAX_NORMAL, 0)
+    case.y[18] = splat(MAX_NORMAL, 0)
+    case.y[19] = splat(0x7E800000, 0)
+    for rotation in range(4):
+        run(16, 16 + 2 * (rotation // 2), 2, rotation)
+    return case
+
+
+def far_pairs(name, seed, pairs):
+    """Each pair (A, B) added as A + B in every adder, in that adder's operand order."""
+    case = Case(name, seed)
+    run = Commands(case)
+
+    # Shared entries. x = (1, -1) gives p = (t, u), and y = (1, 1) gives
+    # p_im = s. With y = (1, 2**30), t and u round to 2**30.
+    case.x[0] = splat(ONE, 0xBF800000)
+    case.x[1] = splat(ONE, 0)
+    case.x[2] = splat(ONE, 0)
+    case.y[0] = splat(ONE, ONE)
+    case.y[1] = splat(ONE, scaled(ONE, 30))
+
+    # Then s = A + B * 2**-30 rounds to A, so the post-adds see k1 = A with
+    # k2 = B for x = (B * 2**-30, A), or with k3 = -B for x = (A, -B * 2**-30).
+    # x = (1, 0) with y = (c, c) gives p = (c, c) for the accumulators.
+    for n, (larger, smaller) in enumerate(pairs):
+        if n % 2:
+            larger ^= model.SIGN
+            smaller ^= model.SIGN
+        entry = 8 + 4 * n
+        case.x[entry] = splat(smaller, larger) if (n // 2) % 2 else splat(larger, smaller)
+        case.x[entry + 1] = splat(scaled(smaller, -30), larger)
+        case.x[entry + 2] = splat(larger, scaled(smaller ^ model.SIGN, -30))
+        case.y[entry] = splat(larger, smaller)
+        case.y[entry + 1] = splat(smaller ^ model.SIGN, larger)
+        case.y[entry + 2] = splat(larger, larger)
+        case.y[entry + 3] = splat(smaller, smaller)
+
+        run(entry, 0)
+        run(0, entry)
+        run(0, entry + 1)
+        run(entry + 1, 1)
+        run(entry + 2, 1)
+        run(1, entry + 2, 2, 2 * ((n // 2) % 2))
+    return case
+
+
+# Far path pairs (A, B). The low bits of B fall below the last place of A,
+# and the rounding may carry into the exponent.
+def far_path_2():
+    # exponents two apart: ties in each normalization, and the round bit
+    return far_pairs("far_path_2", 0x5EED0016, [
+        (0x3F800002, 0x3E800002), (0x3FF00000, 0x3EC00005), (0x3FF00001, 0xBE800002),
+        (0x3F800000, 0xBEC00003), (0x3F800003, 0xBEFFFFFF),
+    ])
+
+
+def far_path_24():
+    # B's leading one is the half-unit bit of A, and a fraction of all ones
+    # rounds up into the exponent
+    return far_pairs("far_path_24", 0x5EED0017, [
+        (0x3F800002, 0x33800001), (0x3F800002, 0xB3800001), (0x3F800000, 0xB3800001),
+        (0x3F7FFFFF, 0x33000001), (0x3FFFFFFE, 0x34400001),
+    ])
+
+
+def far_path_25_26():
+    # B lies wholly below the half-unit bit. Subtracted from a power of two,
+    # it sets the rounding of the next lower binade.
+    return far_pairs("far_path_25_26", 0x5EED0018, [
+        (0x3F800001, 0x33000001), (0x40000000, 0xB3800001), (0x40000000, 0xB3800000),
+        (0x3F800001, 0x32800001), (0x3F800001, 0xB2800001), (0x3F800000, 0xB2800001),
+    ])
+
+
 # Files
 
 def hex_lines(words, digits):
@@ -569,7 +703,8 @@ def unit_files():
 
 def case_files():
     files = {}
-    for build in (special_values, fp16_mix, rotations, short_commands, random_mix):
+    for build in (special_values, fp16_mix, rotations, short_commands, random_mix, overflow,
+                  far_path_2, far_path_24, far_path_25_26):
         files.update(build().files())
     return files
 

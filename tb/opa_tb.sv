@@ -1810,6 +1810,10 @@ module opa_tb;
     run_case("rotations");
     run_case("short_commands");
     run_case("random_mix");
+    run_case("overflow");
+    run_case("far_path_2");
+    run_case("far_path_24");
+    run_case("far_path_25_26");
     reg_read(REG_STATUS, status);
     check(status[23:16] === 8'(done_since_reset),
           $sformatf("STATUS.DONE_COUNT %0d, expected %0d", status[23:16], done_since_reset % 256));

@@ -12,7 +12,8 @@ sys.path.insert(0, str(ROOT / "model"))
 import opa_model as m  # noqa: E402
 
 CASES = ROOT / "tests" / "cases"
-TOP_CASES = ["special_values", "fp16_mix", "rotations", "short_commands", "random_mix"]
+TOP_CASES = ["special_values", "fp16_mix", "rotations", "short_commands", "random_mix", "overflow",
+             "far_path_2", "far_path_24", "far_path_25_26"]
 
 POS_ZERO = 0x00000000
 NEG_ZERO = 0x80000000
