@@ -284,6 +284,46 @@ Empty cells were not measured.
      - 0
      - 2,372, 5,810, 5,813
      - release_323b6d3.rst
+   * - synth_probe
+     - duckweed_opa
+     - synthesis of the released and patched RTL, one input changed at a time (scratch)
+     - -96.1, -69.3 (before repair)
+     -
+     -
+     -
+     -
+     - 30,058, 29,979 (synthesis)
+     - eco1.rst
+   * - eco1_stop_probe
+     - ECO top
+     - first ECO layout rebuilt without the delay cell (scratch), ECO stage stops in shift mode at fast
+     - +32.3 (stage)
+     - 0
+     - +1.5 (stage)
+     - 0
+     - 0
+     -
+     - eco1.rst
+   * - eco1_rebuild_387d944
+     - ECO top
+     - ECO stage with the two-mode stop on the released top, DEF and netlist equal to release_323b6d3's
+     - +32.3 (stage)
+     - 0
+     - +2.5 (stage)
+     - 0
+     - 0
+     -
+     - eco1.rst
+   * - bench_250019a
+     - all three
+     - bench-only sign-off (lock, design, bench, coverage, mutants), ECO level with --record
+     -
+     -
+     -
+     -
+     -
+     -
+     - eco1.rst
 
 The hold figures before the clock tree come from the 50 ps neighbour lead
 on the tile's inputs and from the ports, and are left to hold repair after
@@ -358,3 +398,56 @@ checkout, `make signoff THREADS=6`, then `signoff run --release` on the
 tile, the top and the ECO top, then `make handoff RUN=release_323b6d3`.
 The tile's and the top's DEFs and netlists are equal to those of release
 1.0, and the ECO top's DEF to that of run eco1_record.
+
+After release 1.1, run synth_probe synthesized the top in a scratch folder
+with one input changed at a time, to find why the patched RTL gives fewer
+cells. Run eco1_stop_probe rebuilt the first ECO layout (without the delay
+cell) in a scratch folder with the new two-mode stop, which stopped on
+irq_q. Run eco1_rebuild_387d944 is `make eco1-eco` with that stop on the
+released top, whose DEF and netlist SHA-256 equal run release_323b6d3's.
+Run bench_250019a is the bench-only sign-off of the tile, the top and the
+ECO top at commit 250019a, after the overflow and far-path cases were
+added. Its figures are in the ECO record, section "After release 1.1".
+
+Open and weak points
+--------------------
+
+None of these is a miss against a limit.
+
+* The top's hold slack is +0.8 ps (+1.0 ps in the ECO top), in shift mode
+  at FF, from aresetn to u_regs.b_error_q, a path that exists only while
+  test_mode bypasses the reset synchronizer. In the functional mode it is
+  +4.9 ps at FF, and flat timing reads +3.8 ps of hold over the whole
+  design at FF (closure.rst).
+* The top's hold cells take 6.51% of its cell area against the 7% limit
+  (closure.rst).
+* One SRAM, u_ybuf_3, has no tree net early enough for its clock lead, so
+  it stays on the register tree, which made the top's tree later, from 357
+  to 382 ps of mean insertion at SS in the flow's routed report
+  (closure.rst).
+* Each level's power workload was chosen from power-only runs of release
+  1.0's layouts (K = 256 for the tile, K = 8 for the top). No check
+  compares the two runs on every build; run release_323b6d3 repeated the
+  comparison (release_323b6d3.rst).
+* A sign-off run of the top with ``--only`` counts the tiles at 0 W unless
+  the tile's whole run is in the build folder, which make signoff ensures
+  by running the tile first.
+* The mutant survivors of each level's draw can change no port under the
+  interface document's rules (the testbench document, section "Mutant
+  survivors"). One mutant of the ECO's logic, IRQ_STATUS.RESULT without its
+  clk reset term, would survive if drawn, since the document lets irq fall
+  one aclk cycle later (eco1.rst).
+* Sign-off draws mutants at the top on the flattened design, one instance
+  at a time, and some catches rest on the bench's random operands, which
+  any change to the bench's order of draws moves. Mutant 27 was caught at
+  the top and missed at the ECO level that way, until directed cases were
+  added for every adder (eco1.rst).
+* The ECO stage's timing reads hold up to 3.5 ps more optimistic than
+  sign-off's, so it stops on endpoints within 5 ps and not only on misses
+  (eco1.rst, section "The ECO stage's own stop").
+* The router may move wires of nets that an ECO does not touch. The first
+  ECO layout had one such net; the final one has none, and nothing stops
+  the router from doing it again (eco1.rst).
+* Figures that rest on the SRAMs' typical-only Liberty (with a 10% derate)
+  are estimates, and the kit has one set of extraction rules, so the slow
+  and fast SPEF are the same.

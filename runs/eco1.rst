@@ -112,7 +112,8 @@ What failed or went unchecked
 * The mutant draw of the ECO level differs from the top's. It reads the
   patched copy under the build folder, and the draw left mutant 27
   (opa_fp32_add, far_exp[6] stuck at 0 in the overflow compare) alive
-  beside mutant 92, which the top's draw also leaves. None of the drawn
+  beside mutant 92, which the top's draw also leaves. The overflow cases
+  added after the release catch it (see below). None of the drawn
   mutants lies in the new logic. The testbench found one mutant of the new
   logic that no test written from the interface document can catch:
   without the clk reset term in IRQ_STATUS.RESULT, irq falls at most one
@@ -125,6 +126,68 @@ Release 1.1 stands: the changes below touch the bench's cases, the ECO
 stage's checks and the documents, and the ECO layout rebuilds with the same
 DEF and netlist (SHA-256 2ca4d728... and 4de47f51..., as in run
 release_323b6d3).
+
+Mutant 27 of the ECO level
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Mutant 27 sticks bit 6 of far_exp at 0 in the adder's overflow compare,
+so a sum that carries out of exponent 254 is written with the all-ones
+exponent and its rounded fraction: an infinity when the fraction is 0 and
+a NaN otherwise. The draw at the top and ECO levels is made on the
+flattened design, so the mutant sits in one instance only, row 0's x
+pre-sum (g_xfeed[0].u_xfeed.u_add). The top's draw caught it by chance,
+through a random operand whose pre-sum is 0xFF0F0482 + 0xFF0F0482. The
+patched bench calls one more register check at the start of random_ops,
+which shifts the random draws, so the ECO level's run never met that
+operand, and special_values overflows with a nonzero fraction only in the
+accumulators.
+
+The bench now runs four more generated cases in random_ops (testbench
+document, section "Far path cases"): overflow, in which a sum rounds past
+the largest finite value with a nonzero fraction in each adder (s, t, u,
+both post-adds and both accumulators, each sign once), and three sets of
+far-path sums at exponent differences of 2, 24, 25 and 26 with sticky bits
+set and rounding that carries into the exponent. Each element of x and of y
+holds the same value, so every feeder and tile instance sees every sum. In
+scratch copies of the RTL with the mutation at one adder at a time (a
+renamed, mutated module at that instance), the bench failed on exactly that
+adder's overflow commands at each of the seven positions; the old bench
+missed it at t, both post-adds and the imaginary accumulator. Eight
+far-path faults (sticky dropped or moved to the round or guard bit, round
+bit dropped, add carry lost, the view chosen before rounding, ties to even
+lost in either view) at each of the seven adders made every one of the 110
+new commands fail at least once; the old bench missed the lost add carry in
+t, p_im and both accumulators.
+
+Bench-only sign-off runs (run bench_250019a, lock, design, bench, coverage
+and mutants, the ECO level with --record):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Mutants before (release_323b6d3)
+     - Mutants after (bench_250019a)
+     - Coverage after
+   * - Tile
+     - 28 of 30, 16 of 20
+     - 28 of 30, 16 of 20
+     - 100%, 100%
+   * - Top
+     - 30 of 30, 19 of 20
+     - 30 of 30, 19 of 20
+     - 100%, 100%
+   * - ECO top
+     - 29 of 30, 19 of 20
+     - 30 of 30, 19 of 20
+     - 100%, 100%
+
+The ECO level's one survivor is 92, which the top's draw also leaves
+(testbench document, section "Mutant survivors"); mutant 94 is set aside
+by the draw, as at the top. The tile's six survivors are unchanged. The
+record run of the ECO level wrote only bench_cycles_per_update (2.00, as
+before) to the figures table, which holds no mutant figure. The runs took
+2.1, 7.6 and 7.7 minutes, and the bench keeps its eleven runs.
 
 The ECO stage's own stop
 ~~~~~~~~~~~~~~~~~~~~~~~~
