@@ -324,6 +324,16 @@ Empty cells were not measured.
      -
      -
      - eco1.rst
+   * - ci_5614d96
+     - all three
+     - the test command from a clean clone with an empty HOME (.ci/run), passed in 2,250 s
+     -
+     -
+     -
+     -
+     -
+     -
+     - this table
 
 The hold figures before the clock tree come from the 50 ps neighbour lead
 on the tile's inputs and from the ports, and are left to hold repair after
@@ -408,6 +418,10 @@ released top, whose DEF and netlist SHA-256 equal run release_323b6d3's.
 Run bench_250019a is the bench-only sign-off of the tile, the top and the
 ECO top at commit 250019a, after the overflow and far-path cases were
 added. Its figures are in the ECO record, section "After release 1.1".
+Run ci_5614d96 ran the CI script in a clean clone of commit 5614d96 with an
+empty HOME and a build folder of its own. It passed in 2,250 s, and the
+tile's, the top's and the ECO top's DEFs and netlists have the same SHA-256
+as in run release_323b6d3.
 
 Open and weak points
 --------------------

@@ -33,9 +33,11 @@ records are `runs/closure.rst` (1.0), `runs/release_323b6d3.rst` (1.0.1)
 and `runs/eco1.rst` (1.1), and the integration notes list the package.
 
 The RTL is frozen (specification, section "RTL freeze"), and release 1.1
-changes it only through the ECO patch. Release 1.1 stands. The commits on main after it change only the
-testbench's cases, the ECO stage's checks and the documents; the tile, the
-top and the ECO top rebuild to the same DEFs and netlists.
+changes it only through the ECO patch. Release 1.1 stands. The commits on
+main after it change only the testbench's cases, the ECO stage's checks
+and the documents. In run ci_5614d96, a clean build of commit 5614d96,
+the tile, the top and the ECO top came out with the same DEFs and
+netlists as in run release_323b6d3.
 
 ## Targets and results
 
