@@ -310,7 +310,6 @@ ECO1_OUTPUTS = $(ECO1)/6_eco.odb $(ECO1)/6_eco.def $(ECO1)/6_eco.v
 
 $(ECO1)/6_eco.odb: $(ECO1)/stamps/6_eco
 	@mkdir -p $(ECO1)/logs $(ECO1)/reports
-	rm -f $(ECO1_OUTPUTS)
 	$(ECO1_ENV) $(RUN_PNR) flow/duckweed_opa_eco1/result_interrupt.tcl > $(ECO1)/logs/6_eco.log 2>&1 \
 	    || { tail -40 $(ECO1)/logs/6_eco.log; rm -f $(ECO1_OUTPUTS); exit 1; }
 	@$(foreach layout,0_start 6_eco,$(foreach mode,func shift,$(foreach corner,slow typical fast,\

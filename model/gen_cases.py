@@ -555,17 +555,10 @@ def scaled(value, power):
     return value + (power << 23)
 
 
-class Commands:
-    """Commands of one update or more, each with CLEAR and DRAIN, on the banks in turn."""
-
-    def __init__(self, case):
-        self.case = case
-        self.count = 0
-
-    def __call__(self, x_addr, y_addr, updates=1, rotation=0):
-        self.case.command(x_addr, y_addr, updates, bank=self.count % 4, rotation=rotation,
-                          clear=True, drain=True)
-        self.count += 1
+def drained_command(case, x_addr, y_addr, updates=1, rotation=0):
+    """One command with CLEAR and DRAIN, on the banks in turn."""
+    case.command(x_addr, y_addr, updates, bank=len(case.commands) % 4, rotation=rotation,
+                 clear=True, drain=True)
 
 
 # Operands (x, y) whose sum overflows with a nonzero fraction in one adder.
@@ -593,13 +586,12 @@ OVERFLOW_OPERANDS = [
 
 def overflow():
     case = Case("overflow", 0x5EED0015)
-    run = Commands(case)
 
     # feeders and post-adds
     for n, (x, y) in enumerate(OVERFLOW_OPERANDS):
         case.x[n] = splat(*x)
         case.y[n] = splat(*y)
-        run(n, n)
+        drained_command(case, n, n)
 
     # Both accumulators, adding and subtracting, onto a tile that already
     # holds MAX. x = (1, 0) with y = (c, 0) gives p = (c, 0).
@@ -610,14 +602,13 @@ def overflow():
     case.y[18] = splat(MAX_NORMAL, 0)
     case.y[19] = splat(0x7E800000, 0)
     for rotation in range(4):
-        run(16, 16 + 2 * (rotation // 2), 2, rotation)
+        drained_command(case, 16, 16 + 2 * (rotation // 2), 2, rotation)
     return case
 
 
 def far_pairs(name, seed, pairs):
     """Each pair (A, B) added as A + B in every adder, in that adder's operand order."""
     case = Case(name, seed)
-    run = Commands(case)
 
     # Shared entries. x = (1, -1) gives p = (t, u), and y = (1, 1) gives
     # p_im = s. With y = (1, 2**30), t and u round to 2**30.
@@ -643,12 +634,12 @@ def far_pairs(name, seed, pairs):
         case.y[entry + 2] = splat(larger, larger)
         case.y[entry + 3] = splat(smaller, smaller)
 
-        run(entry, 0)
-        run(0, entry)
-        run(0, entry + 1)
-        run(entry + 1, 1)
-        run(entry + 2, 1)
-        run(1, entry + 2, 2, 2 * ((n // 2) % 2))
+        drained_command(case, entry, 0)
+        drained_command(case, 0, entry)
+        drained_command(case, 0, entry + 1)
+        drained_command(case, entry + 1, 1)
+        drained_command(case, entry + 2, 1)
+        drained_command(case, 1, entry + 2, 2, 2 * ((n // 2) % 2))
     return case
 
 
