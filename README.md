@@ -78,9 +78,17 @@ The tile came out at 46% of its planned size (specification, section
 because synthesis maps the feeders' adders differently after any edit
 (`runs/eco1.rst`, section "Synthesis of the patched RTL").
 
-## Open and weak points
+## What is closed and what is open
 
-None of these is a miss. Each is described in `runs/README.rst`, section
+Closed, at commit 323b6d3 (run release_323b6d3): every target of the table
+above at all three levels, with SIGNOFF PASS in the whole and the release
+runs, every own check passing and nothing in `signoff/pending`. Since then
+(commits up to 6759f37): the ECO level's mutant 27 (run bench_250019a), the
+ECO stage's stop in both sign-off modes (run eco1_stop_probe) and the cause
+of the patched synthesis count (run synth_probe). Excerpts of the sign-off
+runs are in `runs/signoff/`.
+
+Open, none of them a miss. Each is described in `runs/README.rst`, section
 "Open and weak points", with the record that found it: the top's thin hold
 slack in shift mode and its hold cells near the limit, the SRAM left on the
 register tree, the power workload chosen once, the mutant survivors
