@@ -46,7 +46,7 @@ LEVELS = opa_tile duckweed_opa
 
 # the test command of CI
 test: layout model-test cases-check bench early flow-check equiv own-checks layout-signoff \
-    eco1-layout duckweed_opa_eco1-equiv eco1-bench eco1-layout-signoff eco1-checks
+    eco1-layout duckweed_opa_eco1-equiv eco1-bench eco1-layout-signoff eco1-checks released-sums
 
 # both levels at full size to GDS, the tile's routed views in between
 place: opa_tile-place opa_tile-views duckweed_opa-place
@@ -151,6 +151,13 @@ bump-sites:
 bump-sites-check:
 	$(BUMP_SITES) --check
 
+# The released levels' DEFs and netlists, as run release_323b6d3 built
+# them. Every rebuild of those levels must give the same bytes.
+RELEASED_SUMS = runs/release_323b6d3.sha256
+.PHONY: released-sums
+released-sums: layout eco1-layout
+	sha256sum --strict -c $(RELEASED_SUMS)
+
 # whole sign-off run of each level, redone when one of its inputs changes
 # A run empties its own folder first, so the stamps are kept beside it.
 SIGNOFF_STAMPS = build/signoff/stamps
@@ -184,6 +191,7 @@ $(SIGNOFF_STAMPS)/duckweed_opa.done: $(SIGNOFF_STAMPS)/duckweed_opa $(SIGNOFF_ST
 # the project's own checks
 .PHONY: signoff
 signoff: layout opa_tile-views duckweed_opa-views eco1-layout eco1-views
+	$(MAKE) --no-print-directory released-sums
 	rm -f $(SIGNOFF_STAMPS)/*.done
 	$(MAKE) --no-print-directory $(SIGNOFF_STAMPS)/duckweed_opa.done
 	$(MAKE) --no-print-directory own-checks flow-check

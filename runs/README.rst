@@ -408,6 +408,9 @@ checkout, `make signoff THREADS=6`, then `signoff run --release` on the
 tile, the top and the ECO top, then `make handoff RUN=release_323b6d3`.
 The tile's and the top's DEFs and netlists are equal to those of release
 1.0, and the ECO top's DEF to that of run eco1_record.
+Their SHA-256 sums are in release_323b6d3.sha256, and `make released-sums`
+(part of make signoff and of CI) compares every rebuild of the three
+released levels against them.
 
 After release 1.1, run synth_probe synthesized the top in a scratch folder
 with one input changed at a time, to find why the patched RTL gives fewer
