@@ -37,18 +37,19 @@ EQUIV_LIBS = $(foreach flavour,LVT RVT SLVT,$(foreach group,INVBUF SIMPLE AO OA 
     $(firstword $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(flavour)_SS_nldm_2*.lib*)))))
 
 # $(call equiv_level,LEVEL,BUILD,STAGE,CLOCKS,CONSTANTS[,RTL])
-# The target is named after the build folder, and RTL defaults to LEVEL_RTL.
+# The target is named after the build folder, RTL defaults to LEVEL_RTL, and
+# the top module is LEVEL_MODULE where a level sets one.
 define equiv_level
 .PHONY: $(notdir $(2))-equiv
 $(notdir $(2))-equiv: $(2)/$(3).odb
 	rm -rf $(2)/equiv
 	mkdir -p $(2)/equiv/in
-	$$(PYTHON) scripts/netlist_drop_ports.py $(2)/$(3).v $(2)/equiv/in/net.v --top $(1) --port scan_out
-	$(SYNTH_EXE) ref --top $(1) $$(foreach lib,$$(EQUIV_LIBS) $$($(1)_MACRO_LIBS_SLOW),--lib $$(lib)) \
+	$$(PYTHON) scripts/netlist_drop_ports.py $(2)/$(3).v $(2)/equiv/in/net.v --top $$(or $$($(1)_MODULE),$(1)) --port scan_out
+	$(SYNTH_EXE) ref --top $$(or $$($(1)_MODULE),$(1)) $$(foreach lib,$$(EQUIV_LIBS) $$($(1)_MACRO_LIBS_SLOW),--lib $$(lib)) \
 	    $$(foreach box,$$($(1)_BLACKBOX),--blackbox $$(box)) --remove-port scan_out \
 	    -o $(2)/equiv/in/ref.v --findings $(2)/equiv/in/findings.txt $$(or $(6),$$($(1)_RTL)) > $(2)/equiv/ref.log 2>&1 \
 	    || { tail -20 $(2)/equiv/ref.log; exit 1; }
-	$$(PYTHON) tools/equiv_job.py --top $(1) $$(foreach clock,$(4),--clock $$(clock)) \
+	$$(PYTHON) tools/equiv_job.py --top $$(or $$($(1)_MODULE),$(1)) $$(foreach clock,$(4),--clock $$(clock)) \
 	    $$(foreach constant,$(5),--constant $$(constant)) $$(foreach lib,$$(EQUIV_LIBS) $$($(1)_MACRO_LIBS_SLOW),--lib $$(abspath $$(lib))) \
 	    --threads $(THREADS) > $(2)/equiv/job.yaml
 	cd $$$$(readlink -f $(2)/equiv) && $(EQUIV_EXE) --config job.yaml > run.log 2>&1; status=$$$$?; \
