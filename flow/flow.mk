@@ -13,7 +13,10 @@
 # (the level's own scripts and settings, flow/LEVEL by default) and _LIMITS
 # (the limits file that the placement check reads), _MACRO_GDS (macro
 # layouts for the GDS merge, built first where make has a rule for them) and
-# _GDS_ALLOW_EMPTY (macros that may have no layout, fakeram.* by default).
+# _GDS_ALLOW_EMPTY (macros that may have no layout, fakeram.* by default),
+# _MODULE (the top module, when the level is another build of a released
+# one, such as a speed grade) and _EXTRA_INPUTS (files that the level's own
+# scripts source from another level's folder).
 #
 # Each stage depends on a content stamp, which is rewritten only when the
 # sha256 of the stage's inputs, or its words, change. A stage is then redone
@@ -51,7 +54,7 @@ define run_stage
 endef
 
 define level_env
-DESIGN=$(1) BUILD_DIR=$(2) FLOW_DIR=$($(1)_FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
+DESIGN=$(or $($(1)_MODULE),$(1)) LEVEL=$(1) BUILD_DIR=$(2) FLOW_DIR=$($(1)_FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
 SDC_FILE=$($(1)_SDC) THREADS=$(THREADS) \
 MACRO_LEFS="$($(1)_MACRO_LEFS)" MACRO_LIBS_SLOW="$($(1)_MACRO_LIBS_SLOW)" \
 MACRO_LIBS_FAST="$($(1)_MACRO_LIBS_FAST)" MACRO_LIBS_TYPICAL="$($(1)_MACRO_LIBS_TYPICAL)"
@@ -60,13 +63,14 @@ endef
 LOAD_INPUTS = flow/common/load.tcl flow/common/kit.tcl
 
 define flow_level
+$(1)_MODULE ?= $(1)
 $(1)_ABSTRACT_SOURCE ?= 4_place
 $(1)_GDS_ALLOW_EMPTY ?= fakeram.*
 $(1)_FLOW_DIR ?= flow/$(1)
 $(1)_LIMITS ?= signoff/$(1).limits.toml
 $(1)_SIGNOFF_CONFIG ?= signoff/$(1).toml
 $(1)_LEVEL_INPUTS = $$($(1)_FLOW_DIR)/settings.tcl $$($(1)_SDC) $$($(1)_MACRO_LEFS) \
-    $$($(1)_MACRO_LIBS_SLOW) $(LOAD_INPUTS)
+    $$($(1)_MACRO_LIBS_SLOW) $(LOAD_INPUTS) $$($(1)_EXTRA_INPUTS)
 
 # synthesis
 $(2)/stamps/1_synth: FORCE | $$($(1)_DEPENDS)
@@ -140,11 +144,11 @@ $(2)/stamps/7_final: FORCE | $(2)/6_eco.odb
 	$$(call content_stamp,$(2)/6_eco.odb $$($(1)_LEVEL_INPUTS) $$($(1)_MACRO_LIBS_FAST) \
 	    flow/common/final.tcl flow/common/corner_report.tcl,$$(TOOL_VERSIONS))
 
-$(2)/spef/$(1)_slow.spef: $(2)/stamps/7_final
+$(2)/spef/$$($(1)_MODULE)_slow.spef: $(2)/stamps/7_final
 	$$(call run_stage,$(1),$(2),final,7_final)
-	sha256sum $(2)/6_eco.v > $(2)/spef/$(1).netlist.sha256
+	sha256sum $(2)/6_eco.v > $(2)/spef/$$($(1)_MODULE).netlist.sha256
 
-$(2)/spef/$(1)_fast.spef: $(2)/spef/$(1)_slow.spef ;
+$(2)/spef/$$($(1)_MODULE)_fast.spef: $(2)/spef/$$($(1)_MODULE)_slow.spef ;
 
 # GDS of the routed layout, with the kit's cells and the macros' layouts
 $(2)/stamps/gds: FORCE | $(2)/6_eco.odb $$($(1)_MACRO_GDS)
@@ -152,7 +156,7 @@ $(2)/stamps/gds: FORCE | $(2)/6_eco.odb $$($(1)_MACRO_GDS)
 	    $$($(1)_MACRO_GDS) scripts/gds_merge.py,$$($(1)_GDS_ALLOW_EMPTY))
 
 $(2)/7_final.gds: $(2)/stamps/gds
-	$$(PYTHON_EXE) scripts/gds_merge.py --def $(2)/6_eco.def --top $(1) --tech $$(KIT_TECH) \
+	$$(PYTHON_EXE) scripts/gds_merge.py --def $(2)/6_eco.def --top $$($(1)_MODULE) --tech $$(KIT_TECH) \
 	    $$(foreach lef,$$(KIT_LEFS) $$($(1)_MACRO_LEFS),--lef $$(lef)) \
 	    $$(foreach gds,$$(KIT_GDS) $$($(1)_MACRO_GDS),--gds $$(gds)) \
 	    --allow-empty '$$($(1)_GDS_ALLOW_EMPTY)' --out $$@ > $(2)/logs/7_gds.log 2>&1 \
@@ -174,10 +178,10 @@ $(2)/stamps/views: FORCE | $(2)/$$($(1)_ABSTRACT_SOURCE).odb
 	$$(call content_stamp,$(2)/$$($(1)_ABSTRACT_SOURCE).odb $$($(1)_LEVEL_INPUTS) \
 	    $$($(1)_MACRO_LIBS_FAST) $$($(1)_MACRO_LIBS_TYPICAL) flow/common/abstract.tcl,$$(TOOL_VERSIONS) $$($(1)_ABSTRACT_SOURCE))
 
-$(2)/views/$(1).lef: $(2)/stamps/views
+$(2)/views/$$($(1)_MODULE).lef: $(2)/stamps/views
 	$$(call run_stage,$(1),$(2),abstract,views_lef,VIEW=lef ABSTRACT_SOURCE=$$($(1)_ABSTRACT_SOURCE))
 
-$(2)/views/$(1)_%.lib: $(2)/stamps/views
+$(2)/views/$$($(1)_MODULE)_%.lib: $(2)/stamps/views
 	$$(call run_stage,$(1),$(2),abstract,views_$$*,VIEW=$$* ABSTRACT_SOURCE=$$($(1)_ABSTRACT_SOURCE))
 
 # targets by name
@@ -191,8 +195,8 @@ $(notdir $(2))-place: $(2)/4_place.odb
 $(notdir $(2))-cts: $(2)/5_cts.odb
 $(notdir $(2))-route: $(2)/6_route.odb
 $(notdir $(2))-eco: $(2)/6_eco.odb
-$(notdir $(2))-final: $(foreach corner,$(FINAL_CORNERS),$(2)/spef/$(1)_$(corner).spef) $(2)/7_final.gds
-$(notdir $(2))-views: $(2)/views/$(1).lef $(foreach corner,$(VIEW_CORNERS),$(2)/views/$(1)_$(corner).lib)
+$(notdir $(2))-final: $(foreach corner,$(FINAL_CORNERS),$(2)/spef/$$($(1)_MODULE)_$(corner).spef) $(2)/7_final.gds
+$(notdir $(2))-views: $(2)/views/$$($(1)_MODULE).lef $(foreach corner,$(VIEW_CORNERS),$(2)/views/$$($(1)_MODULE)_$(corner).lib)
 $(notdir $(2))-check: $(2)/4_place.def
 	python3 scripts/flow_check.py --level $(1) --def $(2)/4_place.def --flow $$($(1)_FLOW_DIR) \
 	    --limits $$($(1)_LIMITS) --platform $(PLATFORM_DIR) $$(foreach lef,$$($(1)_MACRO_LEFS),--lef $$(lef))

@@ -91,6 +91,7 @@ def main():
     parser.add_argument("--block-stage", help="the tile's stage, if not the top's")
     parser.add_argument("--build", default="build")
     parser.add_argument("--top-folder", default=TOP, help="the top's folder under --build, for an ECO level")
+    parser.add_argument("--block-folder", default=BLOCK, help="the tile's folder under --build, for a speed grade")
     parser.add_argument("--out", default="build/flat")
     parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR", ""))
     parser.add_argument("--corners", nargs="+", default=["slow", "fast"], choices=sorted(CORNER_NAMES))
@@ -104,7 +105,7 @@ def main():
                              + (f"_{arguments.block_stage}" if arguments.block_stage else ""))
     inputs = os.path.join(stage_dir, "inputs")
     stages = {TOP: arguments.stage, BLOCK: arguments.block_stage or arguments.stage}
-    folders = {TOP: arguments.top_folder, BLOCK: BLOCK}
+    folders = {TOP: arguments.top_folder, BLOCK: arguments.block_folder}
     missing = snapshot(arguments.build, stages, arguments.corners, inputs, folders)
     if missing:
         print(f"FAIL flat timing: missing inputs {missing}")

@@ -41,26 +41,37 @@ def tcl_words(text):
 
 
 def read_settings(folder):
-    """The plain 'set NAME VALUE' commands of the level's settings files."""
+    """The plain 'set NAME VALUE' commands of the level's settings files.
+
+    A settings file that sources another level's file (a speed grade's)
+    takes that file's commands first, so its own settings override them.
+    """
     settings = {}
     for name in ("settings.tcl", "place.tcl"):
-        path = os.path.join(folder, name)
-        if not os.path.exists(path):
-            continue
-        command = ""
-        depth = 0
-        for line in open(path):
-            if depth == 0 and line.lstrip().startswith("#"):
-                continue
-            command += line
-            depth += line.count("{") - line.count("}")
-            if depth > 0:
-                continue
-            words = tcl_words(command)
-            command = ""
-            if len(words) == 3 and words[0] == "set":
-                settings[words[1]] = words[2]
+        read_settings_file(os.path.join(folder, name), settings)
     return settings
+
+
+def read_settings_file(path, settings):
+    if not os.path.exists(path):
+        return
+    command = ""
+    depth = 0
+    for line in open(path):
+        if depth == 0 and line.lstrip().startswith("#"):
+            continue
+        command += line
+        depth += line.count("{") - line.count("}")
+        if depth > 0:
+            continue
+        words = tcl_words(command)
+        command = ""
+        if len(words) == 3 and words[0] == "set":
+            settings[words[1]] = words[2]
+        elif len(words) == 2 and words[0] == "source":
+            if not os.path.exists(words[1]):
+                sys.exit(f"settings: {path} sources {words[1]}, which does not exist")
+            read_settings_file(words[1], settings)
 
 
 def read_lefs(paths):

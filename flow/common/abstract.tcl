@@ -39,8 +39,10 @@ if {$view eq "lef"} {
     } else {
         estimate_parasitics -placement
     }
+    # The library is named after the level, so that a speed grade's views
+    # of the same module can be told apart.
     set lib_file $views_dir/${design}_$view.lib
-    write_timing_model -library_name ${design}_$view -cell_name $design $lib_file
+    write_timing_model -library_name $::env(LEVEL)_$view -cell_name $design $lib_file
 
     # The model's minimum period on a clock pin follows the clock's own
     # period wherever a scan lockup latch borrows time, so at the slow corner
