@@ -41,6 +41,47 @@ proc eco_begin {} {
     }
 }
 
+# Wires of the named nets and of every signal net with a pin within reach
+# (um) of their pins' cells; returns the count of nets cleared
+proc clear_around {names reach} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set margin [expr {round($reach * $dbu)}]
+    set boxes {}
+    foreach name $names {
+        foreach iterm [[$block findNet $name] getITerms] {
+            set box [[$iterm getInst] getBBox]
+            lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+                [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+        }
+    }
+    set cleared [dict create]
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        set near 0
+        foreach area $boxes {
+            lassign $area x0 y0 x1 y1
+            if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
+                set near 1
+                break
+            }
+        }
+        if {!$near} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+            dict set cleared [$net getName] $net
+        }
+    }
+    foreach name $names {
+        dict set cleared $name [$block findNet $name]
+    }
+    dict for {name net} $cleared {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    return [dict size $cleared]
+}
+
 # New cells and cells of a new size route their nets again, with the nets
 # that an edit named.
 proc eco_route {nets} {
@@ -70,8 +111,22 @@ proc eco_route {nets} {
     global_route
     detailed_route -output_drc $::build_dir/reports/6_eco_drc.rpt -droute_end_iter $::route_iterations
     set violations [drc_violations $::build_dir/reports/6_eco_drc_check.rpt]
-    set ::eco_violations $violations
     set unrouted [unrouted_nets]
+
+    # A rerouted clock net keeps its wide rule, and where its pin sits among
+    # other clock cells the router can find no way in. The wires of every
+    # net around such a pin then go too, in a wider window each time, and
+    # the whole patch is routed again.
+    foreach reach {3.0 6.0} {
+        if {[llength $unrouted] == 0} break
+        set cleared [clear_around $unrouted $reach]
+        puts "eco: round $::eco_rounds_run, [llength $unrouted] unrouted nets ([lrange $unrouted 0 9]), $cleared nets within $reach um cleared"
+        global_route
+        detailed_route -output_drc $::build_dir/reports/6_eco_drc.rpt -droute_end_iter $::route_iterations
+        set violations [drc_violations $::build_dir/reports/6_eco_drc_check.rpt]
+        set unrouted [unrouted_nets]
+    }
+    set ::eco_violations $violations
     if {$violations != 0 || [llength $unrouted] != 0} {
         save_stage 6_eco_failed
         error "eco: $violations violations, [llength $unrouted] unrouted nets after round $::eco_rounds_run ([lrange $unrouted 0 9])"
