@@ -42,6 +42,43 @@ $(eval $(call flow_level,duckweed_opa,build/duckweed_opa))
 
 LEVELS = opa_tile duckweed_opa
 
+# Release 1.2, the 1228.8 MHz grade: the same engine as release 1.1, built
+# from the ECO level's patched sources in levels of its own, in the released
+# outlines and pins. Its flow folders source the released levels' scripts
+# and settings and change only what the faster clock needs.
+GRADE2_TILE = build/opa_tile_grade2
+GRADE2_TOP = build/duckweed_opa_grade2
+GRADE2_TILE_VIEWS = $(GRADE2_TILE)/views
+GRADE2_TILE_RTL = $(addprefix build/duckweed_opa_eco1/src/,$(TILE_RTL))
+GRADE2_TOP_RTL = $(addprefix build/duckweed_opa_eco1/src/,$(TOP_RTL))
+
+opa_tile_grade2_MODULE = opa_tile
+opa_tile_grade2_RTL = $(GRADE2_TILE_RTL)
+opa_tile_grade2_SDC = constraints/opa_tile_grade2.func.sdc
+opa_tile_grade2_DEPENDS = build/duckweed_opa_eco1/src/patched
+opa_tile_grade2_ABSTRACT_SOURCE = 6_eco
+opa_tile_grade2_EXTRA_INPUTS = $(wildcard flow/opa_tile/*.tcl)
+$(eval $(call flow_level,opa_tile_grade2,$(GRADE2_TILE)))
+
+duckweed_opa_grade2_MODULE = duckweed_opa
+duckweed_opa_grade2_RTL = $(GRADE2_TILE_RTL) $(GRADE2_TOP_RTL)
+duckweed_opa_grade2_SDC = constraints/duckweed_opa_grade2.func.sdc
+duckweed_opa_grade2_BLACKBOX = opa_tile
+duckweed_opa_grade2_MACRO_LEFS = $(SRAM_LEF) $(GRADE2_TILE_VIEWS)/opa_tile.lef
+duckweed_opa_grade2_MACRO_LIBS_SLOW = $(SRAM_LIB) $(GRADE2_TILE_VIEWS)/opa_tile_slow.lib
+duckweed_opa_grade2_MACRO_LIBS_FAST = $(SRAM_LIB) $(GRADE2_TILE_VIEWS)/opa_tile_fast.lib
+duckweed_opa_grade2_MACRO_LIBS_TYPICAL = $(SRAM_LIB) $(GRADE2_TILE_VIEWS)/opa_tile_typical.lib
+duckweed_opa_grade2_MACRO_GDS = $(GRADE2_TILE)/7_final.gds
+duckweed_opa_grade2_DEPENDS = build/duckweed_opa_eco1/src/patched $(GRADE2_TILE_VIEWS)/opa_tile.lef \
+    $(GRADE2_TILE_VIEWS)/opa_tile_slow.lib $(GRADE2_TILE_VIEWS)/opa_tile_fast.lib $(GRADE2_TILE_VIEWS)/opa_tile_typical.lib
+duckweed_opa_grade2_ABSTRACT_SOURCE = 6_eco
+duckweed_opa_grade2_EXTRA_INPUTS = $(wildcard flow/duckweed_opa/*.tcl)
+$(eval $(call flow_level,duckweed_opa_grade2,$(GRADE2_TOP)))
+
+GRADE2_LEVELS = opa_tile_grade2 duckweed_opa_grade2
+.PHONY: grade2-layout
+grade2-layout: opa_tile_grade2-final opa_tile_grade2-views duckweed_opa_grade2-final
+
 .PHONY: test model-test cases-check bench early equiv flow-check place layout views layout-signoff
 
 # the test command of CI
@@ -426,3 +463,115 @@ eco1-picture: eco1-layout
 	LEFS="$(KIT_LEFS) $(duckweed_opa_MACRO_LEFS)" DEF=$(ECO1)/6_eco.def PNG=runs/pictures/duckweed_opa_eco1.png \
 	    CELLS='eco1_* u_regs.ctrl_q?2?*' RESOLUTION=0.02 QT_QPA_PLATFORM=offscreen \
 	    openroad -gui -exit -no_splash scripts/eco_picture.tcl
+
+# Release 1.2, the 1228.8 MHz grade: descriptions, checks and sign-off runs
+GRADE2_PERIODS = --clock clk=0.8138
+GRADE2_INPUTS = build/duckweed_opa_eco1/src/patched scripts/eco_design.py
+
+$(GRADE2_TILE)/design.json: $(GRADE2_INPUTS) constraints/opa_tile_grade2.func.sdc designs/opa_tile.json
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/eco_design.py --design designs/opa_tile.json --src $(ECO1)/src $(GRADE2_PERIODS) \
+	    --sdc constraints/opa_tile_grade2.func.sdc --out $@
+
+$(GRADE2_TOP)/design.json: $(GRADE2_INPUTS) constraints/duckweed_opa_grade2.func.sdc
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/eco_design.py --design $(ECO1)/src/designs/duckweed_opa.json --src $(ECO1)/src \
+	    $(GRADE2_PERIODS) --clock aclk=1.6276 --sdc constraints/duckweed_opa_grade2.func.sdc --out $@
+
+GRADE2_DESIGNS = $(GRADE2_TILE)/design.json $(GRADE2_TOP)/design.json
+GRADE2_MISS = $(MISS) $(1)_grade2 --
+
+# The grade runs release 1.1's bench exactly as the ECO level does.
+.PHONY: grade2-designs grade2-bench-compare grade2-bench grade2-layout-signoff grade2-equiv grade2-lef-compare grade2-checks
+grade2-designs: $(GRADE2_DESIGNS) $(ECO1)/design.json
+
+grade2-bench-compare: grade2-designs
+	$(call GRADE2_MISS,bench_compare_duckweed_opa) $(PYTHON) scripts/bench_compare.py --reference $(ECO1)/design.json \
+	    --candidate $(GRADE2_TOP)/design.json --report $(GRADE2_TOP)/reports/bench_compare.txt
+	$(call GRADE2_MISS,bench_compare_opa_tile) $(PYTHON) scripts/bench_compare.py --reference $(ECO1)/design.json \
+	    --candidate $(GRADE2_TILE)/design.json --context $(GRADE2_TOP)/design.json \
+	    --report $(GRADE2_TILE)/reports/bench_compare.txt
+
+grade2-bench: grade2-bench-compare
+	signoff run signoff/duckweed_opa_grade2.toml --only $(BENCH_CHECKS) --out build/signoff/duckweed_opa_grade2.bench -j $(THREADS)
+	signoff run signoff/opa_tile_grade2.toml --only $(BENCH_CHECKS) --out build/signoff/opa_tile_grade2.bench -j $(THREADS)
+
+grade2-layout-signoff: grade2-layout grade2-designs
+	signoff run signoff/opa_tile_grade2.toml --only $(LAYOUT_CHECKS) --out build/signoff/opa_tile_grade2.layout -j $(THREADS)
+	signoff run signoff/duckweed_opa_grade2.toml --only $(LAYOUT_CHECKS) --out build/signoff/duckweed_opa_grade2.layout -j $(THREADS)
+
+$(eval $(call equiv_level,opa_tile_grade2,$(GRADE2_TILE),6_eco,clk,scan_en=0))
+$(eval $(call equiv_level,duckweed_opa_grade2,$(GRADE2_TOP),6_eco,clk aclk,scan_en=0 test_mode=0))
+grade2-equiv: opa_tile_grade2-equiv duckweed_opa_grade2-equiv
+
+# Each grade-2 level's abstract against the released level's, so that one
+# grade's macro can take the other's place
+grade2-lef-compare: grade2-layout opa_tile-views duckweed_opa-views duckweed_opa_grade2-views
+	$(call GRADE2_MISS,lef_compare_opa_tile) $(PYTHON) scripts/lef_compare.py --macro opa_tile \
+	    --reference $(TILE_VIEWS)/opa_tile.lef --candidate $(GRADE2_TILE_VIEWS)/opa_tile.lef \
+	    --report $(GRADE2_TILE)/reports/lef_compare.txt
+	$(call GRADE2_MISS,lef_compare_duckweed_opa) $(PYTHON) scripts/lef_compare.py --macro duckweed_opa \
+	    --reference build/duckweed_opa/views/duckweed_opa.lef --candidate $(GRADE2_TOP)/views/duckweed_opa.lef \
+	    --report $(GRADE2_TOP)/reports/lef_compare.txt
+
+# the project's own checks on the grade's layouts
+GRADE2_ENV = $(call level_env,duckweed_opa_grade2,$(GRADE2_TOP))
+
+grade2-checks: grade2-layout grade2-lef-compare grade2-bench-compare
+	$(call GRADE2_MISS,pin_alignment) $(PYTHON) scripts/pin_alignment.py --lef $(GRADE2_TILE_VIEWS)/opa_tile.lef \
+	    --def $(GRADE2_TOP)/6_eco.def --report $(GRADE2_TOP)/reports/pin_alignment.txt
+	$(call GRADE2_MISS,scan_shift_opa_tile) $(PYTHON) scripts/scan_shift.py --top opa_tile --netlist $(GRADE2_TILE)/6_eco.v \
+	    --settings flow/opa_tile_grade2 --report $(GRADE2_TILE)/reports/scan_chains.txt --out build/scan/opa_tile_grade2 \
+	    --simulator "$(call GATE_SIM,scan_shift_tb)"
+	$(call GRADE2_MISS,scan_shift_duckweed_opa) $(PYTHON) scripts/scan_shift.py --top duckweed_opa \
+	    --netlist $(GRADE2_TOP)/6_eco.v --settings flow/duckweed_opa_grade2 --report $(GRADE2_TOP)/reports/scan_chains.txt \
+	    --block-netlist opa_tile=$(GRADE2_TILE)/6_eco.v=flow/opa_tile_grade2 \
+	    --out build/scan/duckweed_opa_grade2 --simulator "$(call GATE_SIM,scan_shift_tb)"
+	$(call GRADE2_MISS,reset_xcheck_netlist) $(PYTHON) scripts/reset_xcheck.py --netlist $(GRADE2_TOP)/6_eco.v \
+	    --netlist $(GRADE2_TILE)/6_eco.v --bench $(ECO1)/src/tb/reset_xcheck_tb.sv --out build/xcheck/grade2_6_eco \
+	    --simulator "$(call GATE_SIM,reset_xcheck_tb)"
+	$(call GRADE2_MISS,hold_buffers_opa_tile) $(PYTHON) scripts/hold_buffers.py --def $(GRADE2_TILE)/6_eco.def \
+	    --platform $(PLATFORM_DIR) --report $(GRADE2_TILE)/reports/hold_buffers.txt
+	$(call GRADE2_MISS,hold_buffers_duckweed_opa) $(PYTHON) scripts/hold_buffers.py --def $(GRADE2_TOP)/6_eco.def \
+	    --platform $(PLATFORM_DIR) $(foreach lef,$(duckweed_opa_grade2_MACRO_LEFS),--lef $(lef)) \
+	    --report $(GRADE2_TOP)/reports/hold_buffers.txt
+	$(call GRADE2_MISS,slvt_share_opa_tile) $(PYTHON) scripts/slvt_share.py --netlist $(GRADE2_TILE)/6_eco.v \
+	    --report $(GRADE2_TILE)/reports/slvt_share.txt
+	$(call GRADE2_MISS,slvt_share_duckweed_opa) $(PYTHON) scripts/slvt_share.py --netlist $(GRADE2_TOP)/6_eco.v \
+	    --macro fakeram_256x64 --macro opa_tile --report $(GRADE2_TOP)/reports/slvt_share.txt
+	$(foreach corner,slow fast,$(call GRADE2_MISS,clock_skew_$(corner)) env $(GRADE2_ENV) \
+	    CORNER=$(corner) CLOCK_STAGE=6_eco CLOCK_PARASITICS=$(GRADE2_TOP)/spef/duckweed_opa_$(corner).spef \
+	    $(RUN_PNR) scripts/clock_skew.tcl > $(GRADE2_TOP)/logs/clock_skew_$(corner).log 2>&1 \
+	    || { tail -30 $(GRADE2_TOP)/logs/clock_skew_$(corner).log; exit 1; }; \
+	    tail -25 $(GRADE2_TOP)/reports/clock_skew_$(corner).txt;)
+	$(call GRADE2_MISS,flat_timing) $(PYTHON) scripts/flat_timing.py $(FLAT_ARGS) --stage 6_eco \
+	    --top-folder duckweed_opa_grade2 --block-folder opa_tile_grade2 \
+	    --sdc constraints/duckweed_opa_grade2.func.sdc --out build/flat_grade2
+	$(call GRADE2_MISS,bump_sites) $(PYTHON) scripts/bump_sites.py --def $(GRADE2_TOP)/6_eco.def \
+	    --out signoff/duckweed_opa.sources.toml --check
+
+# whole sign-off runs of the grade, the tile's first
+$(SIGNOFF_STAMPS)/opa_tile_grade2: FORCE | grade2-layout grade2-designs
+	$(call content_stamp,$(SIGNOFF_SOURCES) $(opa_tile_grade2_RTL) $(wildcard $(ECO1)/src/tb/*.sv) $(GRADE2_TILE)/design.json \
+	    signoff/opa_tile_grade2.toml signoff/opa_tile_grade2.limits.toml constraints/opa_tile_grade2.func.sdc \
+	    constraints/opa_tile.shift.sdc $(GRADE2_TILE)/1_synth.v $(GRADE2_TILE)/6_eco.def $(GRADE2_TILE)/7_final.gds)
+
+$(SIGNOFF_STAMPS)/opa_tile_grade2.done: $(SIGNOFF_STAMPS)/opa_tile_grade2
+	$(call signoff_whole,opa_tile_grade2)
+	touch $@
+
+$(SIGNOFF_STAMPS)/duckweed_opa_grade2: FORCE | grade2-layout grade2-designs duckweed_opa_grade2-views
+	$(call content_stamp,$(SIGNOFF_SOURCES) $(duckweed_opa_grade2_RTL) $(wildcard $(ECO1)/src/tb/*.sv) \
+	    $(GRADE2_TOP)/design.json signoff/duckweed_opa_grade2.toml signoff/duckweed_opa_grade2.limits.toml \
+	    signoff/duckweed_opa.sources.toml constraints/duckweed_opa_grade2.func.sdc constraints/duckweed_opa.shift.sdc \
+	    $(GRADE2_TOP)/1_synth.v $(GRADE2_TOP)/6_eco.def $(GRADE2_TOP)/7_final.gds \
+	    $(duckweed_opa_grade2_DEPENDS) $(duckweed_opa_grade2_MACRO_GDS))
+
+$(SIGNOFF_STAMPS)/duckweed_opa_grade2.done: $(SIGNOFF_STAMPS)/duckweed_opa_grade2 $(SIGNOFF_STAMPS)/opa_tile_grade2.done
+	$(call signoff_whole,duckweed_opa_grade2)
+	touch $@
+
+.PHONY: grade2-signoff
+grade2-signoff: grade2-layout grade2-designs
+	$(MAKE) --no-print-directory $(SIGNOFF_STAMPS)/duckweed_opa_grade2.done
+	$(MAKE) --no-print-directory grade2-checks

@@ -1122,6 +1122,196 @@ same limits as the top and a frozen table against the released layout
 (placement, pins, pin order and outline kept), and holds the change to no
 cell moved or removed, at most 34 cells added and at most 80 nets rerouted.
 
+1228.8 MHz grade
+----------------
+
+Release 1.2 adds a second speed grade for the customer's faster SoC bin,
+whose DSP cores run at ten times the 122.88 MHz sample clock. It is the
+engine of release 1.1, result interrupt included, built from the released
+RTL with the patch in eco/ applied, as make prepares it for the ECO level.
+No RTL changes for the grade. It has two levels of its own, opa_tile_grade2
+and duckweed_opa_grade2 (eight opa_tile_grade2 instances), in the outlines
+and pins of release 1.0, so that one grade's macro can replace the other's
+without a change to the chip's floorplan or pin-level routing. The modules
+keep their names (opa_tile and duckweed_opa), and ID reads the same in both
+grades. The grade shows in the build folders, the Liberty library names
+(opa_tile_grade2_slow and so on) and the hand-off folders.
+
+The flow folders flow/opa_tile_grade2 and flow/duckweed_opa_grade2 source
+the released levels' scripts and settings and change only what the clock
+needs. The constraints are constraints/opa_tile_grade2.func.sdc and
+constraints/duckweed_opa_grade2.func.sdc, and shift mode uses the released
+shift constraints, since its 10 ns clock is the same.
+
+Targets
+~~~~~~~
+
+Where this table is silent, the targets of the 1105.92 MHz grade hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Target
+     - Value
+   * - clk, aclk (aclk divided by two from clk's source)
+     - 813.8 ps (1228.8 MHz), 1627.6 ps (614.4 MHz)
+   * - Uncertainty, OCV, corners
+     - setup 27 ps, hold 8 ps, 5% OCV, SS for setup, SS and FF for hold
+   * - Scan shift
+     - 100 MHz
+   * - Load and result ports, passing bus, AXI4-Lite
+     - 366.4 ps, 325.9 ps, 813.8 ps
+   * - Passing bus port to port
+     - at most three cycles
+   * - Clock insertion delay and skew across the hierarchy
+     - at most 646 ps and 120 ps
+   * - Neighbouring tile clock pins, port registers
+     - within 20 ps, within 30 ps of their mean
+   * - Outlines, channels, pins and pin order
+     - those of release 1.0 at both levels
+   * - SLVT share, hold-buffer area
+     - at most 32% of cells, under 7% of cell area, at each level
+   * - Static IR drop at the grade's power
+     - tile 1%, top 2%, with 3.34 mW a SRAM
+   * - Layers
+     - tiles to M6, top to M7, M8 and M9 for power
+   * - Throughput in the bench
+     - 2.00 cycles per update (614.4 million updates a second)
+   * - Acceptance
+     - every tile-to-tile net on matching tracks, and flat timing that
+       meets setup and hold on every neighbour path
+
+The 3.34 mW a SRAM is the statement of work's 3 mW scaled with the clock.
+Power has no limit and is given for both grades on the same workload runs.
+
+Budgets at 813.8 ps
+~~~~~~~~~~~~~~~~~~~
+
+The usable period is 813.8 - 27 = 786.8 ps.
+
+Tile boundary. The 60% split of the 1105.92 MHz tile does not carry over.
+An input reaches its register through a port buffer and the hold cells for
+the 50 ps neighbour lead, which is an absolute figure and does not shrink
+with the period. In the first routed grade-2 tile (run g2_trial_60) those
+cells took about 260 ps at SS, and the x inputs missed setup by 3.5 ps
+with 60% outside. An output leaves its register through one or two
+buffers in about 200 ps, and had 60 ps to spare. The grade's tile therefore
+puts 55% of the period (448 ps) on its inputs and 65% (529 ps) on its
+outputs as external delay. Each tile keeps 366 ps on the input side and
+285 ps on the output side, so a path from one tile to the next uses at most
+651 ps inside the two tiles, and the remaining 163 ps (20%, as in the
+1105.92 MHz grade) cover the channel wire, the 20 ps between neighbouring
+tile clock pins, the OCV on the top's unshared clock paths and the
+uncertainty.
+
+Scan between tiles. The lockup latch at a chain's exit opens on the falling
+edge, 407 ps into the cycle, and its clock, D to Q and output buffer take
+about 240 ps more at SS, so scan_out missed its 35% budget by 7.5 ps in run
+g2_trial_60. The chain's ports now take 30% out (244 ps) and 75% in
+(610 ps), 105% together as before. scan_in cannot change before half the
+period less the lead, 357 ps.
+
+Tile hold. The neighbour lead stays 50 ps, as derived in "Timing budgets".
+The tile's own tree is about 170 ps deep at SS and 95 ps at FF, close to
+the 1105.92 MHz tile's, so the OCV on the unshared paths does not grow.
+
+Ports. Before uncertainty, the load and result ports keep 813.8 - 366.4 =
+447.4 ps inside the block, the passing bus 487.9 ps and the AXI ports
+813.8 ps of their 1627.6 ps. The passing bus keeps its three registers,
+one in the north band and one in each tile row.
+
+SRAMs. Reads start from about 240 ps of derated clock-to-output, less the
+40 ps of early SRAM clock, which leaves about 560 ps for widening and
+conjugation into the feeder's register.
+
+Classes of paths
+~~~~~~~~~~~~~~~~
+
+Before any change, the release 1.1 sources were synthesized and placed at
+the new clock with scan flops, clock gates, OCV and uncertainty in, and
+then routed (runs g2_trial_60 and g2_trial_55). The table gives the worst
+setup slack of each class at SS, on placement parasitics with ideal clocks
+and on extracted parasitics after routing, with the tile split of 55% and
+65%. scripts/path_classes.tcl reports it for any level and stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 12 52
+
+   * - Class
+     - Placed (ps)
+     - Routed (ps)
+     - Closes by
+   * - accumulate loop, first half
+     - +11.2
+     - +20.7
+     - Vt and sizing. Synthesis maps the loop's compound adder and
+       leading-zero count with SLVT cells, which the LVT-only trial of
+       the FP units did not have. The two-cycle loop stays as it is
+   * - accumulate loop, second half
+     - +29.3
+     - +26.2
+     - Vt and sizing
+   * - multipliers, first and second stage
+     - +13.1, +12.3
+     - +15.0, +23.9
+     - Vt and sizing
+   * - post-adds, first and second stage
+     - +11.1, +15.2
+     - +11.4, +18.7
+     - Vt and sizing
+   * - tile boundary, in and out
+     - +136.8, +24.7
+     - +7.3, +25.9
+     - the budget split above (constraints), with the floorplan and pins
+       of release 1.0
+   * - SRAM reads
+     - +134.7
+     - +127.1
+     - the early SRAM clocks of release 1.0 (useful skew)
+   * - SRAM inputs
+     - +228.2
+     - +199.7
+     - nothing needed
+   * - feeders
+     - +22.1
+     - +1.0
+     - Vt and sizing by repair after global routing
+   * - drain and result port
+     - +103.2
+     - +31.1
+     - nothing needed
+   * - load path, sequencer
+     - +143.4, +172.3
+     - +95.8, +125.0
+     - nothing needed
+   * - AXI4-Lite registers
+     - +273.4
+     - +89.8
+     - nothing needed
+   * - passing bus
+     - +390.1
+     - +160.3
+     - nothing needed
+
+Every class meets its budget with Vt, sizing, the early SRAM clocks and
+the tile split, so the grade changes no RTL, and its RTL is frozen as
+release 1.1's. The placed tile has 18.3% SLVT cells and the routed one
+16.4%, the top 5.3% placed, all under 32%.
+
+Clock tree. The first routed grade-2 top has 398 ps of mean clk insertion
+at SS (release 1.0: 382 ps) and 62 ps of register skew, both within the
+limits. Its aclk registers came out 32.8 ps later than clk's, because the
+tree stage places aclk pads of about 23 ps each on placement wires. The
+ECO stage's trim of aclk and of the SRAM leads, unchanged from release
+1.0, then has to take a pad out, and in run g2_trial_55 its reroute of the
+changed clock nets left two opens. Closing this is work on the layout
+scripts, not on the RTL.
+
+Hold. The tile's hold cells take 4.2% of its cell area and the top's 6.6%
+in run g2_trial_55, under the 7% limit at both levels.
+
 Test plan
 ---------
 

@@ -334,6 +334,46 @@ Empty cells were not measured.
      -
      -
      - this table
+   * - g2_trial_60
+     - opa_tile_grade2
+     - routing, tile split of the 1105.92 MHz grade (60%)
+     - -7.2
+     - -25.5
+     - -20.6 (FF)
+     - 0
+     - 0
+     - 2,457
+     - grade2.rst
+   * - g2_trial_55
+     - opa_tile_grade2
+     - routing, the grade's split (55% in, 65% out)
+     - +3.1
+     - 0
+     - +2.5 (FF)
+     - 0
+     - 0
+     - 2,355
+     - grade2.rst
+   * - g2_trial_55
+     - duckweed_opa_grade2
+     - routing; the routed-clock stage left two clock nets unrouted
+     - +1.0
+     - 0
+     - +5.8 (FF)
+     - 0
+     - 2 opens
+     - 5,884
+     - grade2.rst
+   * - g2_eco_clear
+     - duckweed_opa_grade2
+     - routed-clock stage with the clearing retry, then extraction
+     - +1.0
+     - 0
+     - +5.8 (FF)
+     - 0
+     - 0
+     - 5,884
+     - grade2.rst
 
 The hold figures before the clock tree come from the 50 ps neighbour lead
 on the tile's inputs and from the ports, and are left to hold repair after
@@ -425,6 +465,10 @@ Run ci_5614d96 ran the CI script in a clean clone of commit 5614d96 with an
 empty HOME and a build folder of its own. It passed in 2,250 s, and the
 tile's, the top's and the ECO top's DEFs and netlists have the same SHA-256
 as in run release_323b6d3.
+
+Runs g2_trial_60, g2_trial_55 and g2_eco_clear are the first layouts of
+the 1228.8 MHz grade, made on the working tree after commit a9f83e2 with
+the constraints and scripts that the commits after it hold (grade2.rst).
 
 Open and weak points
 --------------------

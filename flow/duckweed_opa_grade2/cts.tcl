@@ -1,0 +1,2 @@
+# duckweed_opa, 1228.8 MHz grade: the same clock tree steps as the 1105.92 MHz top
+source flow/duckweed_opa/cts.tcl

@@ -1,0 +1,2 @@
+# opa_tile, 1228.8 MHz grade: the same pins, in the same places, as the 1105.92 MHz tile
+source flow/opa_tile/pins.tcl

@@ -1,0 +1,119 @@
+1228.8 MHz grade
+================
+
+The grade's levels, opa_tile_grade2 and duckweed_opa_grade2, are built by
+make from the ECO level's patched sources with the grade's constraints and
+the released levels' scripts, with 6 threads. Timing is at SS with 5% OCV
+and 27 ps of setup uncertainty unless a line says FF. Worst paths by class
+come from scripts/path_classes.tcl, which times a stage on placement
+parasitics or, from routing on, on freshly extracted ones.
+
+Run g2_trial_60: first trial at the new clock
+---------------------------------------------
+
+The release 1.1 sources went through the whole flow at 813.8 ps, with the
+tile constraints of the 1105.92 MHz grade scaled (60% of the period on every
+tile input and output, scan 35% out and 70% in). Synthesis gave 14,928
+cells (15.6% SLVT) and placement met setup by 10.3 ps with ideal clocks.
+Routed, the tile missed setup by 7.2 ps (TNS -25.5 ps), and every internal
+class had at least 21.9 ps to spare. The misses were all at the boundary:
+
+::
+
+    class                  slack  startpoint -> endpoint
+    boundary_in             -3.5  x_in_data[36] -> x_data_q[36]$_DFF_P_/D
+    boundary_out            -7.5  scan_lockup_1/Q -> scan_out[0]
+
+The x input passes a port buffer and four HB delay cells (about 260 ps at
+SS) on its way to the register. They are there for the 50 ps neighbour
+lead at FF, so they do not shrink with the period, and 60% outside left
+the tile 326 ps for them. The outputs had 60 to 98 ps to spare. scan_out
+leaves through a lockup latch that opens at the falling edge, which now
+comes 45 ps earlier than at 904 ps, and the latch's clock, D to Q and
+buffer took 240 ps after it.
+
+Hold at FF missed by 20.6 ps (TNS -4,103 ps) after routing, worst on
+scan_en to the flops' SE pins, which the layout leaves free for hold repair
+and sign-off holds constant in both modes. The hold repair after global
+routing was taken back because it cost setup that setup repair did not win
+back, and hold cells took 5.7% of the cell area.
+
+Run g2_trial_55: the grade's own tile split
+-------------------------------------------
+
+The grade's tile constraints put 55% of the period on inputs and 65% on
+outputs, 120% together as before, and split scan 30% out and 75% in (the
+specification, "1228.8 MHz grade"). Synthesis gave 14,925 cells (20.3%
+SLVT), placement +11.1 ps. The routed tile meets setup and hold:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tile
+     - g2_trial_60
+     - g2_trial_55
+   * - Setup WNS, TNS at SS (ps)
+     - -7.2, -25.5
+     - +3.1, 0
+   * - Hold WNS at SS, FF (ps)
+     - -9.3, -20.6
+     - +20.6, +2.5
+   * - Hold cells (share of cell area)
+     - 5.68%
+     - 4.21%
+   * - Cell area (um2)
+     - 2,456.7
+     - 2,354.6
+   * - SLVT share of the final netlist
+     -
+     - 16.4%
+   * - Mean clk insertion at SS (ps)
+     - 152.7
+     - 171.6
+
+The top, synthesized on the new tile's views (30,324 cells, 15.7% SLVT),
+met setup by 22.1 ps placed, 5.1 ps after the tree and 1.0 ps routed (a y
+feeder's adder into its output register), with hold +14.8 ps at SS and
++5.8 ps at FF and hold cells at 6.57% of its cell area. Its mean clk
+insertion is 398 ps at SS with 62 ps of register skew.
+
+Its routed-clock stage (6_eco) then failed. The tree stage had placed 11
+aclk pads, which left aclk 15.9 ps late on placement wires and 32.8 ps late
+once extracted, over the 20 ps that the clock-tree check allows, and
+u_ybuf_0's lead was 54.4 ps, over the stage's 52 ps window. The stage took
+an aclk pad out and put a pad in front of u_ybuf_0's clock chain, and the
+router left both changed nets without wire:
+
+::
+
+    Violations left: 2 Open.
+      1 at ( 3.17 63.85 ) - ( 3.17 63.85 ): more nets than tracks
+      1 at ( 185.22 201.58 ) - ( 185.22 201.58 ): more nets than tracks
+    eco: 0 violations, 2 unrouted nets after round 1 (aclk clknet_leaf_1_clk)
+
+Both nets keep the tree's wide rule. The aclk port now feeds aclk_pad_9,
+which sits with four other BUFx12 pads in three rows within 0.9 um, and the
+new pad at u_ybuf_0 stands next to the north edge's port buffers, so the
+router found no way in to either pin.
+
+Run g2_eco_clear: routing the clock trim again
+----------------------------------------------
+
+The ECO stage's routing step (flow/common/eco.tcl) now clears the wires of
+every net with a pin within 3 um of an unrouted net's cells, and then 6 um,
+and routes the patch again before it gives up. In the grade-2 top the first
+retry cleared 608 nets and routed clean, and the second round of trims
+found every lead and aclk inside its window:
+
+::
+
+    eco: round 1, 2 unrouted nets (aclk clknet_leaf_1_clk), 608 nets within 3.0 um cleared
+    eco: final: u_ybuf_0.u_macro lead +35.2 ps SS, +24.1 ps FF
+    eco: final: aclk registers against clk -3.5 ps SS, -0.1 ps FF
+
+Setup and hold stayed at +1.0 ps and +14.8 ps (SS) and +5.8 ps (FF). The
+released levels never take the retry, and make rebuilt their DEFs and
+netlists with the sums of run release_323b6d3.
+
+Not yet run on these layouts: sign-off's layout and timing checks, the
+project's own checks and flat timing.
