@@ -64,7 +64,7 @@ report_corners 5_cts_tree
 repair_design
 repair_timing -setup -setup_margin $cts_setup_margin
 set cells_before [cell_names]
-repair_timing -hold -hold_margin $cts_hold_margin -max_buffer_percent $cts_hold_buffer_percent
+hold_repair -hold_margin $cts_hold_margin -max_buffer_percent $cts_hold_buffer_percent
 report_added_cells [cell_names] $cells_before $build_dir/reports/5_cts_hold_cells.txt
 
 detailed_placement

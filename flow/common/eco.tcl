@@ -142,15 +142,15 @@ if {![file exists $flow_dir/eco.tcl]} {
 } else {
     eco_parasitics
     report_corners 6_eco_start
-    set hold_before [worst_slack -min]
 
     source $flow_dir/eco.tcl
 
-    # hold repair, only for a miss that the edits made
-    if {$::eco_rounds_run > 0 && [worst_slack -min] < min(0.0, $hold_before)} {
+    # Hold repair for any miss on extracted wires, which the edits may have
+    # made and which repair on global-route wires may not have seen
+    if {[worst_slack -min] < 0.0} {
         eco_begin
         set cells_before [cell_names]
-        repair_timing -hold -hold_margin 0
+        hold_repair -hold_margin 0
         report_added_cells [cell_names] $cells_before $build_dir/reports/6_eco_hold_cells.txt
         eco_route {}
     }

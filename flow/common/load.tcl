@@ -78,6 +78,21 @@ if {[info exists layout_dont_use] && [llength $layout_dont_use]} {
     set_dont_use $layout_dont_use
 }
 
+# A level may keep cells for hold repair alone (hold_only_cells), so that
+# design and setup repair buffer with buffers and not with delay cells.
+proc hold_repair {args} {
+    if {[info exists ::hold_only_cells]} {
+        unset_dont_use $::hold_only_cells
+    }
+    repair_timing -hold {*}$args
+    if {[info exists ::hold_only_cells]} {
+        set_dont_use $::hold_only_cells
+    }
+}
+if {[info exists hold_only_cells]} {
+    set_dont_use $hold_only_cells
+}
+
 proc save_stage {name} {
     write_db $::build_dir/$name.odb
     write_def $::build_dir/$name.def

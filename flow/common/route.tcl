@@ -39,7 +39,7 @@ if {$route_repair && ([worst_slack -max] < $route_setup_margin || [worst_slack -
     global_route -start_incremental
     repair_timing -setup -setup_margin $route_setup_margin
     set cells_before [cell_names]
-    repair_timing -hold -hold_margin $route_hold_margin
+    hold_repair -hold_margin $route_hold_margin
     detailed_placement
     global_route -end_incremental
     report_added_cells [cell_names] $cells_before $build_dir/reports/6_route_hold_cells.txt
