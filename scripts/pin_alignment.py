@@ -179,6 +179,8 @@ def edge(rect, size):
 
 
 FACING = {"E": "W", "W": "E", "N": "S", "S": "N"}
+# A port may reach its tile pin through this many buffers and delay cells.
+DRIVER_DEPTH = 3
 
 
 def on_track(design, layer, axis, value):
@@ -284,7 +286,8 @@ def check(lef, def_path, master, max_channel, port_prefix="pb_out"):
                 failures.append(f"{tile}/{pin.name}: faces {found[0]} but drives no pin of it directly")
 
     # A tile pin and its port, such as the passing bus out, sit on one line,
-    # directly or through one buffer placed on that line.
+    # directly or through a buffer placed on that line. Hold repair may add
+    # delay cells on the same net, which are followed too.
     net_of = {}
     traced = set()
     for net_name, members in design["nets"].items():
@@ -296,15 +299,19 @@ def check(lef, def_path, master, max_channel, port_prefix="pb_out"):
         if len(ports) != 1 or len(cells) != 1 or ports[0] not in design["pins"]:
             continue
         inst, name = cells[0]
-        if inst not in tiles:
+        for _ in range(DRIVER_DEPTH):
+            if inst in tiles:
+                break
             master = design["components"].get(inst, ("",))[0]
-            if not master.startswith("BUF"):
-                continue
+            if not master.startswith(("BUF", "HB")):
+                break
             before = design["nets"].get(net_of.get((inst, "A")), [])
-            sources = [(other, pin_name) for other, pin_name in before if other in tiles]
+            sources = [(other, pin_name) for other, pin_name in before if other != inst]
             if len(before) != 2 or len(sources) != 1:
-                continue
+                break
             inst, name = sources[0]
+        if inst not in tiles:
+            continue
         tile = inst
         pin = pins.get(name)
         side = edge(pin.rect, size) if pin else None
@@ -320,7 +327,7 @@ def check(lef, def_path, master, max_channel, port_prefix="pb_out"):
                             f"pin on {pin.layer} at {(here[0] + here[2]) / 2 / units:.3f} um")
     for name in sorted(design["pins"]):
         if name.startswith(port_prefix) and name not in traced:
-            failures.append(f"port {name}: not traced to a tile pin, directly or through one buffer")
+            failures.append(f"port {name}: not traced to a tile pin, directly or through buffers and delay cells")
     return failures, counts, checked
 
 

@@ -51,19 +51,38 @@ def def_text(places, tap=False):
     return "\n".join(lines)
 
 
+def with_port(text, cells, port_x):
+    """The passing-bus port under t10's y_out, reached through the named cells (master, name)."""
+    components = [f"    - {name} {master} + PLACED ( 2000 1000 ) N ;" for master, name in cells]
+    text = text.replace("END COMPONENTS", "\n".join(components + ["END COMPONENTS"]))
+    text = text.replace(f"COMPONENTS {len(GOOD)} ;", f"COMPONENTS {len(GOOD) + len(cells)} ;")
+    text = text.replace("PINS 0 ;\nEND PINS", "PINS 1 ;\n    - pb_out[0] + NET pb_out[0] + DIRECTION OUTPUT + USE SIGNAL\n"
+                        f"      + LAYER M5 ( -12 -42 ) ( 12 42 ) + PLACED ( {port_x} 42 ) N ;\nEND PINS")
+    driver = ("t10", "y_out")
+    nets = []
+    for index, (_, name) in enumerate(cells):
+        nets.append(f"    - chain_{index} ( {driver[0]} {driver[1]} ) ( {name} A ) + USE SIGNAL ;")
+        driver = (name, "Y")
+    nets.append(f"    - pb_out[0] ( PIN pb_out[0] ) ( {driver[0]} {driver[1]} ) + USE SIGNAL ;")
+    count = int(text.split("NETS ")[1].split()[0])
+    text = text.replace(f"NETS {count} ;", f"NETS {count + len(nets)} ;")
+    return text.replace("END NETS", "\n".join(nets + ["END NETS"]))
+
+
 # Origins on multiples of 0.192 um; channels of 9.6 and 4.8 um
 GOOD = {"t00": (0, 14400, "N"), "t01": (19200, 14400, "N"), "t10": (0, 0, "N"), "t11": (19200, 0, "N")}
 
 
 class PinAlignment(unittest.TestCase):
-    def run_check(self, pins, places, extra=(), tap=False, report=False):
+    def run_check(self, pins, places, extra=(), tap=False, report=False, port=None):
         with tempfile.TemporaryDirectory() as folder:
             lef = os.path.join(folder, "tile.lef")
             placed = os.path.join(folder, "top.def")
             with open(lef, "w") as out:
                 out.write(lef_text(pins))
             with open(placed, "w") as out:
-                out.write(def_text(places, tap))
+                text = def_text(places, tap)
+                out.write(with_port(text, *port) if port else text)
             written = os.path.join(folder, "pin_alignment.txt")
             if report:
                 extra = [*extra, "--report", written]
@@ -113,6 +132,23 @@ class PinAlignment(unittest.TestCase):
         result = self.run_check(PINS, GOOD, ["--max-channel", "5"])
         self.assertEqual(result.returncode, 1, result.stdout)
         self.assertIn("channel to t01 is 9.600 um", result.stdout)
+
+    def test_port_through_buffer_and_delay_cell(self):
+        cells = [("HB1xp67_ASAP7_75t_R", "u_hold"), ("BUFx2_ASAP7_75t_R", "u_port")]
+        result = self.run_check(PINS, GOOD, port=(cells, 2412))
+        self.assertEqual(result.returncode, 0, result.stdout)
+
+    def test_port_off_its_pin_through_delay_cell(self):
+        cells = [("HB1xp67_ASAP7_75t_R", "u_hold"), ("BUFx2_ASAP7_75t_R", "u_port")]
+        result = self.run_check(PINS, GOOD, port=(cells, 2460))
+        self.assertEqual(result.returncode, 1, result.stdout)
+        self.assertIn("t10/y_out: port pb_out[0] on M5 at x 2.460 um, pin on M5 at 2.412 um", result.stdout)
+
+    def test_port_behind_logic(self):
+        cells = [("AND2x2_ASAP7_75t_R", "u_gate")]
+        result = self.run_check(PINS, GOOD, port=(cells, 2412))
+        self.assertEqual(result.returncode, 1, result.stdout)
+        self.assertIn("port pb_out[0]: not traced to a tile pin", result.stdout)
 
     def test_report_holds_the_printed_lines(self):
         result = self.run_check(PINS, GOOD, report=True)
