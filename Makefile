@@ -69,10 +69,11 @@ duckweed_opa_grade2_MACRO_LIBS_SLOW = $(SRAM_LIB) $(GRADE2_TILE_VIEWS)/opa_tile_
 duckweed_opa_grade2_MACRO_LIBS_FAST = $(SRAM_LIB) $(GRADE2_TILE_VIEWS)/opa_tile_fast.lib
 duckweed_opa_grade2_MACRO_LIBS_TYPICAL = $(SRAM_LIB) $(GRADE2_TILE_VIEWS)/opa_tile_typical.lib
 duckweed_opa_grade2_MACRO_GDS = $(GRADE2_TILE)/7_final.gds
-duckweed_opa_grade2_DEPENDS = build/duckweed_opa_eco1/src/patched $(GRADE2_TILE_VIEWS)/opa_tile.lef \
+duckweed_opa_grade2_DEPENDS = build/duckweed_opa_eco1/src/patched build/duckweed_opa/2_floorplan.def \
+    $(GRADE2_TILE_VIEWS)/opa_tile.lef \
     $(GRADE2_TILE_VIEWS)/opa_tile_slow.lib $(GRADE2_TILE_VIEWS)/opa_tile_fast.lib $(GRADE2_TILE_VIEWS)/opa_tile_typical.lib
 duckweed_opa_grade2_ABSTRACT_SOURCE = 6_eco
-duckweed_opa_grade2_EXTRA_INPUTS = $(wildcard flow/duckweed_opa/*.tcl)
+duckweed_opa_grade2_EXTRA_INPUTS = $(wildcard flow/duckweed_opa/*.tcl) build/duckweed_opa/2_floorplan.def
 $(eval $(call flow_level,duckweed_opa_grade2,$(GRADE2_TOP)))
 
 GRADE2_LEVELS = opa_tile_grade2 duckweed_opa_grade2
@@ -82,8 +83,25 @@ grade2-layout: opa_tile_grade2-final opa_tile_grade2-views duckweed_opa_grade2-f
 .PHONY: test model-test cases-check bench early equiv flow-check place layout views layout-signoff
 
 # the test command of CI
-test: layout model-test cases-check bench early flow-check equiv own-checks layout-signoff \
-    eco1-layout duckweed_opa_eco1-equiv eco1-bench eco1-layout-signoff eco1-checks released-sums
+# The released levels and the 1228.8 MHz grade run side by side, after
+# what both read has been built, and the checks that compare the two come
+# last. Each side's lines carry its name.
+test: test-shared
+	@set -o pipefail; \
+	{ $(MAKE) --no-print-directory test-released 2>&1 | sed -u 's/^/[released] /'; } & released=$$!; \
+	$(MAKE) --no-print-directory test-grade2 2>&1 | sed -u 's/^/[grade2] /'; grade2=$$?; \
+	wait $$released; released=$$?; \
+	echo "test: released levels exit $$released, grade 2 exit $$grade2"; \
+	test $$released -eq 0 -a $$grade2 -eq 0
+	$(MAKE) --no-print-directory grade2-lef-compare released-sums
+
+.PHONY: test-shared test-released test-grade2
+test-shared: eco1-src opa_tile-views duckweed_opa-floorplan
+
+test-released: layout model-test cases-check bench early flow-check equiv own-checks layout-signoff \
+    eco1-layout duckweed_opa_eco1-equiv eco1-bench eco1-layout-signoff eco1-checks
+
+test-grade2: grade2-layout grade2-early grade2-flow-check grade2-equiv grade2-bench grade2-layout-signoff grade2-own-checks
 
 # both levels at full size to GDS, the tile's routed views in between
 place: opa_tile-place opa_tile-views duckweed_opa-place
@@ -482,7 +500,8 @@ GRADE2_DESIGNS = $(GRADE2_TILE)/design.json $(GRADE2_TOP)/design.json
 GRADE2_MISS = $(MISS) $(1)_grade2 --
 
 # The grade runs release 1.1's bench exactly as the ECO level does.
-.PHONY: grade2-designs grade2-bench-compare grade2-bench grade2-layout-signoff grade2-equiv grade2-lef-compare grade2-checks
+.PHONY: grade2-designs grade2-bench-compare grade2-bench grade2-layout-signoff grade2-equiv grade2-lef-compare grade2-checks \
+    grade2-early grade2-flow-check grade2-own-checks
 grade2-designs: $(GRADE2_DESIGNS) $(ECO1)/design.json
 
 grade2-bench-compare: grade2-designs
@@ -517,7 +536,12 @@ grade2-lef-compare: grade2-layout opa_tile-views duckweed_opa-views duckweed_opa
 # the project's own checks on the grade's layouts
 GRADE2_ENV = $(call level_env,duckweed_opa_grade2,$(GRADE2_TOP))
 
-grade2-checks: grade2-layout grade2-lef-compare grade2-bench-compare
+grade2-checks: grade2-lef-compare grade2-own-checks
+
+grade2-early: grade2-designs opa_tile_grade2-early duckweed_opa_grade2-early
+grade2-flow-check: opa_tile_grade2-check duckweed_opa_grade2-check
+
+grade2-own-checks: grade2-layout grade2-bench-compare
 	$(call GRADE2_MISS,pin_alignment) $(PYTHON) scripts/pin_alignment.py --lef $(GRADE2_TILE_VIEWS)/opa_tile.lef \
 	    --def $(GRADE2_TOP)/6_eco.def --report $(GRADE2_TOP)/reports/pin_alignment.txt
 	$(call GRADE2_MISS,scan_shift_opa_tile) $(PYTHON) scripts/scan_shift.py --top opa_tile --netlist $(GRADE2_TILE)/6_eco.v \

@@ -40,10 +40,11 @@ KIT_GDS = $(foreach tag,$(KIT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_22
 FORCE:
 
 # $(call content_stamp,FILES,WORDS)
+# Two makes may stamp the same stage at once, so each writes its own file.
 define content_stamp
 	@mkdir -p $(@D)
-	@{ echo '$(strip $(2))'; sha256sum $(1); } > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "changed: $@"; fi
+	@{ echo '$(strip $(2))'; sha256sum $(1); } > $@.$$PPID.new
+	@if cmp -s $@.$$PPID.new $@; then rm -f $@.$$PPID.new; else mv -f $@.$$PPID.new $@; echo "changed: $@"; fi
 endef
 
 # $(call run_stage,LEVEL,BUILD,SCRIPT,LOG,EXTRA_ENV)

@@ -1,2 +1,20 @@
 # duckweed_opa, 1228.8 MHz grade: the 1105.92 MHz top's settings, and what differs
 source flow/duckweed_opa/settings.tcl
+
+# pins
+# The released top's floorplan gives every pin's layer and place.
+set reference_pins_def build/duckweed_opa/2_floorplan.def
+
+# repair
+# Setup repair and rebuffering took the HB1 delay cell as a small buffer
+# 936 times in the first routed grade-2 top (0.94% of its cell area), which
+# the hold-cell count takes for hold cells. Here they serve hold repair alone.
+set hold_only_cells {HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*}
+
+# routing
+# On global-route wires the grade's top read hold at FF 4.7 ps short at
+# the north band's port registers, whose clock branches that estimate puts
+# 20 to 45 ps later than extraction does, and the repair then padded 1,630
+# ends (1.6% of the cell area). Only a miss of more than 10 ps is repaired
+# there, and the routed layout is timed on extracted wires.
+set route_hold_margin -10.0
