@@ -30,14 +30,15 @@ set_max_transition 100 [all_outputs]
 
 # Port budgets count from the mean clock arrival at the registers. An input
 # reaches its register through the hold cells for the neighbour lead, which
-# take about 260 ps at SS, while an output leaves a register through a
-# buffer or two in about 200 ps. So inputs get 55% of the period as outside
-# delay and outputs 65%. The two add up to 120% of the period, as in the
-# 1105.92 MHz tile, which leaves the channel wire, neighbour skew and the
-# top's clock OCV about 160 ps.
+# take about 280 ps at SS, while an output leaves a register through a
+# buffer or two in about 200 ps. A path from one tile to the next needs
+# about 35 ps outside the two tiles at SS (20 ps between neighbouring clock
+# pins, 7.5 ps of OCV on the top's unshared clock branches, a few ps of
+# channel wire). So inputs get 50% of the period as outside delay and
+# outputs 65%, which leaves 122 ps (15%) for those 35 ps.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-set input_budget [expr {round(0.55 * $period)}]
+set input_budget [expr {round(0.50 * $period)}]
 set output_budget [expr {round(0.65 * $period)}]
 
 # A neighbour tile, or a band register of the top, may launch up to 50 ps

@@ -197,3 +197,81 @@ The testbench runs are selected by their plusarg.
        bump array of the integration notes, the top dropped 4.00% on VDD
        and 4.19% on VSS (run ir_bumps_tiles); with the denser M8 and M9
        mesh it drops 1.66% and 1.43% and passes (run final_79ba8e9)
+
+1228.8 MHz grade
+----------------
+
+The plan of the grade (the specification's section "1228.8 MHz grade", at
+commit 1ed38bf) was reviewed before the layout work by one reader with no
+part in it, who had the requirements, the plan, its constraints and the
+reports of the trial runs. The reader ran nothing but the project's own
+read-only checks and small counts on the trial's files, worked the cases
+below, and found sound the budget arithmetic, the tile-to-tile hold at FF,
+the scan path between tiles, the SRAM read budget, the three passing-bus
+stages, the clk to aclk crossing with 30 ps at the ports, the IR drop at
+the grade's power (about 1.8% at the top), the clock insertion, the SLVT
+shares and the unchanged outlines, supply pins and bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 32 30 24
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - GR-1
+     - high
+     - The grade's top sourced the released pins script, whose pin placer
+       puts the west-edge pins against the synthesized netlist. The LEF
+       comparison found 637 of 1,888 pins moved (ld_valid from 92.700 to
+       106.332 um, aresetn onto rst_n's released track), so a chip built
+       for release 1.0 would need about 640 nets rerouted.
+     - The grade's top places every pin at the layer and place of the
+       released top's floorplan DEF and stops on a pin left over or
+       missing.
+     - make grade2-lef-compare in CI and make signoff: 0 differences at
+       both levels (run g2_final)
+   * - GR-2
+     - high
+     - The plan quoted 6.6% hold cells at the top, the flow's count of
+       cells named hold*. The project's check also counts HB cells under
+       other names (1,328 rebuffers, 235 port buffers) and gave 8.12%, and
+       7.18% with the pins of GR-1, against under 7%.
+     - Setup and design repair may not use the HB cells at the grade's
+       top, and repair on global-route wires only takes misses over
+       10 ps. Figures are quoted from the project's check.
+     - make grade2-checks, hold_buffers: 6.24% of the top, 5.08% of the
+       tile (run g2_final)
+   * - GR-3
+     - medium
+     - The integration notes and the interface document described only the
+       1105.92 MHz releases: no clock arrival for the grade, which is 5 to
+       16 ps later, no port budgets, reset bound, minimum periods, supply
+       current or library names for it, and no hand-off rule.
+     - A section of the integration notes for the grade, both periods in
+       the interface document's clock rows, and make handoff for the
+       grade's two levels.
+     - make handoff (the grade's folders and manifests), the notes'
+       figures from run g2_final's clock-tree check and views
+   * - GR-4
+     - low
+     - The tile split kept the 120% sum of the 1105.92 MHz grade, which
+       leaves 163 ps outside the tiles where about 31 ps are needed,
+       while the tightest path in the tile was an input at +3.1 ps.
+     - Inputs take 50% and outputs 65%, derived in the specification from
+       the pins, the top's OCV and the channel, which leaves 122 ps.
+     - The tile's boundary_in class at +19.9 ps routed, and flat timing on
+       every neighbour path at SS and FF (run g2_final)
+   * - GR-5
+     - low
+     - Figures that the trial did not bear out. The tile tree is about 10%
+       deeper, not unchanged, so the 50 ps lead keeps only a few ps at SS.
+       The 62 ps of skew was the top's own, and the clock paragraph still
+       named two routing opens that the retry had closed.
+     - The lead is derived again with the grade's tile tree and the top's
+       branches, skew is quoted from the clock-tree check across the
+       hierarchy, and the figures are those of run g2_final.
+     - make grade2-checks, clock skew at SS and FF, and flat timing hold
+       on the neighbour paths (run g2_final)

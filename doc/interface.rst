@@ -27,12 +27,14 @@ then pass an AND with their domain's reset, see "Resets".
    * - clk
      - in
      -
-     - Core clock, 1105.92 MHz (904 ps)
+     - Core clock, 1105.92 MHz (904 ps), or 1228.8 MHz (813.8 ps) in the
+       1228.8 MHz grade
    * - aclk
      - in
      -
-     - Register clock, clk's source divided by two (1808 ps). Its rising
-       edges coincide with every second rising edge of clk.
+     - Register clock, clk's source divided by two (1808 ps, or 1627.6 ps
+       in the 1228.8 MHz grade). Its rising edges coincide with every
+       second rising edge of clk.
    * - rst_n
      - in
      - async

@@ -1143,6 +1143,16 @@ needs. The constraints are constraints/opa_tile_grade2.func.sdc and
 constraints/duckweed_opa_grade2.func.sdc, and shift mode uses the released
 shift constraints, since its 10 ns clock is the same.
 
+The pins must not move. The tile's pins.tcl places them by rule (each pair
+on one track), so the grade's tile gets release 1.0's pins from the same
+script. The top's west-edge pins, however, come from the pin placer, which
+places them against the synthesized netlist, and the grade's first top had
+637 of its 1,888 pins elsewhere. The grade's top therefore takes every
+pin's layer and place from the released top's floorplan DEF. An own check
+(scripts/lef_compare.py, in CI and make signoff) compares each grade-2
+LEF with the released level's: size, every signal pin's name, direction,
+layer, side and shapes, and the supply pins' shapes.
+
 Targets
 ~~~~~~~
 
@@ -1194,16 +1204,34 @@ Tile boundary. The 60% split of the 1105.92 MHz tile does not carry over.
 An input reaches its register through a port buffer and the hold cells for
 the 50 ps neighbour lead, which is an absolute figure and does not shrink
 with the period. In the first routed grade-2 tile (run g2_trial_60) those
-cells took about 260 ps at SS, and the x inputs missed setup by 3.5 ps
-with 60% outside. An output leaves its register through one or two
-buffers in about 200 ps, and had 60 ps to spare. The grade's tile therefore
-puts 55% of the period (448 ps) on its inputs and 65% (529 ps) on its
-outputs as external delay. Each tile keeps 366 ps on the input side and
-285 ps on the output side, so a path from one tile to the next uses at most
-651 ps inside the two tiles, and the remaining 163 ps (20%, as in the
-1105.92 MHz grade) cover the channel wire, the 20 ps between neighbouring
-tile clock pins, the OCV on the top's unshared clock paths and the
-uncertainty.
+cells took about 260 ps at SS, and the x inputs missed setup by 3.5 ps with
+60% outside, while the outputs, which leave a register through a buffer or
+two in about 200 ps, had 60 ps to spare.
+
+What a path from one tile to the next needs outside the two tiles is
+worked at SS for the x path from tile (r, 1) to tile (r, 2), which hang on
+different branches of the top's tile trunk:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - ps
+   * - neighbouring tile clock pins, at most
+     - 20
+   * - OCV, 5% early and late on the top's unshared branches (about 75 ps)
+     - 7.5
+   * - channel wire, 10 um of M4
+     - about 3
+   * - total
+     - about 31
+
+The tile puts 50% of the period (407 ps) on its inputs and 65% (529 ps)
+on its outputs as external delay, so it keeps 407 ps for an input and
+285 ps for an output. Together that is 115% of the period, and the 122 ps
+left outside the tiles hold the 31 ps about four times over. Scan between
+tiles has its own split below.
 
 Scan between tiles. The lockup latch at a chain's exit opens on the falling
 edge, 407 ps into the cycle, and its clock, D to Q and output buffer take
@@ -1212,9 +1240,14 @@ g2_trial_60. The chain's ports now take 30% out (244 ps) and 75% in
 (610 ps), 105% together as before. scan_in cannot change before half the
 period less the lead, 357 ps.
 
-Tile hold. The neighbour lead stays 50 ps, as derived in "Timing budgets".
-The tile's own tree is about 170 ps deep at SS and 95 ps at FF, close to
-the 1105.92 MHz tile's, so the OCV on the unshared paths does not grow.
+Tile hold. The neighbour lead stays 50 ps. The grade's tile tree is about
+10% deeper than the 1105.92 MHz tile's: 122 to 158 ps from its clock pin
+to its registers at SS (76 to 99 ps at FF). With the top's unshared
+branches (about 75 ps at SS and 47 ps at FF), 5% early on one side and 5%
+late on the other take 10% of 233 ps, 23 ps, at SS and 15 ps at FF. With
+the 20 ps between pins the lead needs 43 ps at SS and 35 ps at FF, so it
+keeps 7 ps in hand at SS, less than in the 1105.92 MHz grade. Flat timing
+checks every neighbour path at both corners.
 
 Ports. Before uncertainty, the load and result ports keep 813.8 - 366.4 =
 447.4 ps inside the block, the passing bus 487.9 ps and the AXI ports
@@ -1230,10 +1263,10 @@ Classes of paths
 
 Before any change, the release 1.1 sources were synthesized and placed at
 the new clock with scan flops, clock gates, OCV and uncertainty in, and
-then routed (runs g2_trial_60 and g2_trial_55). The table gives the worst
-setup slack of each class at SS, on placement parasitics with ideal clocks
-and on extracted parasitics after routing, with the tile split of 55% and
-65%. scripts/path_classes.tcl reports it for any level and stage.
+then routed (run g2_trial_60). The table gives the worst setup slack of
+each class at SS in the grade's final layouts (run g2_final), on placement
+parasitics with ideal clocks and on extracted parasitics after the routed
+clock fixes. scripts/path_classes.tcl reports it for any level and stage.
 
 .. list-table::
    :header-rows: 1
@@ -1244,73 +1277,81 @@ and on extracted parasitics after routing, with the tile split of 55% and
      - Routed (ps)
      - Closes by
    * - accumulate loop, first half
-     - +11.2
-     - +20.7
+     - +10.9
+     - +43.8
      - Vt and sizing. Synthesis maps the loop's compound adder and
        leading-zero count with SLVT cells, which the LVT-only trial of
        the FP units did not have. The two-cycle loop stays as it is
    * - accumulate loop, second half
-     - +29.3
-     - +26.2
+     - +35.3
+     - +77.0
      - Vt and sizing
    * - multipliers, first and second stage
-     - +13.1, +12.3
-     - +15.0, +23.9
+     - +11.3, +10.5
+     - +27.2, +45.8
      - Vt and sizing
    * - post-adds, first and second stage
-     - +11.1, +15.2
-     - +11.4, +18.7
+     - +11.9, +21.2
+     - +31.5, +45.6
      - Vt and sizing
    * - tile boundary, in and out
-     - +136.8, +24.7
-     - +7.3, +25.9
+     - +137.7, +26.8
+     - +19.9, +41.8
      - the budget split above (constraints), with the floorplan and pins
        of release 1.0
    * - SRAM reads
-     - +134.7
-     - +127.1
+     - +121.6
+     - +131.0
      - the early SRAM clocks of release 1.0 (useful skew)
    * - SRAM inputs
-     - +228.2
-     - +199.7
+     - +208.3
+     - +219.2
      - nothing needed
    * - feeders
-     - +22.1
-     - +1.0
-     - Vt and sizing by repair after global routing
+     - +13.2
+     - +23.2
+     - Vt and sizing
    * - drain and result port
-     - +103.2
-     - +31.1
+     - +98.8
+     - +32.2
      - nothing needed
    * - load path, sequencer
-     - +143.4, +172.3
-     - +95.8, +125.0
+     - +120.7, +161.7
+     - +138.3, +162.0
      - nothing needed
    * - AXI4-Lite registers
-     - +273.4
-     - +89.8
+     - +270.3
+     - +147.1
      - nothing needed
    * - passing bus
-     - +390.1
-     - +160.3
+     - +394.1
+     - +205.9
      - nothing needed
 
 Every class meets its budget with Vt, sizing, the early SRAM clocks and
 the tile split, so the grade changes no RTL, and its RTL is frozen as
 release 1.1's. The placed tile has 18.3% SLVT cells and the routed one
-16.4%, the top 5.3% placed, all under 32%.
+25.2%, the routed top 5.6%, all under 32%.
 
-Clock tree. The first routed grade-2 top has 398 ps of mean clk insertion
-at SS (release 1.0: 382 ps) and 62 ps of register skew, both within the
-limits. Its aclk registers came out 32.8 ps later than clk's, because the
-tree stage places aclk pads of about 23 ps each on placement wires. The
-ECO stage's trim of aclk and of the SRAM leads, unchanged from release
-1.0, then has to take a pad out, and in run g2_trial_55 its reroute of the
-changed clock nets left two opens. Closing this is work on the layout
-scripts, not on the RTL.
+Clock tree. The grade's top has 387 ps of mean clk insertion at SS (release
+1.0: 382 ps), and its latest register, in a tile, is at 439 ps. Skew across
+the hierarchy is 54 ps at SS and 35 ps at FF by the clock-tree check, and
+neighbouring tile clock pins lie within 2 ps. The tree stage aims aclk's
+pads on placement wires, and extracted, aclk came out 33 ps late. The ECO
+stage's trim, unchanged from release 1.0, takes a pad out, and its reroute
+of the changed clock nets first left two of them without wire, because
+their pins sit among other clock cells. The ECO stage now clears the
+wires round such a pin and routes again (run g2_eco_clear), and aclk ends
+within 8 ps of clk at both corners.
 
-Hold. The tile's hold cells take 4.2% of its cell area and the top's 6.6%
-in run g2_trial_55, under the 7% limit at both levels.
+Hold. Repair on global-route wires reads the north band's port-register
+clocks late and padded 1,630 ends that met hold once extracted, and setup
+repair used the HB1 delay cell as a small buffer 936 times. The grade's
+top therefore repairs on global-route wires only misses over 10 ps, keeps
+the HB cells for hold repair alone, and repairs on extracted wires in the
+ECO stage whatever still misses. The project's hold-cell check, which
+counts every HB cell, gives 5.08% of the tile's cell area and 6.24% of the
+top's (run g2_final), under 7%.
 
 Test plan
 ---------

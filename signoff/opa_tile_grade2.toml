@@ -34,7 +34,7 @@ stage = "layout"
 reason = "scan flops, chains and lockup latches are added by the flow after synthesis"
 
 # Port budgets of the tile, which its limits leave to the implementation
-# (the specification's "1228.8 MHz grade"). Inputs get 55% of the period
+# (the specification's "1228.8 MHz grade"). Inputs get 50% of the period
 # as outside delay and outputs 65%, since an input carries the hold cells
 # for the 50 ps neighbour lead. Scan leaves through a lockup latch that
 # opens at the falling edge, so scan_out gets 30% and scan_in 75%, and
@@ -57,7 +57,7 @@ output_ns = [0.0, 0.244]
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [-0.05, 0.448]
+input_ns = [-0.05, 0.407]
 output_ns = [0.0, 0.529]
 
 [[timing.port]]
