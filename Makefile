@@ -252,6 +252,7 @@ signoff: layout opa_tile-views duckweed_opa-views eco1-layout eco1-views
 	$(MAKE) --no-print-directory own-checks flow-check
 	$(MAKE) --no-print-directory $(SIGNOFF_STAMPS)/duckweed_opa_eco1.done
 	$(MAKE) --no-print-directory eco1-checks
+	$(MAKE) --no-print-directory grade2-signoff
 
 # hand-off package, one folder a level with its manifest
 HANDOFF = build/handoff
@@ -292,8 +293,8 @@ endif
 endif
 
 HANDOFF_LEVELS = $(addprefix handoff-,$(LEVELS))
-.PHONY: handoff $(HANDOFF_LEVELS) handoff-duckweed_opa_eco1
-handoff: $(HANDOFF_LEVELS) handoff-duckweed_opa_eco1
+.PHONY: handoff $(HANDOFF_LEVELS) handoff-duckweed_opa_eco1 handoff-grade2
+handoff: $(HANDOFF_LEVELS) handoff-duckweed_opa_eco1 handoff-grade2
 
 # The own checks whose reports are handed over run again, because nothing
 # stamps their reports to the layout. A file that cannot be copied stops
@@ -478,7 +479,7 @@ $(SIGNOFF_STAMPS)/duckweed_opa_eco1.done: $(SIGNOFF_STAMPS)/duckweed_opa_eco1 $(
 
 # picture of the ECO's cells for the run record
 eco1-picture: eco1-layout
-	LEFS="$(KIT_LEFS) $(duckweed_opa_MACRO_LEFS)" DEF=$(ECO1)/6_eco.def PNG=runs/pictures/duckweed_opa_eco1.png \
+	LEFS="$(KIT_LEFS) $(duckweed_opa_MACRO_LEFS)" DEF=$(ECO1)/6_eco.def PNG=$(CURDIR)/runs/pictures/duckweed_opa_eco1.png \
 	    CELLS='eco1_* u_regs.ctrl_q?2?*' RESOLUTION=0.02 QT_QPA_PLATFORM=offscreen \
 	    openroad -gui -exit -no_splash scripts/eco_picture.tcl
 
@@ -599,3 +600,44 @@ $(SIGNOFF_STAMPS)/duckweed_opa_grade2.done: $(SIGNOFF_STAMPS)/duckweed_opa_grade
 grade2-signoff: grade2-layout grade2-designs
 	$(MAKE) --no-print-directory $(SIGNOFF_STAMPS)/duckweed_opa_grade2.done
 	$(MAKE) --no-print-directory grade2-checks
+
+# Hand-off of the grade, one folder a level. Files carry the grade's name,
+# and the shift constraints are the 1105.92 MHz levels'.
+grade2_handoff_files = gds/$(1)_grade2.gds=build/$(1)_grade2/7_final.gds \
+    lef/$(1)_grade2.lef=build/$(1)_grade2/views/$(1).lef \
+    $(foreach corner,$(VIEW_CORNERS),lib/$(1)_grade2_$(corner).lib=build/$(1)_grade2/views/$(1)_$(corner).lib) \
+    netlist/$(1)_grade2.v=build/$(1)_grade2/6_eco.v \
+    $(foreach corner,$(FINAL_CORNERS),spef/$(1)_grade2_$(corner).spef=build/$(1)_grade2/spef/$(1)_$(corner).spef) \
+    sdc/$(1)_grade2.func.sdc=constraints/$(1)_grade2.func.sdc sdc/$(1)_grade2.shift.sdc=constraints/$(1).shift.sdc \
+    reports/signoff/report.json=build/signoff/$(1)_grade2/report.json \
+    reports/signoff/summary.txt=build/signoff/$(1)_grade2.summary.txt \
+    $(foreach report,hold_buffers slvt_share lef_compare bench_compare,reports/$(report).txt=build/$(1)_grade2/reports/$(report).txt)
+
+opa_tile_grade2_HANDOFF = $(call grade2_handoff_files,opa_tile)
+duckweed_opa_grade2_HANDOFF = $(call grade2_handoff_files,duckweed_opa) \
+    reports/pin_alignment.txt=$(GRADE2_TOP)/reports/pin_alignment.txt reports/flat_timing.txt=build/flat_grade2/flat_timing.txt \
+    $(foreach corner,slow fast,reports/clock_skew_$(corner).txt=$(GRADE2_TOP)/reports/clock_skew_$(corner).txt) \
+    $(foreach file,VDD.log VSS.log VDD.voltage.csv VSS.voltage.csv,reports/signoff/ir/$(file)=build/signoff/duckweed_opa_grade2/ir/$(file)) \
+    reports/signoff/ir/sources.toml=signoff/duckweed_opa.sources.toml \
+    $(foreach file,$(wildcard model/*.py tests/cases/*.hex),$(file)=$(file))
+
+GRADE2_HANDOFF_LEVELS = $(addprefix handoff-,$(GRADE2_LEVELS))
+.PHONY: $(GRADE2_HANDOFF_LEVELS)
+handoff-grade2: $(GRADE2_HANDOFF_LEVELS)
+
+$(GRADE2_HANDOFF_LEVELS): handoff-%: grade2-layout duckweed_opa_grade2-views $(SIGNOFF_STAMPS)/duckweed_opa_grade2.done \
+    grade2-checks cases-check
+	sha256sum --quiet -c build/$*/spef/$($*_MODULE).netlist.sha256
+	rm -rf $(HANDOFF)/$*
+	@$(foreach file,$($*_HANDOFF),install -D -m 644 $(call handoff_source,$(file)) \
+	    $(HANDOFF)/$*/$(call handoff_path,$(file));) true
+	$(HANDOFF_MANIFEST) --folder $(HANDOFF)/$* --run '$(RUN)' $(foreach file,$($*_HANDOFF),$(call handoff_path,$(file)))
+
+# pictures of the grade's routed levels for the run record
+.PHONY: grade2-pictures
+grade2-pictures: grade2-layout
+	LEFS="$(KIT_LEFS)" DEF=$(GRADE2_TILE)/6_eco.def PNG=$(CURDIR)/runs/pictures/opa_tile_grade2_route.png WIDTH=600 \
+	    QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_splash scripts/layout_picture.tcl
+	LEFS="$(KIT_LEFS) $(duckweed_opa_grade2_MACRO_LEFS)" DEF=$(GRADE2_TOP)/6_eco.def \
+	    PNG=$(CURDIR)/runs/pictures/duckweed_opa_grade2_route.png WIDTH=1200 \
+	    QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_splash scripts/layout_picture.tcl

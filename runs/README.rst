@@ -374,6 +374,46 @@ Empty cells were not measured.
      - 0
      - 5,884
      - grade2.rst
+   * - g2_pins
+     - duckweed_opa_grade2
+     - routing, pins of release 1.0, hold repair on global-route wires only over 10 ps; hold cells 7.18%
+     - +25.0
+     - 0
+     - +3.9 (FF)
+     - 0
+     - 0
+     - 5,810
+     - grade2.rst
+   * - g2_hold
+     - duckweed_opa_grade2
+     - routing, HB cells for hold repair alone, hold repair of any miss on extracted wires; hold cells 6.23%
+     - +13.6
+     - 0
+     - +7.7 (FF)
+     - 0
+     - 0
+     - 5,841
+     - grade2.rst
+   * - g2_final
+     - opa_tile_grade2
+     - routing, inputs 50% and outputs 65% outside; every own check passes
+     - +8.1
+     - 0
+     - +7.5 (FF)
+     - 0
+     - 0
+     - 2,393
+     - grade2.rst
+   * - g2_final
+     - duckweed_opa_grade2
+     - routing on the tile above; every own check passes
+     - +23.2
+     - 0
+     - +3.4 (FF)
+     - 0
+     - 0
+     - 5,825
+     - grade2.rst
 
 The hold figures before the clock tree come from the 50 ps neighbour lead
 on the tile's inputs and from the ports, and are left to hold repair after
@@ -466,9 +506,11 @@ empty HOME and a build folder of its own. It passed in 2,250 s, and the
 tile's, the top's and the ECO top's DEFs and netlists have the same SHA-256
 as in run release_323b6d3.
 
-Runs g2_trial_60, g2_trial_55 and g2_eco_clear are the first layouts of
-the 1228.8 MHz grade, made on the working tree after commit a9f83e2 with
-the constraints and scripts that the commits after it hold (grade2.rst).
+Runs g2_trial_60, g2_trial_55, g2_eco_clear, g2_pins, g2_hold and
+g2_final are the layouts of the 1228.8 MHz grade, each made on the working
+tree with the constraints and scripts that the commit after it holds
+(grade2.rst). Run g2_review is the review of the grade's plan (the design
+review, GR-1 to GR-5).
 
 Open and weak points
 --------------------

@@ -115,5 +115,91 @@ Setup and hold stayed at +1.0 ps and +14.8 ps (SS) and +5.8 ps (FF). The
 released levels never take the retry, and make rebuilt their DEFs and
 netlists with the sums of run release_323b6d3.
 
-Not yet run on these layouts: sign-off's layout and timing checks, the
-project's own checks and flat timing.
+Run g2_pins: the released pins, and hold cells
+----------------------------------------------
+
+The first run of the grade's own checks failed the LEF comparison of the
+top: 637 of 1,888 pins were elsewhere than in release 1.0, because the pin
+placer puts the west-edge pins against the synthesized netlist. The
+grade's pins.tcl now takes every pin's layer and place from the released
+top's floorplan DEF, and the comparison found no difference at either
+level. With the pins fixed, hold repair on global-route wires padded 1,630
+ends of the north band's port registers (1.6% of the cell area), where that
+estimate puts the clock 20 to 45 ps later than extraction. Repair there is
+now limited to misses over 10 ps, as the released top's settings explain
+for their own margin. The project's hold-cell check then still gave 7.18%:
+
+::
+
+    hold buffers named hold*: 4801, 352.68 um2
+    HB delay cells under other names: 1109, 64.68 um2
+    FAIL hold buffers: 5910 cells, 417.35 um2, 7.18% of the cell area, under 7% wanted
+
+The passing-bus entry registers sat up to 14.1 ps off the clk mean at FF
+(8.6 ps in the 1105.92 MHz top), which costs about 200 more hold cells on
+their inputs. A tighter skew bound for the tree builder (12 ps in place of
+20) changed nothing, since the builder reported the same tree, and was
+taken out again. Four pb_out nets also got a delay cell between the tile
+pin and the port buffer, which the pin-alignment check could not trace
+through; it now follows buffers and delay cells and still compares the
+tracks.
+
+Run g2_hold: delay cells for hold repair alone
+----------------------------------------------
+
+936 of the HB cells under other names were rebuffers: setup repair takes
+the HB1 delay cell as a small buffer. The grade's top now keeps the HB
+cells for hold repair alone (hold_only_cells), and the count fell to
+5.38%. That layout missed hold at FF by 0.3 ps once extracted, from
+scan_in[15] to u_regs.aw_word_q[9], which repair on global-route wires
+had not seen. The ECO stage now repairs hold on extracted wires for any
+miss, not only for one that its own edits made, and the top met hold by
+7.7 ps at FF with 6.23% of hold cells.
+
+Run g2_review: the plan's review
+--------------------------------
+
+A reader with no part in the plan reviewed it on the trial's reports
+(the design review, GR-1 to GR-5). GR-1 (pins) and GR-2 (hold cells) were
+fixed by the two runs above. For GR-4 the tile split was derived again
+from what a tile-to-tile path needs outside the tiles (about 31 ps at SS),
+and inputs now take 50% of the period in place of 55%.
+
+Run g2_final: the grade's layouts
+---------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - opa_tile_grade2
+     - duckweed_opa_grade2
+   * - Cells at synthesis
+     - 14,972
+     - 30,350
+   * - Setup WNS at SS, flow's report (ps)
+     - +8.1 (scan_en, free in layout)
+     - +23.2
+   * - Worst functional class at SS (ps)
+     - +19.9 (tile inputs)
+     - +23.2 (feeders)
+   * - Hold WNS at SS, FF (ps)
+     - +23.5, +7.5
+     - +19.0, +3.4
+   * - Hold cells, the project's count
+     - 5.08%
+     - 6.24%
+   * - SLVT share of the final netlist
+     - 25.2%
+     - 5.6%
+   * - Mean clk insertion at SS (ps)
+     - 169.0 (from the tile pin)
+     - 387.2
+
+Every own check of the grade passes on these layouts: both LEF and bench
+comparisons, pin alignment (1,970 tile-to-tile nets), scan shift at both
+levels, the four-state reset, hold cells, SLVT share, the clock tree at SS
+and FF (latest register 439.3 ps, skew 53.8 ps, neighbouring tile pins
+within 1.5 ps, port registers within 19.9 ps of their mean), flat timing
+(63 groups at SS and FF; between tiles the worst setup is +206.4 ps and the
+worst hold +98.5 ps) and the bump sites.

@@ -18,5 +18,9 @@ foreach net [$block getNets] {
     }
 }
 
-set width_um [expr {[[$block getDieArea] dx] / double([$block getDbUnitsPerMicron])}]
-save_image -resolution [expr {$width_um / $::env(WIDTH)}] $::env(PNG)
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set width_um [expr {[$die dx] / double($dbu)}]
+set area [list [expr {[$die xMin] / double($dbu)}] [expr {[$die yMin] / double($dbu)}] \
+    [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
+save_image -area $area -resolution [expr {$width_um / $::env(WIDTH)}] $::env(PNG)
