@@ -414,6 +414,16 @@ Empty cells were not measured.
      - 0
      - 5,825
      - grade2.rst
+   * - g2_record
+     - both grade-2 levels
+     - whole sign-off with --record: SIGNOFF PASS at both
+     - +20.5, +31.2 (sign-off)
+     - 0
+     - +5.3, +3.4 (sign-off)
+     - 0
+     - 0
+     - 2,392, 5,831
+     - grade2.rst
 
 The hold figures before the clock tree come from the 50 ps neighbour lead
 on the tile's inputs and from the ports, and are left to hold repair after
@@ -510,7 +520,8 @@ Runs g2_trial_60, g2_trial_55, g2_eco_clear, g2_pins, g2_hold and
 g2_final are the layouts of the 1228.8 MHz grade, each made on the working
 tree with the constraints and scripts that the commit after it holds
 (grade2.rst). Run g2_review is the review of the grade's plan (the design
-review, GR-1 to GR-5).
+review, GR-1 to GR-5), and run g2_record the whole sign-off of both
+grade-2 levels on the layouts of g2_final.
 
 Open and weak points
 --------------------

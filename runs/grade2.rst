@@ -203,3 +203,50 @@ and FF (latest register 439.3 ps, skew 53.8 ps, neighbouring tile pins
 within 1.5 ps, port registers within 19.9 ps of their mean), flat timing
 (63 groups at SS and FF; between tiles the worst setup is +206.4 ps and the
 worst hold +98.5 ps) and the bump sites.
+
+Run g2_record: the grade's whole sign-off runs
+----------------------------------------------
+
+Both levels were signed off whole on the layouts of run g2_final at commit
+6a1678c, the tile first, each with ``--record`` since runs/signoff.csv had
+no rows for them yet (a plain tile run just before had failed only that
+check). Excerpts are in runs/signoff/opa_tile_grade2.txt and
+runs/signoff/duckweed_opa_grade2.txt.
+
+::
+
+    SIGNOFF PASS opa_tile_grade2: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS duckweed_opa_grade2: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off figure
+     - opa_tile_grade2
+     - duckweed_opa_grade2
+     - opa_tile (1.0)
+     - duckweed_opa (1.0)
+   * - Setup slack (ps)
+     - +20.5
+     - +31.2
+     - +13.4
+     - +42.2
+   * - Hold slack (ps)
+     - +5.3 (FF)
+     - +3.4 (FF)
+     - +8.6
+     - +0.8
+   * - Power (mW)
+     - 11.76 (K = 256)
+     - 183.2 (K = 8)
+     - 10.15
+     - 161.1
+   * - IR drop, VDD and VSS
+     - 0.56%, 0.32%
+     - 1.90%, 1.64%
+     - 0.51%, 0.24%
+     - 1.64%, 1.54%
+
+The tile took 10 minutes and the top 27. The top's IR drop on VDD keeps
+only 0.1% of its 2% limit, at the cells of u_tile_r1_c2, since the grade
+draws 14% more current through the same mesh.
