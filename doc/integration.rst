@@ -3,7 +3,8 @@ Duckweed-OPA integration notes
 
 Duckweed-OPA is an ASAP7 hard macro of 368.550 x 206.550 um that holds the
 complex FP32 outer-product engine of a DSP core's matrix extension and runs
-at 1105.92 MHz. Eight hardened tiles (opa_tile) stand in two rows of four in
+at 1105.92 MHz, or at 1228.8 MHz in its second speed grade (section
+"1228.8 MHz grade"). Eight hardened tiles (opa_tile) stand in two rows of four in
 its south-east corner. The top level's own logic and its ten 256 x 64 SRAMs
 fill a band along the west edge and one along the north edge, and a 544-bit
 passing bus crosses the block from north to south. What the block does at
@@ -666,13 +667,173 @@ changes at the pins, in the LEF or in the constraints, and the timing views
 of the top are written from the ECO layout again (figures in the README,
 section "Release 1.1").
 
+1228.8 MHz grade
+----------------
+
+Release 1.2 is a second speed grade of the block for a chip that runs clk
+at 1228.8 MHz (813.8 ps) and aclk at 614.4 MHz (1627.6 ps), again divided
+by two from clk's source. It has the function of release 1.1, result
+interrupt included, and ID reads 0x4F504102 in both grades, so software
+cannot tell them apart. Its levels are opa_tile_grade2 and
+duckweed_opa_grade2. The macro and its tiles keep the names duckweed_opa
+and opa_tile, and the grade shows in the hand-off folders, the file names
+and the Liberty library names (duckweed_opa_grade2_slow, _typical, _fast).
+
+The outline, every pin with its layer and place, the pin order, the
+blockages, the supply straps and pins and the bump array are those of
+release 1.0. The project's LEF comparison finds no difference between the
+two grades' abstracts at either level, so one grade's macro takes the
+other's place without a change to the floorplan or the pin-level routing.
+An integrator of release 1.0 or 1.1 changes the following:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Item
+     - 1228.8 MHz grade
+   * - Clocks
+     - 813.8 ps and 1627.6 ps, delivered within 30 ps of each other at
+       every corner as before. The chip's tree balances each clock port to
+       the grade's own arrival below, about 7 ps later than release
+       1.0's at every corner
+   * - Port budgets
+     - the block's side of each port is the 1105.92 MHz figure scaled with
+       the period: load and result ports 366.4 ps, passing bus 325.9 ps,
+       AXI4-Lite and irq 813.8 ps, as input and output delay from the mean
+       arrival, minimum 0. The reset ports are bounded to 813.8 ps. Shift
+       mode is unchanged at 10 ns
+   * - Views
+     - the grade's own LEF (equal to release 1.0's), Liberty at SS, TT and
+       FF, netlist, SPEF and SDC in the folders duckweed_opa_grade2 and
+       opa_tile_grade2
+   * - Power
+     - 183.2 mW on the sustained workload, against 161.1 mW, so each rail
+       carries about 262 mA, or 18.7 mA a bump. The top's IR drop is
+       1.90% on VDD and 1.64% on VSS of its 2%
+
+.. list-table:: Clock tree of the grade, flat over the top and the tiles (run g2_final)
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Figure (ps)
+     - SS
+     - FF
+     - Limit
+   * - Mean arrival at the clk registers
+     - 387.2
+     - 236.3
+     -
+   * - Mean arrival at the aclk registers
+     - 395.0
+     - 241.2
+     -
+   * - Latest register (insertion delay)
+     - 439.3
+     - 268.9
+     - 646 at SS
+   * - Skew over every clk and aclk register
+     - 53.8
+     - 35.0
+     - 120
+   * - aclk registers against clk registers
+     - +7.8
+     - +4.9
+     - 20
+   * - Port registers, farthest from their clock's mean
+     - 19.9
+     - 13.5
+     - 30
+
+.. list-table:: Mean arrival for the port delays of the grade, func mode (run g2_record)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure (ps)
+     - SS
+     - TT
+     - FF
+   * - clk
+     - 395.5
+     - 297.1
+     - 242.3
+   * - aclk
+     - 400.1
+     - 302.2
+     - 246.1
+   * - Port registers off the clk mean, farthest
+     - 22.0
+     - 17.1
+     - 15.2
+   * - Port registers off the aclk mean, farthest
+     - 2.1
+     - 2.0
+     - 2.0
+
+.. list-table:: Minimum period in the grade's timing views, ps (run g2_final)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Clock pin
+     - SS
+     - TT
+     - FF
+   * - opa_tile clk (opa_tile_grade2)
+     - 786.6
+     - 562.9
+     - 452.2
+   * - duckweed_opa clk (duckweed_opa_grade2)
+     - 790.6
+     - 575.5
+     - 472.4
+   * - duckweed_opa aclk (duckweed_opa_grade2)
+     - 621.2
+     - 426.4
+     - 318.8
+
+.. list-table:: Power of the grade on the sustained workload, sign-off (run g2_record)
+   :header-rows: 1
+   :widths: 46 12 20 22
+
+   * - Part
+     - Count
+     - Each (mW)
+     - Total (mW)
+   * - opa_tile
+     - 8
+     - 11.76
+     - 94.04
+   * - fakeram_256x64, Liberty
+     - 10
+     - about 3.5
+     - 35.09
+   * - fakeram_256x64, added by the limits
+     - 10
+     - 3.34
+     - 33.40
+   * - top's own cells
+     -
+     -
+     - 20.69
+   * - Duckweed-OPA
+     -
+     -
+     - 183.22
+
+Both grades' power comes from the same workload runs (K = 256 for the
+tile, K = 8 for the top), each at its own clock. The SRAMs' added 3.34 mW
+are the 3 mW of the statement of work scaled with the clock.
+
 Hand-off package
 ----------------
 
 The block is handed over in one folder a level, opa_tile for the tile and
-duckweed_opa for the top of release 1.0, and duckweed_opa_eco1 for the top
-of release 1.1, which the release writes with ``make handoff`` after the
-whole sign-off run of every level. Paths below are inside a level's folder,
+duckweed_opa for the top of release 1.0, duckweed_opa_eco1 for the top of
+release 1.1, and opa_tile_grade2 and duckweed_opa_grade2 for the 1228.8 MHz
+grade, which the release writes with ``make handoff`` after the whole
+sign-off run of every level. The grade's folders name their files after
+the level (gds/duckweed_opa_grade2.gds and so on) and also hold the LEF
+and bench comparisons' reports. Paths below are inside a level's folder,
 with LEVEL for its name (duckweed_opa in both tops' folders). The release
 1.1 folder also holds the tile's views of release 1.0 under tile/ (gds/,
 lef/ and lib/, as in the tile's own folder), since its GDS holds that

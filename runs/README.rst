@@ -565,3 +565,21 @@ None of these is a miss against a limit.
 * Figures that rest on the SRAMs' typical-only Liberty (with a 10% derate)
   are estimates, and the kit has one set of extraction rules, so the slow
   and fast SPEF are the same.
+* The grade-2 top's IR drop on VDD is 1.90% against its 2%, at the cells
+  of u_tile_r1_c2, since the grade draws 14% more current through release
+  1.0's mesh (grade2.rst, run g2_record).
+* The grade's hold slack is thin: +3.4 ps at the top (scan_in[8] to a
+  load-port register in shift and func mode at FF) and +5.3 ps in the tile.
+  The 50 ps neighbour lead keeps about 7 ps in hand at SS with the grade's
+  deeper tile tree, although flat timing reads +98.5 ps of hold on the
+  worst path between tiles (grade2.rst).
+* Hold repair pads every end that meets hold narrowly: the grade's ECO
+  stage added about 900 cells to mend one end that missed by 0.3 ps, which
+  is why the grade-2 top's hold cells are at 6.24% and not 5.4%
+  (grade2.rst, run g2_hold).
+* The grade's tile uses 25.2% SLVT cells against 16.4% with the 55% input
+  budget: synthesis spends more SLVT when the boundary budgets change, and
+  the margin to 32% is smaller than the released tile's.
+* The grade's constraints and its top's sign-off configuration repeat most
+  of the released levels' lines with other numbers, since the released
+  files are kept as they are.

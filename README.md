@@ -9,8 +9,9 @@ multiply-accumulates) every two cycles from its operand SRAMs. Eight identical
 hardened tiles in 2 rows by 4 columns hold the arithmetic. The top level holds
 the ten 256 x 64 SRAMs, the feeders, the sequencer, the AXI4-Lite register
 block, the drain and result path, and a 544-bit bus that passes through the
-block from north to south. The specification, the interface document and the
-integration notes are in `doc/`.
+block from north to south. A second speed grade of the same block runs at
+1228.8 MHz in the same outline and pins. The specification, the interface
+document and the integration notes are in `doc/`.
 
 <img src="runs/pictures/duckweed_opa_route.png" alt="Routed top level" width="480">
 
@@ -73,6 +74,32 @@ added.
 | ECO change | nothing moved or removed, cells and nets near the change's need | | | 29 cells added, 69 nets rerouted, 0 moved or removed | sign-off frozen and goals |
 | Cells | planned 32,000 a tile, 64,000 top's own | 14,856 synthesis, 17,634 routed | 30,601 synthesis | 29,721 synthesis of the patched RTL | synthesis |
 
+### 1228.8 MHz grade
+
+The grade's levels, opa_tile_grade2 and duckweed_opa_grade2, are built from
+release 1.1's sources at 813.8 ps (specification, section "1228.8 MHz
+grade"). Figures are from the grade's whole sign-off runs and own checks
+(runs g2_record and g2_final, `runs/grade2.rst`), with the 1105.92 MHz
+grade's limits where the grade's own are silent.
+
+| Target | Limit | Grade-2 tile | Grade-2 top | Source |
+|---|---|---|---|---|
+| Setup, every mode and corner | 813.8 ps, no negative slack | +20.5 ps | +31.2 ps | sign-off slack |
+| Hold, every mode and corner | no negative slack | +5.3 ps (FF) | +3.4 ps (FF) | sign-off slack |
+| Same outline and pins as release 1.0 | no difference in the LEF | 0 of 815 pins differ | 0 of 1,888 pins differ | `make grade2-lef-compare` |
+| Flat timing, every neighbour path | met at SS and FF | | all 63 path groups | `make grade2-checks` |
+| Tile-to-tile pins on matching tracks | every net | | 1,970 of 1,970 nets | `make grade2-checks` |
+| Bench | release 1.1's bench, unchanged | the ECO level's bench section | the same | `make grade2-bench-compare` |
+| Coverage | 90% of lines and branches | 100%, 100% | 100%, 100% | sign-off coverage |
+| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 16 of 20 | 30 of 30, 19 of 20 | sign-off mutants |
+| Throughput | at most 2.00 cycles per update | | 2.00 | testbench |
+| Insertion delay, skew | at most 646 ps, 120 ps | | 439 ps, 54 ps (SS) | `make grade2-checks` |
+| Port registers | within 30 ps of the mean | | 19.9 ps | `make grade2-checks` |
+| Hold-buffer area | under 7% of cell area | 5.08% | 6.24% | `make grade2-checks` |
+| SLVT share | at most 32% of cells | 25.2% | 5.6% | `make grade2-checks` |
+| IR drop, at 3.34 mW a SRAM | 1% tile, 2% top | 0.56% VDD, 0.32% VSS | 1.90% VDD, 1.64% VSS | sign-off ir |
+| Power | reported | 11.76 mW (K = 256) | 183.2 mW (K = 8) | sign-off power |
+
 The tile came out at 46% of its planned size (specification, section
 "Size"). The patched RTL synthesizes to fewer cells than the released RTL
 because synthesis maps the feeders' adders differently after any edit
@@ -110,14 +137,18 @@ RTL, the project's own checks (pin alignment, scan shift, four-state reset,
 hold-buffer area, clock tree, flat timing) and sign-off's layout and timing
 checks. It then builds the ECO top of release 1.1 from the released top's
 routed database, and runs its equivalence proof, its bench, its layout,
-timing and frozen checks and the own checks. An own check that fails
+timing and frozen checks and the own checks. Side by side with all of
+that, it takes the 1228.8 MHz grade's tile and top through the same steps,
+then compares the grade's LEFs with the released levels' and the released
+levels' DEFs and netlists with the sums of run release_323b6d3. An own check that fails
 passes only while `signoff/pending` lists its key. Stages are keyed on the
 content of their inputs and their thread count, so only what changed is
 rebuilt. `THREADS` sets the thread count (6 by default, as CI uses);
 another count gives another layout.
 
 `make signoff` builds every level to GDS and its views and runs the whole
-sign-off of the tile, the top and the ECO top, with the own checks.
+sign-off of the tile, the top, the ECO top and the grade's tile and top,
+with the own checks.
 `make handoff RUN=NAME` then writes the package for chip integration to
 `build/handoff/`, one folder a level, each with a manifest of sizes and
 SHA-256 sums (integration notes, section "Hand-off package").
