@@ -118,9 +118,11 @@ netlists with the sums of run release_323b6d3.
 Run g2_pins: the released pins, and hold cells
 ----------------------------------------------
 
-The first run of the grade's own checks failed the LEF comparison of the
-top: 637 of 1,888 pins were elsewhere than in release 1.0, because the pin
-placer puts the west-edge pins against the synthesized netlist. The
+The LEF comparison had been seen to fail once on a copy of the released
+tile's LEF with dr_in_data[0] moved by one track (0.048 um), naming that
+pin, and it passed on the grade's tile. Its first run on the grade's top
+failed: 637 of 1,888 pins were elsewhere than in release 1.0, because the
+pin placer puts the west-edge pins against the synthesized netlist. The
 grade's pins.tcl now takes every pin's layer and place from the released
 top's floorplan DEF, and the comparison found no difference at either
 level. With the pins fixed, hold repair on global-route wires padded 1,630
