@@ -1423,4 +1423,8 @@ measure: pin alignment across the channels, flat timing across the
 hierarchy on every neighbour path, the clock tree table above, tile
 utilization, SLVT share (at most 32% of cells), hold-buffer area, a scan
 shift through each chain and a four-state simulation in which no control
-output is unknown after reset.
+output is unknown after reset. For the 1228.8 MHz grade two more compare
+it with the released levels: each grade-2 LEF against the 1105.92 MHz
+level's (scripts/lef_compare.py), and each grade-2 level's bench section
+against the ECO level's (scripts/bench_compare.py), since the grade runs
+release 1.1's bench unchanged.
