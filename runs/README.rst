@@ -424,6 +424,16 @@ Empty cells were not measured.
      - 0
      - 2,392, 5,831
      - grade2.rst
+   * - release_cf782e4
+     - all five
+     - release 1.2: make signoff, --release at every level, make handoff; SIGNOFF PASS at all five
+     - +13.4, +42.2, +42.2, +20.5, +31.2 (sign-off)
+     - 0
+     - +8.6, +0.8, +1.0, +5.3, +3.4 (sign-off)
+     - 0
+     - 0
+     - 2,372, 5,810, 5,813, 2,392, 5,831
+     - release_cf782e4.rst
 
 The hold figures before the clock tree come from the 50 ps neighbour lead
 on the tile's inputs and from the ports, and are left to hold repair after
@@ -521,7 +531,11 @@ g2_final are the layouts of the 1228.8 MHz grade, each made on the working
 tree with the constraints and scripts that the commit after it holds
 (grade2.rst). Run g2_review is the review of the grade's plan (the design
 review, GR-1 to GR-5), and run g2_record the whole sign-off of both
-grade-2 levels on the layouts of g2_final.
+grade-2 levels on the layouts of g2_final. Run release_cf782e4 is release
+1.2 at commit cf782e4: in a clean checkout, `make signoff THREADS=6` (every
+level, the released levels' sums and every own check), `signoff run
+--release` at all five levels and `make handoff RUN=release_cf782e4`, all
+passing (release_cf782e4.rst).
 
 Open and weak points
 --------------------

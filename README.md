@@ -25,20 +25,23 @@ west and north bands, the eight tiles in the south-east corner.
 | 1.0 | 0c1402f | release_0c1402f | first release of the tile and the top | tile 14 files, top 48 |
 | 1.0.1 | 323b6d3 | release_323b6d3 | stronger reset and Booth tests, the views' minimum period, power on each level's higher workload run; layouts equal to 1.0's | tile 14 files, top 48 |
 | 1.1 | 323b6d3 | release_323b6d3 | result interrupt (CTRL.RESULT_IE, IRQ_STATUS.RESULT, ID version 2) as a functional ECO on the 1.0 top: 29 cells added, none moved | 53 files, with the tile of 1.0 |
+| 1.2 | cf782e4 | release_cf782e4 | the 1228.8 MHz grade of 1.1 (opa_tile_grade2, duckweed_opa_grade2) in the outline and pins of 1.0; 1.0.1 and 1.1 rebuilt with equal DEFs and netlists | grade-2 tile 16 files, grade-2 top 66 |
 
 Each release is a clean checkout of its commit: `make signoff THREADS=6`,
 then the sign-off command with `--release` at every level, then `make
 handoff RUN=NAME`. Every level gave SIGNOFF PASS in the plain and the
 release runs, every own check passed and `signoff/pending` was empty. The
-records are `runs/closure.rst` (1.0), `runs/release_323b6d3.rst` (1.0.1)
-and `runs/eco1.rst` (1.1), and the integration notes list the package.
+records are `runs/closure.rst` (1.0), `runs/release_323b6d3.rst` (1.0.1),
+`runs/eco1.rst` (1.1) and `runs/grade2.rst` with
+`runs/release_cf782e4.rst` (1.2), and the integration notes list the
+package.
 
 The RTL is frozen (specification, section "RTL freeze"), and release 1.1
-changes it only through the ECO patch. Release 1.1 stands. The commits on
-main after it change only the testbench's cases, the ECO stage's checks
-and the documents. In run ci_5614d96, a clean build of commit 5614d96,
-the tile, the top and the ECO top came out with the same DEFs and
-netlists as in run release_323b6d3.
+changes it only through the ECO patch. The 1228.8 MHz grade of release 1.2
+uses release 1.1's RTL unchanged. Releases 1.0.1 and 1.1 stand: in run
+release_cf782e4 the tile, the top and the ECO top came out with the same
+DEFs and netlists as in run release_323b6d3, whose SHA-256 sums
+`make released-sums` checks on every build.
 
 ## Targets and results
 
@@ -107,9 +110,11 @@ because synthesis maps the feeders' adders differently after any edit
 
 ## What is closed and what is open
 
-Closed, at commit 323b6d3 (run release_323b6d3): every target of the table
-above at all three levels, with SIGNOFF PASS in the whole and the release
-runs, every own check passing and nothing in `signoff/pending`. Since then
+Closed, at commit cf782e4 (run release_cf782e4): every target of both
+tables above at all five levels, with SIGNOFF PASS in the whole and the
+release runs, every own check passing and nothing in `signoff/pending`.
+The three 1105.92 MHz levels were first closed at commit 323b6d3 (run
+release_323b6d3). Since then
 (commits up to 6759f37): the ECO level's mutant 27 (run bench_250019a), the
 ECO stage's stop in both sign-off modes (run eco1_stop_probe) and the cause
 of the patched synthesis count (run synth_probe). Excerpts of the sign-off
@@ -120,8 +125,9 @@ Open, none of them a miss. Each is described in `runs/README.rst`, section
 slack in shift mode and its hold cells near the limit, the SRAM left on the
 register tree, the power workload chosen once, the mutant survivors
 (`tb/README.rst`, section "Mutant survivors"), the ECO stage's timing
-against sign-off's, and the router's freedom to move untouched wires in an
-ECO.
+against sign-off's, the router's freedom to move untouched wires in an
+ECO, and for the 1228.8 MHz grade its thin IR drop (1.90% of 2%), hold
+slack and neighbour-lead margin.
 
 ## Building and testing
 
