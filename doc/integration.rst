@@ -3,14 +3,14 @@ Duckweed-OPA integration notes
 
 Duckweed-OPA is an ASAP7 hard macro of 368.550 x 206.550 um that holds the
 complex FP32 outer-product engine of a DSP core's matrix extension and runs
-at 1105.92 MHz, or at 1228.8 MHz in its second speed grade (section
-"1228.8 MHz grade"). Eight hardened tiles (opa_tile) stand in two rows of four in
+at 1105.92 MHz, or at 1228.8 MHz in its second speed grade (section "1228.8
+MHz grade"). Eight hardened tiles (opa_tile) stand in two rows of four in
 its south-east corner. The top level's own logic and its ten 256 x 64 SRAMs
 fill a band along the west edge and one along the north edge, and a 544-bit
 passing bus crosses the block from north to south. What the block does at
-its ports and registers is given in the Duckweed-OPA interface document, and
-how it does it in the Duckweed-OPA specification. These notes give what the
-chip must provide to place, connect, time and power the block.
+its ports and registers is given in the Duckweed-OPA interface document,
+and how it does it in the Duckweed-OPA specification. These notes give what
+the chip must provide to place, connect, time and power the block.
 
 Figures come from run closure_48b30c7, whose whole sign-off run gave SIGNOFF
 PASS at both levels, and each table names its run. Positions are in um from
@@ -698,10 +698,10 @@ An integrator of release 1.0 or 1.1 changes the following:
        the grade's own arrival below, about 7 ps later than release
        1.0's at every corner
    * - Port budgets
-     - the block's side of each port is the 1105.92 MHz figure scaled with
-       the period: load and result ports 366.4 ps, passing bus 325.9 ps,
-       AXI4-Lite and irq 813.8 ps, as input and output delay from the mean
-       arrival, minimum 0. The reset ports are bounded to 813.8 ps. Shift
+     - the chip's side of each port, the input and output delay from the
+       mean arrival, is the 1105.92 MHz figure scaled with the period: load
+       and result ports 366.4 ps, passing bus 325.9 ps, AXI4-Lite and irq
+       813.8 ps, minimum 0. The reset ports are bounded to 813.8 ps. Shift
        mode is unchanged at 10 ns
    * - Views
      - the grade's own LEF (equal to release 1.0's), Liberty at SS, TT and

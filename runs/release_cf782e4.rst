@@ -38,8 +38,13 @@ run of the same commit ran beside the first 36 minutes of make signoff.
        grade-2 top
      - 1.3
 
+The release runs' verdicts:
+
 ::
 
+    SIGNOFF PASS opa_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS duckweed_opa: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS duckweed_opa_eco1: 31 passed; not applicable: antenna, rebuilt, faults
     SIGNOFF PASS opa_tile_grade2: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
     SIGNOFF PASS duckweed_opa_grade2: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 

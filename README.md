@@ -143,14 +143,14 @@ RTL, the project's own checks (pin alignment, scan shift, four-state reset,
 hold-buffer area, clock tree, flat timing) and sign-off's layout and timing
 checks. It then builds the ECO top of release 1.1 from the released top's
 routed database, and runs its equivalence proof, its bench, its layout,
-timing and frozen checks and the own checks. Side by side with all of
-that, it takes the 1228.8 MHz grade's tile and top through the same steps,
-then compares the grade's LEFs with the released levels' and the released
-levels' DEFs and netlists with the sums of run release_323b6d3. An own check that fails
-passes only while `signoff/pending` lists its key. Stages are keyed on the
-content of their inputs and their thread count, so only what changed is
-rebuilt. `THREADS` sets the thread count (6 by default, as CI uses);
-another count gives another layout.
+timing and frozen checks and the own checks. Side by side with all of that,
+it takes the 1228.8 MHz grade's tile and top through the same steps, then
+compares the grade's LEFs with the released levels' and the released
+levels' DEFs and netlists with the sums of run release_323b6d3. An own
+check that fails passes only while `signoff/pending` lists its key. Stages
+are keyed on the content of their inputs and their thread count, so only
+what changed is rebuilt. `THREADS` sets the thread count (6 by default, as
+CI uses); another count gives another layout.
 
 `make signoff` builds every level to GDS and its views and runs the whole
 sign-off of the tile, the top, the ECO top and the grade's tile and top,
