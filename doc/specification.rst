@@ -1353,6 +1353,198 @@ ECO stage whatever still misses. The project's hold-cell check, which
 counts every HB cell, gives 5.08% of the tile's cell area and 6.24% of the
 top's (run g2_final), under 7%.
 
+Spare cells
+-----------
+
+Release 1.3 is the 1228.8 MHz grade's base with spare cells in it, so that
+a late fix to the grade can be made in the metal masks alone, on the base
+layers as taped out. Its function, bench, clocks, targets, outlines, pins
+and pin order are release 1.2's. The 1105.92 MHz levels and the ECO top
+hold no spares and stay as released; a later fix to them stays an
+all-layer ECO like release 1.1.
+
+What a fix needs
+~~~~~~~~~~~~~~~~
+
+A late fix is a change to control logic: the tile's control (u_control,
+122 registers), and at the top the register block (u_regs, 140), the
+sequencer (u_seq, 260) and the drain (u_drain, 759). The fan-in cones of
+those registers in the grade's synthesized netlists hold 73 gates at the
+tile and 1,227 at the top: inverters (456 at the top), AND, OR, AO21,
+AO32 and OA33x gates, NOR2, OAI22, a few NAND2 and XOR2. A spare need not
+be the same master as the gate it replaces, so the spares are a small set
+from which any of these is built: inverters, NAND2, NOR2, AOI22 and
+OAI22, AO22 (the kit has no MUX cell, and AO22 with a tied input also
+serves as AO21 or AND2), XOR2, and BUFx4 for repair, all at x1 or larger
+and of the LVT flavour that the flops and the clock tree use. None is an
+HB delay cell, which the hold-buffer check counts. Every spare gate's
+inputs are held by a tie cell of its cluster, a TIELO or a TIEHI.
+
+Three cases set the numbers:
+
+- A register bit added to the register block. Release 1.1's result
+  interrupt is such a change (run record "Release 1.1: the result
+  interrupt as an ECO"): one aclk flop, address
+  decodes, the new bit's load and read, and its term in irq's next state,
+  28 gates of the full library. Built from spare kinds (an AND4 as two
+  NAND2 and a NOR2, an AND2 as a NAND2 and an inverter, an AO21 as an AO22
+  with a tied input) it takes about 53 gates, 20 of them NAND2, 10 NOR2
+  and 12 inverters, and one scan flop of aclk, within reach of u_regs.
+- A gate added to a sequencer or drain condition: one or two gates,
+  often a NAND2 or NOR2 and an inverter, beside the register whose next
+  state changes, and at most one clk flop where the condition needs a
+  delayed copy.
+- An inverted enable in a tile's control: one inverter, or an XOR2 where
+  the polarity is chosen by another signal, beside u_control, and a BUFx4
+  where the wire is long.
+
+Spares therefore come in clusters, each with one of every kind and two of
+the commonest. A cluster holds 2 INVx2, 2 NAND2x1, 2 NOR2x1, one each of
+AOI22x1, OAI22x1, AO22x1 and XOR2x1, 2 BUFx4, one TIELOx1, one TIEHIx1,
+and one SDFHx1 scan flop for each clock domain whose registers it serves:
+15 cells and 1.72 um2 with one flop. The register block's case needs
+about five clusters near u_regs; a cluster holds both of its commonest
+kinds twice so that the nearest two clusters serve the gate cases.
+
+Counts and placement
+~~~~~~~~~~~~~~~~~~~~
+
+The spare stage places clusters after the first global placement, when
+every register has a place, by covering the registers: while a register
+is farther than the reach from every cluster, a new cluster goes to the
+mean place of the uncovered registers within the reach of the first such
+register (by place, west to east), snapped to the nearest placed cell of
+the level's own logic, so that clusters sit only where logic is and never
+in a macro, its halo or a channel. Control registers are covered first
+with the shorter reach, which makes the clusters denser there; all
+registers then with the longer one. A cluster gets a flop of each domain
+that has a register within the reach. Reaches are the level's settings
+(spare_reach):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 18 42
+
+   * - Level
+     - Control reach
+     - Other reach
+     - Clusters, cells and area (expected)
+   * - opa_tile_grade2
+     - 12 um
+     - 18 um
+     - about 13 clusters, 195 cells (1.1% of 17,583), 22 um2 (0.9% of
+       2,392 um2)
+   * - duckweed_opa_grade2
+     - 15 um
+     - 40 um
+     - about 31 clusters, 470 cells (1.1% of 43,506), 54 um2 (0.9% of
+       5,831 um2), with aclk flops only near u_regs
+
+The expected counts come from the covering run on the placement of
+release 1.2; the runs give the final ones. Legalization moves a spare a
+few um from its target, so the spare check holds the greatest distance
+from any register of the level to the nearest spare of each kind
+(centre to centre, x plus y) to the reach plus 4 um: 16 and 22 um at the
+tile, 19 and 44 um at the top. For a flop, the register and the spare
+are of the same domain.
+
+What the distance costs at SS: a fix that takes a signal to a spare and
+back adds twice the distance of wire, about 0.17 fF and 32 ohm an um. A
+BUFx4 and a NAND2x1 of the LVT flavour take 1.6 ps more per fF of load at
+SS, so L um of wire costs about 0.28 L + 0.0028 L^2 ps (load and RC).
+At the tile's 22 um that is 44 um and about 18 ps, at the top's control
+reach of 19 um about 15 ps, and at 44 um 88 um and about 47 ps; a spare BUFx4
+halfway costs its own 31 ps and pays off only on longer runs. The gates of a fix add their own 15 to
+20 ps. In the grade's routed layouts at SS (run g2_final), the paths into
+the tile's control registers keep +390 ps, so a fix in their next-state
+logic fits easily, but a control output that selects data (read_select
+into the accumulate loop, +43.8 ps) keeps only about twice what the
+reach costs: a fix there takes the nearest cluster. At the top the
+sequencer keeps +162 ps and the register block +147 ps; the drain's
+tightest path, +32.2 ps from res_ready, is a port path, and a fix in
+the drain's conditions on such a path takes the nearest cluster.
+
+Connection
+~~~~~~~~~~
+
+- Logic inputs on the cluster's tie cells: inverters, buffers, NAND2,
+  AOI22, XOR2 and the flop's D on TIELO; NOR2, OAI22 and AO22 on TIEHI.
+  Each tie's net runs inside its cluster, so a fix cuts one spare pin off
+  it by rerouting that short net alone.
+- Logic outputs open.
+- Spare flops are SDFHx1, clocked from the domain's clock port before the
+  tree is built, so that the tree builder puts them on an ungated leaf of
+  that domain's tree like any other sink. A fix then needs no new clock
+  route. SE is on scan_en, and the scan stitch, which runs after the
+  spare stage, places them in that domain's chains by location like any
+  other flop: a flop that a fix makes functional must already be in a
+  chain, since no metal change can make it a scan flop. Its QN drives the
+  next element's SI and nothing else.
+- The spare gates, their tie cells and the tie nets are dont_touch, so
+  that no repair or resizing step buffers, sizes or removes them. The
+  flops cannot be (the tree builder stops on a dont_touch sink), so the
+  spare check finds them by name after every step; repair may size them
+  and leaves them in place.
+- Names: spare_cNN_KIND_I for cells (spare_c03_nand2_1, spare_c03_flop_clk),
+  spare_cNN_lo and spare_cNN_hi for the tie nets.
+
+The 1105.92 MHz levels' settings name no spares, so the stage does
+nothing there and their layouts keep their released SHA-256.
+
+How the spares meet each check
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Equivalence: a spare flop is a register that the RTL lacks, with D tied
+  and QN read only by the next SI, which scan_en = 0 deselects; no output
+  depends on it, and the spare gates drive nothing. Sign-off's equivalence
+  and rtl checks and the project's proof run on the netlist with spares.
+- Structure: open outputs and tie nets are neither unread inputs nor
+  undriven nets; nothing is listed.
+- Scan shift: every chain is longer by its spares and the shift check
+  reads the lengths from the stitch's report.
+- Four-state reset: a spare flop starts unknown and reads 0 after the
+  first clock edge; its QN reaches only an SI, so no control output is
+  unknown after reset.
+- Power and IR drop: about 13 and 31 idle flops on the clock and leakage
+  of some 470 cells, well under 1% of either level's power.
+- Hold-buffer area and SLVT share: spares count as cells in both; none is
+  an HB cell or SLVT, so both shares fall a little.
+- Clock tree and skew: the spare flops are ordinary sinks near other
+  registers.
+
+The metal-only fix
+~~~~~~~~~~~~~~~~~~
+
+The later fix starts from the routed database of release 1.3 and changes
+no base layer: no cell is added, removed, moved, resized or swapped, and
+fill stays. At the top, every layer above M4 and its vias stay unchanged
+(M5 to M9, V4 to V8), so the fix routes on M1 to M4; at the tile, the aim
+is the same, with M5 and M6 open to it only where M1 to M4 cannot route.
+
+1. The fix's gates are worked out from the resynthesized RTL: the changed
+   registers' fan-in cones, restated in spare kinds.
+2. Each gate takes the nearest free spare of its kind, by query: an
+   instance named spare_*, of the kind's master, whose inputs are all on
+   a spare tie net and whose output is open, nearest (x plus y) to the
+   mean place of the pins it will join. A flop takes a free spare flop
+   of its domain; it keeps its place in its chain.
+3. A tie is cut by disconnecting the spare's input from its tie net and
+   connecting it to the fix's net; the tie net is rerouted as a changed
+   net. Unused inputs of a used spare stay on their ties.
+4. Timing is repaired with spare buffers and rerouting only; a resized or
+   swapped cell changes the base. Hold, too, is met with spare buffers as
+   delay.
+5. The router moves neighbours and clock trunks of a routed database
+   even when their wires are fixed, so the wires of untouched nets are
+   held by routing the changed nets in a scratch session from the DEF in
+   which every other net is special, with its shapes as special wires,
+   and splicing the changed nets' wiring into the patched DEF.
+6. The result is proved by sign-off's frozen check against the base's
+   DEF, keeping base_layers, pins and outline and listing the unchanged
+   layers under layers, and by equivalence with the resynthesized RTL
+   (files.synth the new netlist); the spare check then counts the spares
+   still free.
+
 Test plan
 ---------
 
@@ -1427,4 +1619,7 @@ output is unknown after reset. For the 1228.8 MHz grade two more compare
 it with the released levels: each grade-2 LEF against the 1105.92 MHz
 level's (scripts/lef_compare.py), and each grade-2 level's bench section
 against the ECO level's (scripts/bench_compare.py), since the grade runs
-release 1.1's bench unchanged.
+release 1.1's bench unchanged. From release 1.3 the spare check
+(scripts/spare_check.py) counts each grade-2 level's spares of each kind,
+measures the distance from every register to the nearest of each kind,
+and holds every spare pin to its rule in "Spare cells".
