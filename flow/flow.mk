@@ -107,7 +107,8 @@ $(2)/3_pdn.odb: $(2)/stamps/3_pdn
 # placement, scan stitch and repair
 $(2)/stamps/4_place: FORCE | $(2)/3_pdn.odb
 	$$(call content_stamp,$(2)/3_pdn.odb $$($(1)_LEVEL_INPUTS) flow/common/place.tcl \
-	    flow/common/scan_stitch.tcl flow/common/timing_report.tcl $$($(1)_FLOW_DIR)/place.tcl \
+	    flow/common/spares.tcl flow/common/clock_root.tcl flow/common/scan_stitch.tcl flow/common/timing_report.tcl \
+	    $$($(1)_FLOW_DIR)/place.tcl \
 	    $$(wildcard $$($(1)_FLOW_DIR)/scan_tail.tcl),$$(TOOL_VERSIONS) $$(THREADS))
 
 $(2)/4_place.odb: $(2)/stamps/4_place

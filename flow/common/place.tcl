@@ -10,6 +10,7 @@ set_routing_layers -signal $routing_layers -clock $clock_routing_layers
 # global placement against timing, pins fixed
 global_placement -timing_driven -density $place_density
 
+source flow/common/spares.tcl
 source flow/common/scan_stitch.tcl
 if {[file exists $flow_dir/scan_tail.tcl]} {
     source $flow_dir/scan_tail.tcl

@@ -5,6 +5,20 @@ source flow/duckweed_opa/settings.tcl
 # The released top's floorplan gives every pin's layer and place.
 set reference_pins_def build/duckweed_opa/2_floorplan.def
 
+# spare cells
+# The register block, sequencer and drain are the control registers, and
+# aclk's flops sit only near the register block.
+source flow/opa_tile_grade2/spare_cluster.tcl
+set spare_control {u_regs.* u_seq.* u_drain.*}
+set spare_reach {control 15.0 other 40.0}
+# A register bit like release 1.1's result interrupt, restated in spare
+# kinds, within the control reach and margin of the register block's mean
+set spare_capacity {
+    {u_regs.*} 19.0 {nand2 26 nor2 10 inv 11 ao22 4 aoi22 1 buf 2}
+}
+set spare_min_clusters 16
+set spare_min_flops {clk 16 aclk 2}
+
 # repair
 # Setup repair and rebuffering took the HB1 delay cell as a small buffer
 # 936 times in the first routed grade-2 top (0.94% of its cell area), which
