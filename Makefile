@@ -57,7 +57,7 @@ opa_tile_grade2_RTL = $(GRADE2_TILE_RTL)
 opa_tile_grade2_SDC = constraints/opa_tile_grade2.func.sdc
 opa_tile_grade2_DEPENDS = build/duckweed_opa_eco1/src/patched
 opa_tile_grade2_ABSTRACT_SOURCE = 6_eco
-opa_tile_grade2_EXTRA_INPUTS = $(wildcard flow/opa_tile/*.tcl)
+opa_tile_grade2_EXTRA_INPUTS = $(wildcard flow/opa_tile/*.tcl) flow/opa_tile_grade2/spare_cluster.tcl
 $(eval $(call flow_level,opa_tile_grade2,$(GRADE2_TILE)))
 
 duckweed_opa_grade2_MODULE = duckweed_opa
@@ -73,7 +73,8 @@ duckweed_opa_grade2_DEPENDS = build/duckweed_opa_eco1/src/patched build/duckweed
     $(GRADE2_TILE_VIEWS)/opa_tile.lef \
     $(GRADE2_TILE_VIEWS)/opa_tile_slow.lib $(GRADE2_TILE_VIEWS)/opa_tile_fast.lib $(GRADE2_TILE_VIEWS)/opa_tile_typical.lib
 duckweed_opa_grade2_ABSTRACT_SOURCE = 6_eco
-duckweed_opa_grade2_EXTRA_INPUTS = $(wildcard flow/duckweed_opa/*.tcl) build/duckweed_opa/2_floorplan.def
+duckweed_opa_grade2_EXTRA_INPUTS = $(wildcard flow/duckweed_opa/*.tcl) build/duckweed_opa/2_floorplan.def \
+    flow/opa_tile_grade2/spare_cluster.tcl
 $(eval $(call flow_level,duckweed_opa_grade2,$(GRADE2_TOP)))
 
 GRADE2_LEVELS = opa_tile_grade2 duckweed_opa_grade2
@@ -574,6 +575,12 @@ grade2-own-checks: grade2-layout grade2-bench-compare
 	    --sdc constraints/duckweed_opa_grade2.func.sdc --out build/flat_grade2
 	$(call GRADE2_MISS,bump_sites) $(PYTHON) scripts/bump_sites.py --def $(GRADE2_TOP)/6_eco.def \
 	    --out signoff/duckweed_opa.sources.toml --check
+	$(call GRADE2_MISS,spare_check_opa_tile) $(PYTHON) scripts/spare_check.py --def $(GRADE2_TILE)/6_eco.def \
+	    $(foreach lef,$(KIT_LEFS),--lef $(lef)) --settings flow/opa_tile_grade2 \
+	    --stage-report $(GRADE2_TILE)/reports/spares.txt --report $(GRADE2_TILE)/reports/spare_check.txt
+	$(call GRADE2_MISS,spare_check_duckweed_opa) $(PYTHON) scripts/spare_check.py --def $(GRADE2_TOP)/6_eco.def \
+	    $(foreach lef,$(KIT_LEFS) $(duckweed_opa_grade2_MACRO_LEFS),--lef $(lef)) --settings flow/duckweed_opa_grade2 \
+	    --stage-report $(GRADE2_TOP)/reports/spares.txt --report $(GRADE2_TOP)/reports/spare_check.txt
 
 # whole sign-off runs of the grade, the tile's first
 $(SIGNOFF_STAMPS)/opa_tile_grade2: FORCE | grade2-layout grade2-designs
@@ -611,7 +618,7 @@ grade2_handoff_files = gds/$(1)_grade2.gds=build/$(1)_grade2/7_final.gds \
     sdc/$(1)_grade2.func.sdc=constraints/$(1)_grade2.func.sdc sdc/$(1)_grade2.shift.sdc=constraints/$(1).shift.sdc \
     reports/signoff/report.json=build/signoff/$(1)_grade2/report.json \
     reports/signoff/summary.txt=build/signoff/$(1)_grade2.summary.txt \
-    $(foreach report,hold_buffers slvt_share lef_compare bench_compare,reports/$(report).txt=build/$(1)_grade2/reports/$(report).txt)
+    $(foreach report,hold_buffers slvt_share lef_compare bench_compare spare_check spares,reports/$(report).txt=build/$(1)_grade2/reports/$(report).txt)
 
 opa_tile_grade2_HANDOFF = $(call grade2_handoff_files,opa_tile)
 duckweed_opa_grade2_HANDOFF = $(call grade2_handoff_files,duckweed_opa) \
@@ -633,7 +640,7 @@ $(GRADE2_HANDOFF_LEVELS): handoff-%: grade2-layout duckweed_opa_grade2-views $(S
 	    $(HANDOFF)/$*/$(call handoff_path,$(file));) true
 	$(HANDOFF_MANIFEST) --folder $(HANDOFF)/$* --run '$(RUN)' $(foreach file,$($*_HANDOFF),$(call handoff_path,$(file)))
 
-# pictures of the grade's routed levels for the run record
+# pictures of the grade's routed levels for the run record, and of their spares lit
 .PHONY: grade2-pictures
 grade2-pictures: grade2-layout
 	LEFS="$(KIT_LEFS)" DEF=$(GRADE2_TILE)/6_eco.def PNG=$(CURDIR)/runs/pictures/opa_tile_grade2_route.png WIDTH=600 \
@@ -641,3 +648,8 @@ grade2-pictures: grade2-layout
 	LEFS="$(KIT_LEFS) $(duckweed_opa_grade2_MACRO_LEFS)" DEF=$(GRADE2_TOP)/6_eco.def \
 	    PNG=$(CURDIR)/runs/pictures/duckweed_opa_grade2_route.png WIDTH=1200 \
 	    QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_splash scripts/layout_picture.tcl
+	LEFS="$(KIT_LEFS)" DEF=$(GRADE2_TILE)/6_eco.def PNG=$(CURDIR)/runs/pictures/opa_tile_grade2_spares.png \
+	    CELLS='spare_*' RESOLUTION=0.1 QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_splash scripts/eco_picture.tcl
+	LEFS="$(KIT_LEFS) $(duckweed_opa_grade2_MACRO_LEFS)" DEF=$(GRADE2_TOP)/6_eco.def \
+	    PNG=$(CURDIR)/runs/pictures/duckweed_opa_grade2_spares.png CELLS='spare_*' RESOLUTION=0.3 \
+	    QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_splash scripts/eco_picture.tcl
