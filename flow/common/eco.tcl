@@ -146,11 +146,15 @@ if {![file exists $flow_dir/eco.tcl]} {
     source $flow_dir/eco.tcl
 
     # Hold repair for any miss on extracted wires, which the edits may have
-    # made and which repair on global-route wires may not have seen
-    if {[worst_slack -min] < 0.0} {
+    # made and which repair on global-route wires may not have seen. A level
+    # may keep eco_hold_margin ps in hand for what only flat timing sees.
+    if {![info exists eco_hold_margin]} {
+        set eco_hold_margin 0
+    }
+    if {[worst_slack -min] < $eco_hold_margin} {
         eco_begin
         set cells_before [cell_names]
-        hold_repair -hold_margin 0
+        hold_repair -hold_margin $eco_hold_margin
         report_added_cells [cell_names] $cells_before $build_dir/reports/6_eco_hold_cells.txt
         eco_route {}
     }

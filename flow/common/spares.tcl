@@ -75,6 +75,19 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Global placement may leave cells over a macro until legalization.
+proc in_macro {point} {
+    lassign $point x y
+    set halo [expr {[info exists ::macro_halo] ? [lindex $::macro_halo 0] * $::dbu : 0}]
+    foreach macro $::macros {
+        lassign $macro x_low y_low x_high y_high
+        if {$x >= $x_low - $halo && $x <= $x_high + $halo && $y >= $y_low - $halo && $y <= $y_high + $halo} {
+            return 1
+        }
+    }
+    return 0
+}
+
 proc in_channel {point} {
     if {![info exists ::channel_max] || ![llength $::macros]} {
         return 0
@@ -105,7 +118,7 @@ foreach inst [$block getInsts] {
         continue
     }
     set place [centre $inst]
-    if {![in_channel $place]} {
+    if {![in_channel $place] && ![in_macro $place]} {
         lappend logic $place
     }
     if {![string match SDFH* [$master getName]] && ![string match DFF* [$master getName]]} {
@@ -121,8 +134,8 @@ foreach inst [$block getInsts] {
 }
 set registers [lsort -integer -index 2 [lsort -integer -index 1 $registers]]
 
-# the placed cell nearest a point, so that a cluster never lands in a macro
-# or a channel
+# the placed cell nearest a point, so that a cluster never lands in a macro,
+# its halo or a channel
 proc nearest_logic {point} {
     set best ""
     set best_distance 0
@@ -138,7 +151,8 @@ proc nearest_logic {point} {
 
 # Greedy cover: the first register (west to east) that no cluster reaches
 # seeds a cluster at the mean place of the uncovered registers within reach
-# of it. Where the snapped place misses the seed, the seed's own place is used.
+# of it. Where the snapped place misses the seed, the cluster goes to the
+# placed logic nearest the seed.
 proc cover {points reach} {
     set uncovered {}
     foreach point $points {
@@ -167,11 +181,11 @@ proc cover {points reach} {
         }
         set target [nearest_logic [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]]
         if {[distance $target $seed] > $reach} {
-            set target $seed
+            set target [nearest_logic $seed]
         }
         lappend ::clusters [list {*}$target normal]
         set left {}
-        foreach point $uncovered {
+        foreach point [lrange $uncovered 1 end] {
             if {[distance [lrange $point 1 2] $target] > $reach} {
                 lappend left $point
             }

@@ -17,6 +17,10 @@ set spare_capacity {
     {u_regs.*} 19.0 {nand2 26 nor2 10 inv 11 ao22 4 aoi22 1 buf 2}
 }
 set spare_min_clusters 16
+# With its spare flops as sinks, the tree builder put the whole clk tree
+# 48 ps later in one of two layouts (436 against 388 ps of mean insertion
+# at SS), so the flops join the finished tree at its nearest leaves.
+set spare_flops_after_tree 1
 set spare_min_flops {clk 16 aclk 2}
 
 # repair
@@ -32,3 +36,8 @@ set hold_only_cells {HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*
 # ends (1.6% of the cell area). Only a miss of more than 10 ps is repaired
 # there, and the routed layout is timed on extracted wires.
 set route_hold_margin -10.0
+# Flat timing read res_data[7]'s hold at FF 1.8 ps below the top's own
+# timing (-0.7 against +1.1 ps in the first layout with spares), since its
+# budget counts from a register inside a tile whose clock the top sees
+# only through the tile's view. The ECO stage keeps 3 ps in hand.
+set eco_hold_margin 3.0
