@@ -275,3 +275,74 @@ shares and the unchanged outlines, supply pins and bench.
        hierarchy, and the figures are those of run g2_final.
      - make grade2-checks, clock skew at SS and FF, and flat timing hold
        on the neighbour paths (run g2_final)
+
+Spare cells
+-----------
+
+The plan of release 1.3's spare cells (the specification's section "Spare
+cells", at commit 3f868a3) was reviewed before the layout work by one
+reader with no part in it, who had the requirements, the plan and the
+layouts, reports and netlists of release 1.2's grade. The reader ran no
+layout, synthesis or sign-off job, only small counts on those files, the
+kit's LVT SS Liberty and LEF and the platform's wire RC. Found sound: the
+cluster's cells and area, the fan-in cone counts, the wire RC, the aclk
+flops near u_regs joining aclk's own chain, the sequencer's case at the
+corrected costs, an inverted enable made on the next-state side, the
+connection rules against the sign-off tool's notes, the proof by the
+frozen check and equivalence, and the shares, four-state reset and power.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 32 30 24
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - SP-1
+     - high
+     - The register block's case (release 1.1's result interrupt) is 53
+       gates in spare kinds, 26 of them NAND2, but covering release
+       1.2's top with the plan's reaches put only 3 clusters (30 gates, 6
+       NAND2) within 19 um of u_regs, and the spare check measured only
+       the nearest spare of each kind, so it could not see the shortfall.
+     - Dense clusters (5 NAND2, 2 NOR2, 2 inverters, an AO22) are added
+       at u_regs' registers until 26 NAND2, 10 NOR2, 11 inverters, 4
+       AO22, an AOI22 and 2 BUFx4 lie within 19 um of its mean place
+       (spare_capacity), and the spare check counts every kind there.
+     - The spare check's capacity items on the routed top (run
+       sp_layout1). No trial fix of the case was made.
+   * - SP-2
+     - medium
+     - The wire cost used BUFx4's 1.6 ps per fF for every spare, where
+       an x1 NAND2 takes 5.1, an XOR2 4.3 and a register's QN 6.0. An
+       XOR2 on read_select into the accumulate loop (+43.8 ps) from a
+       cluster at the tile's 16 um bound then misses by about 20 ps.
+     - Each kind's own delay and slope are stated from the Liberty, the
+       tile's control reach is 8 um (12 um checked), and the plan says
+       which fixes need the nearest cluster: an XOR2 on read_select
+       within about 9 um, a NAND2 on the drain's res_ready path within
+       about 10 um.
+     - The spare check's reach items on the routed tile (run
+       sp_layout1). No trial fix was timed.
+   * - SP-3
+     - low
+     - Leaving a used spare's unused inputs on their ties breaks several
+       forms: an AO22 on tie-high used as an AND2 gives 1, an AOI22 as an
+       AOI21 needs its fourth input high, an OAI22 as an OAI21 low.
+     - Each form names the tie of every constant input, which may be the
+       cluster's other tie, and the procedure moves it there.
+     - tests/test_spare_forms.py proves every form of
+       scripts/spare_forms.py against the kit's Liberty functions, and
+       fails on the AND2 left on tie-high.
+   * - SP-4
+     - low
+     - Four clusters of the covering landed in the horizontal channel
+       between the tile rows, snapped to tile reset registers and scan
+       tails, and four more served only the passing bus's registers,
+       which have no logic in front of them.
+     - Only registers with logic in front of D, outside the channels,
+       are covered, and no cluster is snapped into a channel.
+     - The spare check's channel item, and the registers left out
+       reported with their distance (run sp_layout1).

@@ -824,13 +824,68 @@ Both grades' power comes from the same workload runs (K = 256 for the
 tile, K = 8 for the top), each at its own clock. The SRAMs' added 3.34 mW
 are the 3 mW of the statement of work scaled with the clock.
 
+Release 1.3: spare cells
+------------------------
+
+Release 1.3 is the 1228.8 MHz grade of release 1.2 with spare cells in
+both of its levels, so that a later fix to the grade can be made in the
+metal masks alone. Function, clocks, port budgets, outlines, pins, pin
+order and the LEF abstracts are those of release 1.2 (the LEF comparison
+finds no difference at either level), and ID reads 0x4F504102 as before.
+An integrator of release 1.2 takes new GDS, netlists, Liberty views and
+SPEF for opa_tile_grade2 and duckweed_opa_grade2, and the power figures
+of its sign-off runs; nothing changes at the pins, in the LEF or in the chip's floorplan
+and routing. The 1105.92 MHz releases (1.0, 1.0.1, 1.1) hold no spares,
+so a later fix to that grade stays an all-layer ECO like release 1.1.
+
+The spares sit in clusters over the logic of each level, never in a
+channel or under a tile or SRAM. Every spare gate's inputs are on one of
+its cluster's two tie cells and its output is open; every spare flop is
+an SDFHx1 scan flop on an ungated leaf of its domain's clock tree, with SE
+on scan_en, in that domain's scan chain, so the scan chains are longer
+than in release 1.2 by the spare flops on them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Spares
+     - opa_tile_grade2 (in each tile)
+     - duckweed_opa_grade2 (the top's own)
+   * - Clusters
+     - 16, over the whole tile, 8 of them near the control registers
+     - 22: 7 near the register block, sequencer and drain, 5 dense ones
+       at the register block, the rest over the west and north bands
+   * - Gates
+     - 32 INVx2, 32 NAND2x1, 32 NOR2x1, 16 each of AOI22x1, OAI22x1,
+       AO22x1 and XOR2x1, 32 BUFx4
+     - 44 INVx2, 59 NAND2x1, 44 NOR2x1, 17 AOI22x1, 17 OAI22x1, 22
+       AO22x1, 17 XOR2x1, 34 BUFx4
+   * - Scan flops (SDFHx1)
+     - 16 of clk
+     - 22 of clk, 9 of aclk (at the register block)
+   * - Tie cells
+     - 16 TIELOx1, 16 TIEHIx1
+     - 22 TIELOx1, 22 TIEHIx1
+
+The figures are those of the layouts on main (run sp_layout3); the
+release gives its own.
+
+A fix takes the nearest free spare of each kind (an instance named
+spare_*, all inputs on a spare tie net, output open), cuts its inputs off
+the tie and routes the new nets on M1 to M4, holding every other wire, and
+is proved by the frozen check against the release's DEF and by
+equivalence with the resynthesized RTL (specification, section "Spare
+cells"). reports/spares.txt in each grade-2 folder lists every cluster's
+place, and reports/spare_check.txt the counts, distances and pin rules.
+
 Hand-off package
 ----------------
 
 The block is handed over in one folder a level, opa_tile for the tile and
 duckweed_opa for the top of release 1.0, duckweed_opa_eco1 for the top of
 release 1.1, and opa_tile_grade2 and duckweed_opa_grade2 for the 1228.8 MHz
-grade, which the release writes with ``make handoff`` after the whole
+grade (releases 1.2 and 1.3), which the release writes with ``make handoff`` after the whole
 sign-off run of every level. The grade's folders name their files after
 the level (gds/duckweed_opa_grade2.gds and so on) and also hold the LEF
 and bench comparisons' reports. Paths below are inside a level's folder,
@@ -867,6 +922,9 @@ tile's layout.
        verdict
    * - reports/hold_buffers.txt, reports/slvt_share.txt
      - hold-buffer area and SLVT share of the final layout
+   * - reports/spares.txt, reports/spare_check.txt (grade 2, from release 1.3)
+     - the spare clusters with their places, and the spare check's counts,
+       distances and pin rules
    * - reports/pin_alignment.txt (top)
      - tile-to-tile pins on matching tracks
    * - reports/flat_timing.txt (top)

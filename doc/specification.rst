@@ -1374,95 +1374,136 @@ tile and 1,227 at the top: inverters (456 at the top), AND, OR, AO21,
 AO32 and OA33x gates, NOR2, OAI22, a few NAND2 and XOR2. A spare need not
 be the same master as the gate it replaces, so the spares are a small set
 from which any of these is built: inverters, NAND2, NOR2, AOI22 and
-OAI22, AO22 (the kit has no MUX cell, and AO22 with a tied input also
-serves as AO21 or AND2), XOR2, and BUFx4 for repair, all at x1 or larger
-and of the LVT flavour that the flops and the clock tree use. None is an
-HB delay cell, which the hold-buffer check counts. Every spare gate's
-inputs are held by a tie cell of its cluster, a TIELO or a TIEHI.
+OAI22, AO22 (the kit has no MUX cell), XOR2, and BUFx4 for repair, all at
+x1 or larger and of the LVT flavour that the flops and the clock tree use.
+None is an HB delay cell, which the hold-buffer check counts. Every spare
+gate's inputs are held by a tie cell of its cluster, a TIELO or a TIEHI.
+scripts/spare_forms.py lists how each gate of the synthesized control
+logic is built from them (an AND2 from an AO22 with its B pair on tie-low,
+an AND4 from two NAND2 and a NOR2, a MUX2 from an AO22 and an inverter,
+and so on) and proves every form against the kit's Liberty functions.
 
 Three cases set the numbers:
 
 - A register bit added to the register block. Release 1.1's result
   interrupt is such a change (run record "Release 1.1: the result
-  interrupt as an ECO"): one aclk flop, address
-  decodes, the new bit's load and read, and its term in irq's next state,
-  28 gates of the full library. Built from spare kinds (an AND4 as two
-  NAND2 and a NOR2, an AND2 as a NAND2 and an inverter, an AO21 as an AO22
-  with a tied input) it takes about 53 gates, 20 of them NAND2, 10 NOR2
-  and 12 inverters, and one scan flop of aclk, within reach of u_regs.
+  interrupt as an ECO"): one aclk flop, address decodes, the new bit's
+  load and read, and its term in irq's next state, 28 gates of the full
+  library (8 AND4, an AND5, 7 inverters, 3 AND2, 2 AND3, a NAND2, 3 AO21,
+  an AO22, an AOI22 and a delay cell). In spare kinds that is 53 gates:
+  26 NAND2, 10 NOR2, 11 inverters, 4 AO22, an AOI22 and a BUFx4, and one
+  scan flop of aclk, all within reach of u_regs.
 - A gate added to a sequencer or drain condition: one or two gates,
   often a NAND2 or NOR2 and an inverter, beside the register whose next
   state changes, and at most one clk flop where the condition needs a
   delayed copy.
 - An inverted enable in a tile's control: one inverter, or an XOR2 where
-  the polarity is chosen by another signal, beside u_control, and a BUFx4
-  where the wire is long.
+  the polarity is chosen by another signal, beside u_control.
 
 Spares therefore come in clusters, each with one of every kind and two of
-the commonest. A cluster holds 2 INVx2, 2 NAND2x1, 2 NOR2x1, one each of
-AOI22x1, OAI22x1, AO22x1 and XOR2x1, 2 BUFx4, one TIELOx1, one TIEHIx1,
-and one SDFHx1 scan flop for each clock domain whose registers it serves:
-15 cells and 1.72 um2 with one flop. The register block's case needs
-about five clusters near u_regs; a cluster holds both of its commonest
-kinds twice so that the nearest two clusters serve the gate cases.
+the commonest: 2 INVx2, 2 NAND2x1, 2 NOR2x1, one each of AOI22x1, OAI22x1,
+AO22x1 and XOR2x1, 2 BUFx4, one TIELOx1, one TIEHIx1, and one SDFHx1 scan
+flop for each clock domain whose registers it serves (15 cells and
+1.72 um2 with one flop). No number of such clusters near u_regs gives
+the first case's 26 NAND2 without many idle kinds, so the top adds dense
+clusters there: 5 NAND2x1, 2 NOR2x1, 2 INVx2, an AO22x1 and the two ties
+(12 cells and 1.14 um2, and flops as above).
 
 Counts and placement
 ~~~~~~~~~~~~~~~~~~~~
 
 The spare stage places clusters after the first global placement, when
-every register has a place, by covering the registers: while a register
-is farther than the reach from every cluster, a new cluster goes to the
-mean place of the uncovered registers within the reach of the first such
-register (by place, west to east), snapped to the nearest placed cell of
-the level's own logic, so that clusters sit only where logic is and never
-in a macro, its halo or a channel. Control registers are covered first
-with the shorter reach, which makes the clusters denser there; all
-registers then with the longer one. A cluster gets a flop of each domain
-that has a register within the reach. Reaches are the level's settings
-(spare_reach):
+every register has a place, by covering the registers that a fix could
+change: those with logic in front of their D. Registers fed straight from
+a port, a macro or another register (the passing bus, the SRAM read
+registers) are left out, and so are the tile resets in the top's channel
+between the tile rows. While such a register is farther than the reach
+from every cluster, a new cluster goes to the mean place of the uncovered
+registers within the reach of the first one (by place, west to east),
+snapped to the nearest placed cell of the level's own logic outside the
+channels, so that clusters never land in a macro, its halo or a channel
+(a place with a macro within 10 um on two opposite sides). Control
+registers are covered first with the shorter reach, which makes the
+clusters denser there, and all of them then with the longer one. A
+cluster gets a flop of each domain that has such a register within the
+longer reach. Then, where a level names a group in spare_capacity, dense
+clusters go to that group's registers nearest its mean place until every
+kind that the group's case needs is within the distance:
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 18 18 42
+   :widths: 22 14 14 50
 
    * - Level
      - Control reach
      - Other reach
-     - Clusters, cells and area (expected)
+     - Capacity
    * - opa_tile_grade2
-     - 12 um
+     - 8 um
      - 18 um
-     - about 13 clusters, 195 cells (1.1% of 17,583), 22 um2 (0.9% of
-       2,392 um2)
+     - none
    * - duckweed_opa_grade2
      - 15 um
      - 40 um
-     - about 31 clusters, 470 cells (1.1% of 43,506), 54 um2 (0.9% of
-       5,831 um2), with aclk flops only near u_regs
+     - within 19 um of u_regs' mean place: 26 NAND2, 10 NOR2, 11
+       inverters, 4 AO22, an AOI22 and 2 BUFx4
 
-The expected counts come from the covering run on the placement of
-release 1.2; the runs give the final ones. Legalization moves a spare a
-few um from its target, so the spare check holds the greatest distance
-from any register of the level to the nearest spare of each kind
-(centre to centre, x plus y) to the reach plus 4 um: 16 and 22 um at the
-tile, 19 and 44 um at the top. For a flop, the register and the spare
-are of the same domain.
+Legalization moves a spare a few um from its target, so the spare check
+holds the greatest distance from any such register to the nearest spare
+of each kind (centre to centre, x plus y) to the reach plus 4 um: 12 and
+22 um at the tile, 19 and 44 um at the top. For a flop, register and
+spare are of one domain. The registers left out are reported with their
+distance and no bound. The counts that the layouts hold are in "Spare
+cells in the layouts" below.
 
-What the distance costs at SS: a fix that takes a signal to a spare and
-back adds twice the distance of wire, about 0.17 fF and 32 ohm an um. A
-BUFx4 and a NAND2x1 of the LVT flavour take 1.6 ps more per fF of load at
-SS, so L um of wire costs about 0.28 L + 0.0028 L^2 ps (load and RC).
-At the tile's 22 um that is 44 um and about 18 ps, at the top's control
-reach of 19 um about 15 ps, and at 44 um 88 um and about 47 ps; a spare BUFx4
-halfway costs its own 31 ps and pays off only on longer runs. The gates of a fix add their own 15 to
-20 ps. In the grade's routed layouts at SS (run g2_final), the paths into
-the tile's control registers keep +390 ps, so a fix in their next-state
-logic fits easily, but a control output that selects data (read_select
-into the accumulate loop, +43.8 ps) keeps only about twice what the
-reach costs: a fix there takes the nearest cluster. At the top the
-sequencer keeps +162 ps and the register block +147 ps; the drain's
-tightest path, +32.2 ps from res_ready, is a port path, and a fix in
-the drain's conditions on such a path takes the nearest cluster.
+What the distance costs at SS. A fix that takes a signal to a spare and
+back adds a branch of d um to the source's net and a net of d um from the
+spare, each of about 0.173 fF and 32 ohm an um. Its own delay and the
+extra delay per fF of load, for each kind of the LVT flavour at SS with
+a 20 ps input slew, are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Cell
+     - Own delay (ps)
+     - ps per fF
+   * - INVx2
+     - 6.8
+     - 2.7
+   * - NAND2x1, NOR2x1
+     - 13.0, 10.6
+     - 5.1, 4.9
+   * - AOI22x1, OAI22x1
+     - 14.1, 14.2
+     - 4.8, 4.9
+   * - AO22x1
+     - 27.5
+     - 4.9
+   * - XOR2x1
+     - 26.1
+     - 4.3
+   * - BUFx4
+     - 30.1
+     - 1.4
+   * - SDFHx1 (clock to QN, as a source)
+     - 45.9
+     - 6.0
+
+A detour of d um each way from a register's QN through a spare of slope
+k therefore costs about (6.0 + k) x 0.173 d + 0.0056 d^2 ps on top of the
+spare's own delay. At the tile's control bound of 12 um that is 19 ps
+with an INVx2 (26 ps with its own delay) and 22 ps with an XOR2 (48 ps
+with its own). In the grade's routed layouts at SS (run g2_final), the
+paths into the tile's control registers keep +390 ps, so any fix in their
+next-state logic fits. A control output that selects data (read_select
+into the accumulate loop, +43.8 ps) takes an inverter from any cluster
+within the bound, but an XOR2 only from one within about 9 um. At the top
+the sequencer keeps +162 ps and the register block +147 ps, which a few
+gates at 19 um fit easily. The drain's tightest path, +32.2 ps from the
+res_ready port, takes a NAND2 only from a cluster within about 10 um;
+entry_count_q has one within 2 um.
 
 Connection
 ~~~~~~~~~~
@@ -1472,10 +1513,12 @@ Connection
   Each tie's net runs inside its cluster, so a fix cuts one spare pin off
   it by rerouting that short net alone.
 - Logic outputs open.
-- Spare flops are SDFHx1, clocked from the domain's clock port before the
-  tree is built, so that the tree builder puts them on an ungated leaf of
-  that domain's tree like any other sink. A fix then needs no new clock
-  route. SE is on scan_en, and the scan stitch, which runs after the
+- Spare flops are SDFHx1 on an ungated leaf of their domain's tree, so
+  that a fix needs no new clock route. In the tile they are sinks of the
+  tree builder like any other flop. At the top, where the spare flops as
+  sinks once put the whole clk tree 48 ps later, they leave the clock net
+  before the tree is built and join the finished tree at the nearest
+  ungated leaf of their domain (spare_flops_after_tree). SE is on scan_en, and the scan stitch, which runs after the
   spare stage, places them in that domain's chains by location like any
   other flop: a flop that a fix makes functional must already be in a
   chain, since no metal change can make it a scan flop. Its QN drives the
@@ -1486,10 +1529,52 @@ Connection
   spare check finds them by name after every step; repair may size them
   and leaves them in place.
 - Names: spare_cNN_KIND_I for cells (spare_c03_nand2_1, spare_c03_flop_clk),
-  spare_cNN_lo and spare_cNN_hi for the tie nets.
+  spare_cNN_lo and spare_cNN_hi for the tie nets. The stage lists each
+  cluster's place, variant, cells and domains in reports/spares.txt.
 
 The 1105.92 MHz levels' settings name no spares, so the stage does
 nothing there and their layouts keep their released SHA-256.
+
+Spare cells in the layouts
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run sp_layout3 (commit a8f0487) gives these clusters; the spare check
+passes on both routed layouts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Figure
+     - opa_tile_grade2
+     - duckweed_opa_grade2
+   * - Clusters
+     - 16 (8 for control registers)
+     - 22 (7 for control registers, 5 dense)
+   * - Spare cells, area
+     - 240 cells (1.36% of 17,649), 27.5 um2 (1.15% of the cell area)
+     - 329 cells (0.76% of 43,466), 39.1 um2 (0.67%)
+   * - Gates
+     - 32 INVx2, 32 NAND2x1, 32 NOR2x1, 16 each of AOI22x1, OAI22x1,
+       AO22x1 and XOR2x1, 32 BUFx4
+     - 44 INVx2, 59 NAND2x1, 44 NOR2x1, 17 AOI22x1, 17 OAI22x1, 22
+       AO22x1, 17 XOR2x1, 34 BUFx4
+   * - Flops, ties
+     - 16 of clk; 16 TIELO, 16 TIEHI
+     - 22 of clk, 9 of aclk; 22 TIELO, 22 TIEHI
+   * - Greatest distance to the nearest spare of a kind, control and
+       other registers
+     - 7.3 and 15.7 um (bounds 12 and 22)
+     - 14.7 and 39.1 um (bounds 19 and 44); 29 NAND2, 14 NOR2, 14
+       inverters, 7 AO22, 2 AOI22 and 4 BUFx4 within 19 um of u_regs
+   * - Utilization, placed and routed (release 1.2)
+     - 59% and 64% (58% and 65%)
+     - 61% and 61% (61% and 61%)
+
+The top's count is under 1% because most of its registers have no logic
+in front of them: the passing bus, the SRAM read registers and the load
+path's port registers need no spares. The run record has the sign-off
+figures against release 1.2's.
 
 How the spares meet each check
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1500,17 +1585,22 @@ How the spares meet each check
   and rtl checks and the project's proof run on the netlist with spares.
 - Structure: open outputs and tie nets are neither unread inputs nor
   undriven nets; nothing is listed.
-- Scan shift: every chain is longer by its spares and the shift check
+- Scan shift: every chain is longer by its spares, and the shift check
   reads the lengths from the stitch's report.
 - Four-state reset: a spare flop starts unknown and reads 0 after the
   first clock edge; its QN reaches only an SI, so no control output is
   unknown after reset.
-- Power and IR drop: about 13 and 31 idle flops on the clock and leakage
-  of some 470 cells, well under 1% of either level's power.
+- Power and IR drop: a few dozen idle flops on the clock and leakage of
+  a few hundred cells, well under 1% of either level's power.
 - Hold-buffer area and SLVT share: spares count as cells in both; none is
-  an HB cell or SLVT, so both shares fall a little.
+  an HB cell or SLVT, so both shares can only fall.
 - Clock tree and skew: the spare flops are ordinary sinks near other
   registers.
+- The spare check (scripts/spare_check.py) holds every spare pin to the
+  rules above, counts each kind against the level's spare_min_clusters
+  and spare_min_flops and against the stage's list, measures the reach,
+  counts each kind of a spare_capacity group within its distance, and
+  finds no spare in a channel.
 
 The metal-only fix
 ~~~~~~~~~~~~~~~~~~
@@ -1522,15 +1612,19 @@ fill stays. At the top, every layer above M4 and its vias stay unchanged
 is the same, with M5 and M6 open to it only where M1 to M4 cannot route.
 
 1. The fix's gates are worked out from the resynthesized RTL: the changed
-   registers' fan-in cones, restated in spare kinds.
+   registers' fan-in cones, restated in spare kinds by the forms of
+   scripts/spare_forms.py.
 2. Each gate takes the nearest free spare of its kind, by query: an
    instance named spare_*, of the kind's master, whose inputs are all on
    a spare tie net and whose output is open, nearest (x plus y) to the
    mean place of the pins it will join. A flop takes a free spare flop
-   of its domain; it keeps its place in its chain.
+   of its domain; it keeps its place in its chain. The dense clusters
+   near u_regs are for the register block's fixes.
 3. A tie is cut by disconnecting the spare's input from its tie net and
-   connecting it to the fix's net; the tie net is rerouted as a changed
-   net. Unused inputs of a used spare stay on their ties.
+   connecting it to the fix's net. Each input that the form holds at a
+   constant goes to the tie that the form names, which may be the other
+   tie of the cluster (an AO22 used as an AND2 moves its B pair from
+   tie-high to tie-low); both tie nets are rerouted as changed nets.
 4. Timing is repaired with spare buffers and rerouting only; a resized or
    swapped cell changes the base. Hold, too, is met with spare buffers as
    delay.
@@ -1542,8 +1636,8 @@ is the same, with M5 and M6 open to it only where M1 to M4 cannot route.
 6. The result is proved by sign-off's frozen check against the base's
    DEF, keeping base_layers, pins and outline and listing the unchanged
    layers under layers, and by equivalence with the resynthesized RTL
-   (files.synth the new netlist); the spare check then counts the spares
-   still free.
+   (files.synth the new netlist). The spare check then counts the spares
+   still free, with the used ones taken off its least counts.
 
 Test plan
 ---------

@@ -434,6 +434,36 @@ Empty cells were not measured.
      - 0
      - 2,372, 5,810, 5,813, 2,392, 5,831
      - release_cf782e4.rst
+   * - sp_layout1
+     - both grade-2 levels
+     - routing with spare cells; top: flat hold -0.7 ps at FF, 15 spares in a channel
+     - +12.7, +3.4
+     - 0
+     - +8.0, +1.1 (FF)
+     - 0
+     - 0
+     - 2,374, 5,896
+     - spares.rst
+   * - sp_layout2
+     - duckweed_opa_grade2
+     - routing, targets off the macros, hold held to 3 ps; the clk tree 48 ps later
+     - -1.4
+     - -1.4
+     - +3.8 (FF)
+     - 0
+     - 0
+     - 5,961
+     - spares.rst
+   * - sp_layout3
+     - both grade-2 levels
+     - routing, spare flops on the finished tree at the top; every own check and the spare check pass
+     - +12.7, +25.5
+     - 0
+     - +8.0, +4.2 (FF)
+     - 0
+     - 0
+     - 2,374, 5,847
+     - spares.rst
 
 The hold figures before the clock tree come from the 50 ps neighbour lead
 on the tile's inputs and from the ports, and are left to hold repair after
@@ -537,6 +567,12 @@ level, the released levels' sums and every own check), `signoff run
 --release` at all five levels and `make handoff RUN=release_cf782e4`, all
 passing (release_cf782e4.rst).
 
+Runs sp_layout1 to sp_layout3 are the layouts of release 1.3's spare
+cells, each made on the working tree with the scripts that the commit
+after it holds (spares.rst); their figures are the flow's own reports.
+Run sp_review is the review of the spare plan (the design review, SP-1 to
+SP-4).
+
 Open and weak points
 --------------------
 
@@ -597,3 +633,17 @@ None of these is a miss against a limit.
 * The grade's constraints and its top's sign-off configuration repeat most
   of the released levels' lines with other numbers, since the released
   files are kept as they are.
+* Release 1.3 is not yet released. No trial metal-only fix has been made
+  on the spare base, so the fix procedure and the wire costs at the
+  spares' distances rest on the plan's arithmetic and the review's counts
+  (spares.rst).
+* The tree builder moved the top's whole clk tree by 48 ps when a few
+  spare clusters moved (run sp_layout2), so at the top the spare flops
+  join the finished tree instead. The top's tree builder stays sensitive
+  to small changes in its sinks.
+* Flat timing reads the grade-2 top's hold at FF at +0.5 ps over the
+  whole design, on result ports whose budget counts from a register in a
+  tile, with the top's own timing held to 3 ps (spares.rst).
+* The top's spares are 0.76% of its cells, under the usual 1%, because
+  most of its registers (the passing bus, the SRAM read registers, the
+  load path's port registers) have no logic in front of them.

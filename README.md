@@ -10,7 +10,9 @@ hardened tiles in 2 rows by 4 columns hold the arithmetic. The top level holds
 the ten 256 x 64 SRAMs, the feeders, the sequencer, the AXI4-Lite register
 block, the drain and result path, and a 544-bit bus that passes through the
 block from north to south. A second speed grade of the same block runs at
-1228.8 MHz in the same outline and pins. The specification, the interface
+1228.8 MHz in the same outline and pins, and on main its levels hold spare
+cells for a later fix in the metal masks alone (release 1.3, not yet
+released). The specification, the interface
 document and the integration notes are in `doc/`.
 
 <img src="runs/pictures/duckweed_opa_route.png" alt="Routed top level" width="480">
@@ -35,6 +37,12 @@ records are `runs/closure.rst` (1.0), `runs/release_323b6d3.rst` (1.0.1),
 `runs/eco1.rst` (1.1) and `runs/grade2.rst` with
 `runs/release_cf782e4.rst` (1.2), and the integration notes list the
 package.
+
+Main after release 1.2 builds the grade's levels with spare cells, the
+work of release 1.3, which is not yet released. Release 1.2's grade-2
+layouts are therefore rebuilt from commit cf782e4, not from main. The
+1105.92 MHz levels hold no spares, so a later fix to that grade stays an
+all-layer ECO like release 1.1.
 
 The RTL is frozen (specification, section "RTL freeze"), and release 1.1
 changes it only through the ECO patch. The 1228.8 MHz grade of release 1.2
@@ -103,6 +111,27 @@ grade's limits where the grade's own are silent.
 | IR drop, at 3.34 mW a SRAM | 1% tile, 2% top | 0.56% VDD, 0.32% VSS | 1.90% VDD, 1.64% VSS | sign-off ir |
 | Power | reported | 11.76 mW (K = 256) | 183.2 mW (K = 8) | sign-off power |
 
+### Release 1.3 in work: spare cells
+
+The grade's levels on main hold spare cells (specification, section "Spare
+cells"): clusters of inverters, NAND2, NOR2, AOI22, OAI22, AO22, XOR2 and
+BUFx4 with their tie cells and one scan flop a clock domain, over the
+logic of each level, and denser at the top's register block. Figures are
+from run sp_layout3 (`runs/spares.rst`), against release 1.2's run
+g2_final.
+
+| Figure | Grade-2 tile | Grade-2 top | Source |
+|---|---|---|---|
+| Spare cells | 240 in 16 clusters (27.5 um2) | 329 in 22 clusters (39.1 um2) | `make grade2-checks`, spare check |
+| Greatest distance to a spare of each kind, control and other registers | 7.3, 15.7 um | 14.7, 39.1 um | spare check |
+| Utilization, placed and routed | 59%, 64% (1.2: 58%, 65%) | 61%, 61% (61%, 61%) | flow reports |
+| Setup at SS, hold at FF, flow | +12.7, +8.0 ps (+8.1, +7.5) | +25.5, +4.2 ps (+23.2, +3.4) | flow reports |
+| Hold-buffer area | 5.09% (5.08%) | 4.96% (6.24%) | `make grade2-checks` |
+| SLVT share | 15.2% (25.2%) | 6.2% (5.6%) | `make grade2-checks` |
+| Same outline and pins as release 1.0 | 0 differences | 0 differences | `make grade2-lef-compare` |
+
+![Spares of the grade-2 tile, lit](runs/pictures/opa_tile_grade2_spares.png)
+
 The tile came out at 46% of its planned size (specification, section
 "Size"). The patched RTL synthesizes to fewer cells than the released RTL
 because synthesis maps the feeders' adders differently after any edit
@@ -127,7 +156,10 @@ register tree, the power workload chosen once, the mutant survivors
 (`tb/README.rst`, section "Mutant survivors"), the ECO stage's timing
 against sign-off's, the router's freedom to move untouched wires in an
 ECO, and for the 1228.8 MHz grade its thin IR drop (1.90% of 2%), hold
-slack and neighbour-lead margin.
+slack and neighbour-lead margin. Release 1.3 is not yet released: the
+whole sign-off runs of the grade with spares, the update of its recorded
+figures and the release run itself are still to come, and no trial
+metal-only fix has been made on the base (`runs/spares.rst`).
 
 ## Building and testing
 
@@ -140,8 +172,8 @@ model's tests, the case-file check, the testbench with coverage and mutants
 through the sign-off command, the early sign-off of both placed levels, the
 floorplan and scan check, the equivalence of both routed netlists with the
 RTL, the project's own checks (pin alignment, scan shift, four-state reset,
-hold-buffer area, clock tree, flat timing) and sign-off's layout and timing
-checks. It then builds the ECO top of release 1.1 from the released top's
+hold-buffer area, clock tree, flat timing, and at the grade the spare
+check) and sign-off's layout and timing checks. It then builds the ECO top of release 1.1 from the released top's
 routed database, and runs its equivalence proof, its bench, its layout,
 timing and frozen checks and the own checks. Side by side with all of that,
 it takes the 1228.8 MHz grade's tile and top through the same steps, then
