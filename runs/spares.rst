@@ -140,15 +140,27 @@ leakage and clock load.
 Whole sign-off runs
 -------------------
 
-The whole sign-off runs of both levels on the layouts of sp_layout3 (make
-grade2-signoff, without --record) were started beside a CI dry run and
-had not finished when this record was written. In the tile's run every
-check that had reported passed (lock, placement, size, structure, design,
-equiv, grid, lvs, electrical, parasitics, slack, corners, crossings,
-routing, bench); the rest of it and the top's run are still to come. The
-record check compares a run's figures with runs/signoff.csv, which still
-holds release 1.2's, so the grade's figures must be written again with
---record before a plain run can pass it.
+The whole sign-off run of the tile on the layouts of sp_layout3 (make
+grade2-signoff, without --record, beside a CI dry run; run sp_signoff)
+passed 27 checks and failed one, the record check:
+
+::
+
+    FAIL  record       14 of 15 items passed, 0 s
+            fail power_mw: 11.466, recorded as 11.755 (within 0.235)
+    figures: ... cell_area_um2=2375.6 wire_length_um=82624 power_mw=11.466
+             setup_slack_ns=0.022258 hold_slack_ns=0.008667 timed_endpoints=8630 ...
+    SIGNOFF FAIL opa_tile_grade2 (not signed off): 27 passed; failed: record
+
+The record check holds a run's main figures within 2% of runs/signoff.csv,
+which holds release 1.2's. The tile with spares draws 11.47 mW on the same
+K = 256 workload against release 1.2's 11.76 mW (2.5% less, with 15.2%
+SLVT cells against 25.2%), and its sign-off slack is +22.3 ps setup and
++8.7 ps hold (release 1.2: +20.5 and +5.3). The grade's figures have to
+be written again with --record, since this is a new base; until then a
+plain whole run of either grade-2 level fails that check. The top's whole
+run did not start, because make stopped at the tile's failure, so the
+top's power and IR drop with spares are not yet measured.
 
 Not done in this record: no trial metal-only fix was made on the base,
 so the procedure of the specification's section "Spare cells" and the

@@ -156,10 +156,13 @@ register tree, the power workload chosen once, the mutant survivors
 (`tb/README.rst`, section "Mutant survivors"), the ECO stage's timing
 against sign-off's, the router's freedom to move untouched wires in an
 ECO, and for the 1228.8 MHz grade its thin IR drop (1.90% of 2%), hold
-slack and neighbour-lead margin. Release 1.3 is not yet released: the
-whole sign-off runs of the grade with spares, the update of its recorded
-figures and the release run itself are still to come, and no trial
-metal-only fix has been made on the base (`runs/spares.rst`).
+slack and neighbour-lead margin. Release 1.3 is not yet released. The
+grade-2 tile's whole sign-off run with spares passed every check but the
+record check, whose power figure (11.47 mW against release 1.2's
+recorded 11.76 mW) is outside its 2%; the grade's figures must be
+recorded again for the new base, the top's whole run, the release run and
+the grade-2 sums are still to come, and no trial metal-only fix has been
+made on the base (`runs/spares.rst`).
 
 ## Building and testing
 
