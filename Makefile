@@ -208,11 +208,19 @@ bump-sites-check:
 	$(BUMP_SITES) --check
 
 # The released levels' DEFs and netlists, as run release_323b6d3 built
-# them. Every rebuild of those levels must give the same bytes.
+# them, and the grade-2 levels' of release 1.3, the base on which a later
+# fix uses the spares. Every rebuild of those levels must give the same
+# bytes. make grade2-base-sums writes the second file from the build.
 RELEASED_SUMS = runs/release_323b6d3.sha256
-.PHONY: released-sums
-released-sums: layout eco1-layout
+GRADE2_BASE_SUMS = runs/grade2_base.sha256
+GRADE2_BASE_FILES = $(foreach level,$(GRADE2_TILE) $(GRADE2_TOP),$(level)/6_eco.def $(level)/6_eco.v)
+.PHONY: released-sums grade2-base-sums
+released-sums: layout eco1-layout grade2-layout
 	sha256sum --strict -c $(RELEASED_SUMS)
+	sha256sum --strict -c $(GRADE2_BASE_SUMS)
+
+grade2-base-sums: grade2-layout
+	sha256sum $(GRADE2_BASE_FILES) > $(GRADE2_BASE_SUMS)
 
 # whole sign-off run of each level, redone when one of its inputs changes
 # A run empties its own folder first, so the stamps are kept beside it.

@@ -834,7 +834,9 @@ order and the LEF abstracts are those of release 1.2 (the LEF comparison
 finds no difference at either level), and ID reads 0x4F504102 as before.
 An integrator of release 1.2 takes new GDS, netlists, Liberty views and
 SPEF for opa_tile_grade2 and duckweed_opa_grade2, and the power figures
-of its sign-off runs; nothing changes at the pins, in the LEF or in the chip's floorplan
+(11.47 mW a tile and 180.7 mW in all on the workload runs of release 1.2,
+against 11.76 and 183.2 mW, with 1.85% of static IR drop on VDD at the
+top); nothing changes at the pins, in the LEF or in the chip's floorplan
 and routing. The 1105.92 MHz releases (1.0, 1.0.1, 1.1) hold no spares,
 so a later fix to that grade stays an all-layer ECO like release 1.1.
 

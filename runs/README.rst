@@ -540,7 +540,10 @@ The tile's and the top's DEFs and netlists are equal to those of release
 1.0, and the ECO top's DEF to that of run eco1_record.
 Their SHA-256 sums are in release_323b6d3.sha256, and `make released-sums`
 (part of make signoff and of CI) compares every rebuild of the three
-released levels against them.
+released levels against them. grade2_base.sha256, written by make
+grade2-base-sums from the layouts of run sp_layout3, holds the same sums
+for the grade-2 levels with spares, the base of a later metal-only fix,
+and make released-sums compares those too.
 
 After release 1.1, run synth_probe synthesized the top in a scratch folder
 with one input changed at a time, to find why the patched RTL gives fewer

@@ -28,19 +28,19 @@ duckweed_opa_eco1,synth_cells,29721
 duckweed_opa_eco1,timed_endpoints,35928
 duckweed_opa_eco1,wire_length_um,350282
 duckweed_opa_grade2,bench_cycles_per_update,2
-duckweed_opa_grade2,cell_area_um2,5830.63
+duckweed_opa_grade2,cell_area_um2,5854.32
 duckweed_opa_grade2,core_area_um2,73658.2
 duckweed_opa_grade2,die_area_um2,76124
 duckweed_opa_grade2,excepted_endpoints,6
 duckweed_opa_grade2,exceptions,5
-duckweed_opa_grade2,hold_slack_ns,0.003368
+duckweed_opa_grade2,hold_slack_ns,0.004391
 duckweed_opa_grade2,max_delays_ns,0.8138
 duckweed_opa_grade2,period_ns,0.8138
-duckweed_opa_grade2,power_mw,183.223
-duckweed_opa_grade2,setup_slack_ns,0.031157
-duckweed_opa_grade2,synth_cells,30350
-duckweed_opa_grade2,timed_endpoints,35928
-duckweed_opa_grade2,wire_length_um,353441
+duckweed_opa_grade2,power_mw,180.71
+duckweed_opa_grade2,setup_slack_ns,0.032284
+duckweed_opa_grade2,synth_cells,30921
+duckweed_opa_grade2,timed_endpoints,35990
+duckweed_opa_grade2,wire_length_um,351330
 opa_tile,bench_cycles_per_update,2
 opa_tile,cell_area_um2,2372.11
 opa_tile,core_area_um2,3734.35
@@ -55,15 +55,15 @@ opa_tile,synth_cells,14856
 opa_tile,timed_endpoints,8598
 opa_tile,wire_length_um,83147.8
 opa_tile_grade2,bench_cycles_per_update,2
-opa_tile_grade2,cell_area_um2,2392.48
+opa_tile_grade2,cell_area_um2,2375.64
 opa_tile_grade2,core_area_um2,3734.35
 opa_tile_grade2,die_area_um2,4031.08
 opa_tile_grade2,excepted_endpoints,0
 opa_tile_grade2,exceptions,2
-opa_tile_grade2,hold_slack_ns,0.005315
+opa_tile_grade2,hold_slack_ns,0.008667
 opa_tile_grade2,period_ns,0.8138
-opa_tile_grade2,power_mw,11.7553
-opa_tile_grade2,setup_slack_ns,0.020473
+opa_tile_grade2,power_mw,11.4659
+opa_tile_grade2,setup_slack_ns,0.022258
 opa_tile_grade2,synth_cells,14972
-opa_tile_grade2,timed_endpoints,8598
-opa_tile_grade2,wire_length_um,83048.9
+opa_tile_grade2,timed_endpoints,8630
+opa_tile_grade2,wire_length_um,82624

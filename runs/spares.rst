@@ -159,8 +159,57 @@ SLVT cells against 25.2%), and its sign-off slack is +22.3 ps setup and
 +8.7 ps hold (release 1.2: +20.5 and +5.3). The grade's figures have to
 be written again with --record, since this is a new base; until then a
 plain whole run of either grade-2 level fails that check. The top's whole
-run did not start, because make stopped at the tile's failure, so the
-top's power and IR drop with spares are not yet measured.
+run did not start, because make stopped at the tile's failure.
+
+Run sp_record then ran both levels with --record on the same layouts
+(runs/signoff/opa_tile_grade2_spares.txt and
+duckweed_opa_grade2_spares.txt), which wrote the grade's figures to
+runs/signoff.csv: SIGNOFF PASS at both, 27 and 29 checks passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 17 17
+
+   * - Sign-off figure
+     - Tile 1.2
+     - Tile 1.3
+     - Top 1.2
+     - Top 1.3
+   * - Setup slack, every mode and corner (ps)
+     - +20.5
+     - +22.3
+     - +31.2
+     - +32.3
+   * - Hold slack, every mode and corner (ps)
+     - +5.3
+     - +8.7
+     - +3.4
+     - +4.4
+   * - Power on the same workload run (mW)
+     - 11.76 (K = 256)
+     - 11.47
+     - 183.2 (K = 8)
+     - 180.7
+   * - IR drop, VDD and VSS
+     - 0.56%, 0.32%
+     - 0.51%, 0.30%
+     - 1.90%, 1.64%
+     - 1.85%, 1.60%
+   * - Cell area (um2)
+     - 2,392.5
+     - 2,375.6
+     - 5,830.6
+     - 5,854.3
+   * - Cells at synthesis
+     - 14,972
+     - 14,972
+     - 30,350
+     - 30,921
+
+Release 1.2's figures are those of run g2_record. The tile's synthesis is
+unchanged; the top's changed with the tile's new views. Power fell with
+the tile's SLVT share (leakage) and its smaller cell area; the spares
+themselves are idle, and their flops' clock load is part of the figures.
 
 Not done in this record: no trial metal-only fix was made on the base,
 so the procedure of the specification's section "Spare cells" and the

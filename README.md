@@ -129,6 +129,10 @@ g2_final.
 | Hold-buffer area | 5.09% (5.08%) | 4.96% (6.24%) | `make grade2-checks` |
 | SLVT share | 15.2% (25.2%) | 6.2% (5.6%) | `make grade2-checks` |
 | Same outline and pins as release 1.0 | 0 differences | 0 differences | `make grade2-lef-compare` |
+| Whole sign-off (run sp_record) | SIGNOFF PASS | SIGNOFF PASS | sign-off |
+| Setup, hold, sign-off | +22.3, +8.7 ps (+20.5, +5.3) | +32.3, +4.4 ps (+31.2, +3.4) | sign-off slack |
+| Power on the same workload run | 11.47 mW (11.76) | 180.7 mW (183.2) | sign-off power |
+| IR drop, VDD | 0.51% (0.56%) | 1.85% (1.90%) | sign-off ir |
 
 ![Spares of the grade-2 tile, lit](runs/pictures/opa_tile_grade2_spares.png)
 
@@ -156,13 +160,8 @@ register tree, the power workload chosen once, the mutant survivors
 (`tb/README.rst`, section "Mutant survivors"), the ECO stage's timing
 against sign-off's, the router's freedom to move untouched wires in an
 ECO, and for the 1228.8 MHz grade its thin IR drop (1.90% of 2%), hold
-slack and neighbour-lead margin. Release 1.3 is not yet released. The
-grade-2 tile's whole sign-off run with spares passed every check but the
-record check, whose power figure (11.47 mW against release 1.2's
-recorded 11.76 mW) is outside its 2%; the grade's figures must be
-recorded again for the new base, the top's whole run, the release run and
-the grade-2 sums are still to come, and no trial metal-only fix has been
-made on the base (`runs/spares.rst`).
+slack and neighbour-lead margin. Release 1.3 is not yet released, and
+no trial metal-only fix has been made on its base (`runs/spares.rst`).
 
 ## Building and testing
 
@@ -181,7 +180,9 @@ routed database, and runs its equivalence proof, its bench, its layout,
 timing and frozen checks and the own checks. Side by side with all of that,
 it takes the 1228.8 MHz grade's tile and top through the same steps, then
 compares the grade's LEFs with the released levels' and the released
-levels' DEFs and netlists with the sums of run release_323b6d3. An own
+levels' DEFs and netlists with the sums of run release_323b6d3, and the
+grade-2 levels' with those of their spare base (`runs/grade2_base.sha256`,
+written by `make grade2-base-sums`). An own
 check that fails passes only while `signoff/pending` lists its key. Stages
 are keyed on the content of their inputs and their thread count, so only
 what changed is rebuilt. `THREADS` sets the thread count (6 by default, as
