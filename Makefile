@@ -648,6 +648,32 @@ $(GRADE2_HANDOFF_LEVELS): handoff-%: grade2-layout duckweed_opa_grade2-views $(S
 	    $(HANDOFF)/$*/$(call handoff_path,$(file));) true
 	$(HANDOFF_MANIFEST) --folder $(HANDOFF)/$* --run '$(RUN)' $(foreach file,$($*_HANDOFF),$(call handoff_path,$(file)))
 
+# A trial metal-only fix on the grade-2 tile's spare base: one spare
+# inverter inverts drain_active_q's next state (the patch in eco/). The
+# frozen check keeps the cells, pins, outline and M5 and up, and the fixed
+# netlist is proved equal to the patched RTL. Not part of CI.
+SPARE_FIX = build/spare_fix
+SPARE_FIX_RTL = $(addprefix $(SPARE_FIX)/src/,$(TILE_RTL))
+
+.PHONY: grade2-spare-fix spare-fix-src
+spare-fix-src: build/duckweed_opa_eco1/src/patched
+	rm -rf $(SPARE_FIX)/src
+	mkdir -p $(SPARE_FIX)/src
+	cd $(ECO1)/src && cp --parents $(TILE_RTL) $(abspath $(SPARE_FIX)/src)/
+	patch -s -d $(SPARE_FIX)/src -p1 < eco/opa_tile_spare_fix_trial.patch
+
+grade2-spare-fix: grade2-layout spare-fix-src
+	mkdir -p $(SPARE_FIX)/reports $(SPARE_FIX)/logs
+	cp $(GRADE2_TILE)/6_eco.odb $(SPARE_FIX)/6_eco.odb
+	$(call level_env,opa_tile_grade2,$(SPARE_FIX)) $(RUN_PNR) flow/opa_tile_grade2/spare_fix_trial.tcl \
+	    > $(SPARE_FIX)/logs/spare_fix.log 2>&1 || { tail -30 $(SPARE_FIX)/logs/spare_fix.log; exit 1; }
+	grep -E "^spare fix|worst slack" $(SPARE_FIX)/logs/spare_fix.log
+	signoff run signoff/opa_tile_grade2_spare_fix.toml --only frozen -v --out build/signoff/opa_tile_grade2_spare_fix \
+	    -j $(THREADS)
+	$(MAKE) --no-print-directory spare_fix-equiv
+
+$(eval $(call equiv_level,opa_tile_grade2,$(SPARE_FIX),spare_fix,clk,scan_en=0,$(SPARE_FIX_RTL)))
+
 # pictures of the grade's routed levels for the run record, and of their spares lit
 .PHONY: grade2-pictures
 grade2-pictures: grade2-layout
