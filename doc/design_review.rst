@@ -312,7 +312,10 @@ frozen check and equivalence, and the shares, four-state reset and power.
        AO22, an AOI22 and 2 BUFx4 lie within 19 um of its mean place
        (spare_capacity), and the spare check counts every kind there.
      - The spare check's capacity items on the routed top (run
-       sp_layout1). No trial fix of the case was made.
+       sp_layout3). A trial of the procedure with one spare inverter in
+       the tile passes the frozen check and equivalence (make
+       grade2-spare-fix, run sp_fix_trial); the register block's case
+       itself was not built.
    * - SP-2
      - medium
      - The wire cost used BUFx4's 1.6 ps per fF for every spare, where
@@ -325,7 +328,9 @@ frozen check and equivalence, and the shares, four-state reset and power.
        within about 9 um, a NAND2 on the drain's res_ready path within
        about 10 um.
      - The spare check's reach items on the routed tile (run
-       sp_layout1). No trial fix was timed.
+       sp_layout3). The trial fix's inverter, 1.4 um from its gate, left
+       the tile's worst setup and hold unchanged (run sp_fix_trial); no
+       fix at the bounds was timed.
    * - SP-3
      - low
      - Leaving a used spare's unused inputs on their ties breaks several
@@ -345,4 +350,4 @@ frozen check and equivalence, and the shares, four-state reset and power.
      - Only registers with logic in front of D, outside the channels,
        are covered, and no cluster is snapped into a channel.
      - The spare check's channel item, and the registers left out
-       reported with their distance (run sp_layout1).
+       reported with their distance (run sp_layout3).

@@ -878,7 +878,8 @@ spare_*, all inputs on a spare tie net, output open), cuts its inputs off
 the tie and routes the new nets on M1 to M4, holding every other wire, and
 is proved by the frozen check against the release's DEF and by
 equivalence with the resynthesized RTL (specification, section "Spare
-cells"). reports/spares.txt in each grade-2 folder lists every cluster's
+cells"). ``make grade2-spare-fix`` runs the procedure once as a worked
+example, with one spare inverter in the tile. reports/spares.txt in each grade-2 folder lists every cluster's
 place, and reports/spare_check.txt the counts, distances and pin rules.
 
 Hand-off package

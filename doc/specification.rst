@@ -1620,8 +1620,10 @@ is the same, with M5 and M6 open to it only where M1 to M4 cannot route.
    mean place of the pins it will join. A flop takes a free spare flop
    of its domain; it keeps its place in its chain. The dense clusters
    near u_regs are for the register block's fixes.
-3. A tie is cut by disconnecting the spare's input from its tie net and
-   connecting it to the fix's net. Each input that the form holds at a
+3. A tie is cut by clearing dont_touch on the spare, its tie net and the
+   net it joins (the database refuses to reconnect a dont_touch cell),
+   disconnecting the spare's input from its tie net and connecting it to
+   the fix's net. Each input that the form holds at a
    constant goes to the tie that the form names, which may be the other
    tie of the cluster (an AO22 used as an AND2 moves its B pair from
    tie-high to tie-low); both tie nets are rerouted as changed nets.
@@ -1638,6 +1640,15 @@ is the same, with M5 and M6 open to it only where M1 to M4 cannot route.
    layers under layers, and by equivalence with the resynthesized RTL
    (files.synth the new netlist). The spare check then counts the spares
    still free, with the used ones taken off its least counts.
+
+make grade2-spare-fix runs the procedure once on the tile as a trial
+(flow/opa_tile_grade2/spare_fix_trial.tcl): drain_active_q takes the
+inverse of acc_drain_q (eco/opa_tile_spare_fix_trial.patch), built from
+the nearest free spare inverter. In run sp_fix_trial the router changed
+only the three nets concerned, on M2 to M4; the frozen check kept the
+base layers, pins, outline, M5, M6, V4 and V5 (0 cells added, removed,
+resized or moved, 3 nets rerouted), and the netlist was proved equal to
+the patched RTL and unequal to the unpatched one.
 
 Test plan
 ---------

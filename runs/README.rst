@@ -574,7 +574,10 @@ Runs sp_layout1 to sp_layout3 are the layouts of release 1.3's spare
 cells, each made on the working tree with the scripts that the commit
 after it holds (spares.rst); their figures are the flow's own reports.
 Run sp_review is the review of the spare plan (the design review, SP-1 to
-SP-4).
+SP-4). Run sp_record is the whole sign-off of both grade-2 levels with
+--record on the layouts of sp_layout3, and run sp_fix_trial is make
+grade2-spare-fix, a trial metal-only fix with one spare inverter in the
+tile.
 
 Open and weak points
 --------------------
@@ -636,10 +639,11 @@ None of these is a miss against a limit.
 * The grade's constraints and its top's sign-off configuration repeat most
   of the released levels' lines with other numbers, since the released
   files are kept as they are.
-* Release 1.3 is not yet released. No trial metal-only fix has been made
-  on the spare base, so the fix procedure and the wire costs at the
-  spares' distances rest on the plan's arithmetic and the review's counts
-  (spares.rst).
+* One trial metal-only fix was made on the spare base, a single spare
+  inverter in the tile (run sp_fix_trial). A fix at the top, one with
+  several spares or a flop, one at the distance bounds and the held-wire
+  session are untried, so their costs rest on the plan's arithmetic and
+  the review's counts (spares.rst).
 * The tree builder moved the top's whole clk tree by 48 ps when a few
   spare clusters moved (run sp_layout2), so at the top the spare flops
   join the finished tree instead. The top's tree builder stays sensitive

@@ -211,7 +211,36 @@ unchanged; the top's changed with the tile's new views. Power fell with
 the tile's SLVT share (leakage) and its smaller cell area; the spares
 themselves are idle, and their flops' clock load is part of the figures.
 
-Not done in this record: no trial metal-only fix was made on the base,
-so the procedure of the specification's section "Spare cells" and the
-timing costs of SP-2 rest on the plan's arithmetic and the review's
-counts, not on a run.
+Run sp_fix_trial: a metal-only fix on the base
+-----------------------------------------------
+
+make grade2-spare-fix takes the routed tile of sp_layout3 through the
+specification's procedure once: drain_active_q takes the inverse of
+acc_drain_q (eco/opa_tile_spare_fix_trial.patch). The first try stopped
+at the tie cut, since the database refuses to reconnect a dont_touch cell
+(ODB-0370); the procedure now clears dont_touch on the spare, its tie net
+and the net it joins first.
+
+::
+
+    spare fix: _27855_ (NOR2x1_ASAP7_75t_R) pin A on _01924_
+    spare fix: spare_c05_inv_1, 1.4 um from the gate
+    spare fix: 0 router violations
+    worst slack max 12.7
+    worst slack min 8.0
+    PASS  frozen       7 of 7 items passed, 42 s
+            pass base_layers: 0 changes
+            pass layer/M5: 0 changes
+            pass layer/V4: 0 changes
+    figures: cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=3
+
+The incremental route on M2 to M4 changed only the three nets concerned
+(the source net, the tie net and the new one), so no held-wire session was
+needed here; the frozen check proves it either way. The tile's worst setup
+and hold in the flow's timing are those of the base (+12.7 and +8.0 ps).
+The fixed netlist was proved equal to the patched RTL, and in a scratch
+run of the same proof against the unpatched RTL it was not equivalent, so
+the proof sees the change. The whole target takes about a minute and is
+not part of CI. Not tried: a fix at the top, a fix that needs several
+spares or a flop, one at the check's distance bounds, and the held-wire
+session.

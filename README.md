@@ -160,8 +160,10 @@ register tree, the power workload chosen once, the mutant survivors
 (`tb/README.rst`, section "Mutant survivors"), the ECO stage's timing
 against sign-off's, the router's freedom to move untouched wires in an
 ECO, and for the 1228.8 MHz grade its thin IR drop (1.90% of 2%), hold
-slack and neighbour-lead margin. Release 1.3 is not yet released, and
-no trial metal-only fix has been made on its base (`runs/spares.rst`).
+slack and neighbour-lead margin. Release 1.3 is not yet released. One
+trial metal-only fix, a spare inverter in the tile, passes the frozen
+check and equivalence (`make grade2-spare-fix`, `runs/spares.rst`); none
+has been tried at the top or with several spares.
 
 ## Building and testing
 
@@ -191,6 +193,8 @@ CI uses); another count gives another layout.
 `make signoff` builds every level to GDS and its views and runs the whole
 sign-off of the tile, the top, the ECO top and the grade's tile and top,
 with the own checks.
+`make grade2-spare-fix` runs a trial metal-only fix with one spare of the
+grade-2 tile and proves it with the frozen check and equivalence.
 `make handoff RUN=NAME` then writes the package for chip integration to
 `build/handoff/`, one folder a level, each with a manifest of sizes and
 SHA-256 sums (integration notes, section "Hand-off package").
