@@ -870,8 +870,8 @@ than in release 1.2 by the spare flops on them.
      - 16 TIELOx1, 16 TIEHIx1
      - 22 TIELOx1, 22 TIEHIx1
 
-The figures are those of the layouts on main (run sp_layout3); the
-release gives its own.
+The figures are those of release 1.3 (run release_537208f, whose layouts
+equal those of run sp_layout3).
 
 A fix takes the nearest free spare of each kind (an instance named
 spare_*, all inputs on a spare tie net, output open), cuts its inputs off

@@ -434,6 +434,16 @@ Empty cells were not measured.
      - 0
      - 2,372, 5,810, 5,813, 2,392, 5,831
      - release_cf782e4.rst
+   * - release_537208f
+     - all five
+     - release 1.3: make signoff, --release at every level, make handoff; SIGNOFF PASS at all five
+     - +13.4, +42.2, +42.2, +22.3, +32.3 (sign-off)
+     - 0
+     - +8.6, +0.8, +1.0, +8.7, +4.4 (sign-off)
+     - 0
+     - 0
+     - 2,372, 5,810, 5,813, 2,376, 5,854
+     - release_537208f.rst
    * - sp_layout1
      - both grade-2 levels
      - routing with spare cells; top: flat hold -0.7 ps at FF, 15 spares in a channel
@@ -577,7 +587,11 @@ Run sp_review is the review of the spare plan (the design review, SP-1 to
 SP-4). Run sp_record is the whole sign-off of both grade-2 levels with
 --record on the layouts of sp_layout3, and run sp_fix_trial is make
 grade2-spare-fix, a trial metal-only fix with one spare inverter in the
-tile.
+tile. Run release_537208f is release 1.3 at commit 537208f: in a clean
+checkout, `make signoff THREADS=6` (every level, the released levels' and
+the grade-2 base's sums, every own check), `signoff run --release` at all
+five levels and `make handoff RUN=release_537208f`, all passing
+(release_537208f.rst).
 
 Open and weak points
 --------------------

@@ -11,8 +11,7 @@ the ten 256 x 64 SRAMs, the feeders, the sequencer, the AXI4-Lite register
 block, the drain and result path, and a 544-bit bus that passes through the
 block from north to south. A second speed grade of the same block runs at
 1228.8 MHz in the same outline and pins, and on main its levels hold spare
-cells for a later fix in the metal masks alone (release 1.3, not yet
-released). The specification, the interface
+cells for a later fix in the metal masks alone (release 1.3). The specification, the interface
 document and the integration notes are in `doc/`.
 
 <img src="runs/pictures/duckweed_opa_route.png" alt="Routed top level" width="480">
@@ -28,19 +27,20 @@ west and north bands, the eight tiles in the south-east corner.
 | 1.0.1 | 323b6d3 | release_323b6d3 | stronger reset and Booth tests, the views' minimum period, power on each level's higher workload run; layouts equal to 1.0's | tile 14 files, top 48 |
 | 1.1 | 323b6d3 | release_323b6d3 | result interrupt (CTRL.RESULT_IE, IRQ_STATUS.RESULT, ID version 2) as a functional ECO on the 1.0 top: 29 cells added, none moved | 53 files, with the tile of 1.0 |
 | 1.2 | cf782e4 | release_cf782e4 | the 1228.8 MHz grade of 1.1 (opa_tile_grade2, duckweed_opa_grade2) in the outline and pins of 1.0; 1.0.1 and 1.1 rebuilt with equal DEFs and netlists | grade-2 tile 16 files, grade-2 top 66 |
+| 1.3 | 537208f | release_537208f | spare cells in the 1228.8 MHz grade's base for a later metal-only fix (240 in each tile, 329 at the top), with 1.2's function, pins and outlines; 1.0.1 and 1.1 rebuilt with equal DEFs and netlists | grade-2 tile 18 files, grade-2 top 68 |
 
 Each release is a clean checkout of its commit: `make signoff THREADS=6`,
 then the sign-off command with `--release` at every level, then `make
 handoff RUN=NAME`. Every level gave SIGNOFF PASS in the plain and the
 release runs, every own check passed and `signoff/pending` was empty. The
 records are `runs/closure.rst` (1.0), `runs/release_323b6d3.rst` (1.0.1),
-`runs/eco1.rst` (1.1) and `runs/grade2.rst` with
-`runs/release_cf782e4.rst` (1.2), and the integration notes list the
+`runs/eco1.rst` (1.1), `runs/grade2.rst` with
+`runs/release_cf782e4.rst` (1.2) and `runs/spares.rst` with
+`runs/release_537208f.rst` (1.3), and the integration notes list the
 package.
 
-Main after release 1.2 builds the grade's levels with spare cells, the
-work of release 1.3, which is not yet released. Release 1.2's grade-2
-layouts are therefore rebuilt from commit cf782e4, not from main. The
+Release 1.3 builds the grade's levels with spare cells, so release 1.2's
+grade-2 layouts are rebuilt from commit cf782e4, not from main. The
 1105.92 MHz levels hold no spares, so a later fix to that grade stays an
 all-layer ECO like release 1.1.
 
@@ -111,14 +111,15 @@ grade's limits where the grade's own are silent.
 | IR drop, at 3.34 mW a SRAM | 1% tile, 2% top | 0.56% VDD, 0.32% VSS | 1.90% VDD, 1.64% VSS | sign-off ir |
 | Power | reported | 11.76 mW (K = 256) | 183.2 mW (K = 8) | sign-off power |
 
-### Release 1.3 in work: spare cells
+### Release 1.3: spare cells
 
 The grade's levels on main hold spare cells (specification, section "Spare
 cells"): clusters of inverters, NAND2, NOR2, AOI22, OAI22, AO22, XOR2 and
 BUFx4 with their tie cells and one scan flop a clock domain, over the
 logic of each level, and denser at the top's register block. Figures are
-from run sp_layout3 (`runs/spares.rst`), against release 1.2's run
-g2_final.
+from runs sp_layout3 and sp_record (`runs/spares.rst`), whose layouts
+release 1.3 (run release_537208f) rebuilt with equal DEFs and netlists,
+against release 1.2's runs g2_final and g2_record.
 
 | Figure | Grade-2 tile | Grade-2 top | Source |
 |---|---|---|---|
@@ -143,8 +144,8 @@ because synthesis maps the feeders' adders differently after any edit
 
 ## What is closed and what is open
 
-Closed, at commit cf782e4 (run release_cf782e4): every target of both
-tables above at all five levels, with SIGNOFF PASS in the whole and the
+Closed, at commit 537208f (run release_537208f): every target of the
+tables above at all five levels, the spare check included, with SIGNOFF PASS in the whole and the
 release runs, every own check passing and nothing in `signoff/pending`.
 The three 1105.92 MHz levels were first closed at commit 323b6d3 (run
 release_323b6d3). Since then
@@ -160,7 +161,7 @@ register tree, the power workload chosen once, the mutant survivors
 (`tb/README.rst`, section "Mutant survivors"), the ECO stage's timing
 against sign-off's, the router's freedom to move untouched wires in an
 ECO, and for the 1228.8 MHz grade its thin IR drop (1.90% of 2%), hold
-slack and neighbour-lead margin. Release 1.3 is not yet released. One
+slack and neighbour-lead margin. One
 trial metal-only fix, a spare inverter in the tile, passes the frozen
 check and equivalence (`make grade2-spare-fix`, `runs/spares.rst`); none
 has been tried at the top or with several spares.
