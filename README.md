@@ -145,8 +145,9 @@ because synthesis maps the feeders' adders differently after any edit
 ## What is closed and what is open
 
 Closed, at commit 537208f (run release_537208f): every target of the
-tables above at all five levels, the spare check included, with SIGNOFF PASS in the whole and the
-release runs, every own check passing and nothing in `signoff/pending`.
+tables above at all five levels, the spare check included, with SIGNOFF
+PASS in the whole and the release runs, every own check passing and
+nothing in `signoff/pending`.
 The three 1105.92 MHz levels were first closed at commit 323b6d3 (run
 release_323b6d3). Since then
 (commits up to 6759f37): the ECO level's mutant 27 (run bench_250019a), the
@@ -160,10 +161,10 @@ slack in shift mode and its hold cells near the limit, the SRAM left on the
 register tree, the power workload chosen once, the mutant survivors
 (`tb/README.rst`, section "Mutant survivors"), the ECO stage's timing
 against sign-off's, the router's freedom to move untouched wires in an
-ECO, and for the 1228.8 MHz grade its thin IR drop (1.90% of 2%), hold
-slack and neighbour-lead margin. One
-trial metal-only fix, a spare inverter in the tile, passes the frozen
-check and equivalence (`make grade2-spare-fix`, `runs/spares.rst`); none
+ECO, and for the 1228.8 MHz grade its thin IR drop (1.85% of 2% in
+release 1.3), hold slack and neighbour-lead margin. One trial metal-only
+fix, a spare inverter in the tile, passes the frozen check and
+equivalence (`make grade2-spare-fix`, `runs/spares.rst`); none
 has been tried at the top or with several spares.
 
 ## Building and testing
