@@ -56,6 +56,10 @@ $(notdir $(2))-equiv: $(2)/$(3).odb
 	    grep -m1 Verdict run.log || tail -5 run.log; exit $$$$status
 endef
 
+# Passes where the last equivalence run whose log is given ended with a
+# difference (exit 1), and not where it gave no answer (exit 2)
+EQUIV_UNEQUAL = grep -q "Verdict: NOT-EQUIVALENT (exit 1)"
+
 # Gate-level and four-state simulation from a file list, which the calling
 # script appends as the last word. Timing checks are off, since the
 # netlists carry no delays.
