@@ -2,6 +2,7 @@
 """Count a level's spare cells, measure their reach and hold every spare pin to its rule."""
 
 import argparse
+import math
 import re
 import sys
 
@@ -186,6 +187,15 @@ def check(args, say):
         + (f"; not in the stage's list: {', '.join(unplanned)}" if unplanned else "")
         + (f"; cells missing or extra in {', '.join(lost[:5])}" if lost else ""))
 
+    # spares taken by a fix
+    used = {}
+    if args.used:
+        listed = read_used(args.used, say)
+        if listed is None:
+            return
+        used = check_used(layout, listed, say)
+
+    # unused spares by kind
     by_kind = {}
     flops = {}
     ties = {}
@@ -196,16 +206,20 @@ def check(args, say):
                 domain = kind[len("flop_"):]
                 if not master.startswith(settings["spare_flop"].rstrip("x0123456789")):
                     say(False, f"{inst}", f"is {master}, not a scan flop")
-                flops.setdefault(domain, []).append(inst)
+                free = flops.setdefault(domain, [])
             elif kind in ("tielo", "tiehi"):
                 ties[inst] = kind
+                continue
             elif kind in masters_of:
                 wanted = masters_of[kind]
                 if not master.startswith(wanted + "_"):
                     say(False, f"{inst}", f"is {master}, not {wanted}")
-                by_kind.setdefault(kind, []).append(inst)
+                free = by_kind.setdefault(kind, [])
             else:
                 say(False, f"{inst}", f"kind {kind} is not in spare_cluster")
+                continue
+            if inst not in used:
+                free.append(inst)
 
     for kind, (master, count) in kinds.items():
         have = len(by_kind.get(kind, []))
@@ -216,7 +230,8 @@ def check(args, say):
         say(have >= want, f"count flop {domain}", f"{have} scan flops of {domain}, at least {want}")
     say(len(ties) == 2 * len(spares), "count ties", f"{len(ties)} tie cells for {len(spares)} clusters")
 
-    check_pins(layout, spares, kinds, tie_high, ties, say)
+    unused = {cluster: [(inst, kind) for inst, kind in cells if inst not in used] for cluster, cells in spares.items()}
+    check_pins(layout, unused, kinds, tie_high, ties, say)
     registers = read_registers(layout, control)
     if registers is None:
         say(False, "domains", "a register's clock reaches no port")
@@ -227,6 +242,14 @@ def check(args, say):
                  for inst, place, domain, group in registers]
     check_reach(layout, registers, by_kind, flops, reach, margin, say)
     check_capacity(layout, registers, by_kind, capacity, say)
+    if args.base_settings:
+        base = flow_check.read_settings(args.base_settings)
+        if not base:
+            say(False, "base settings", f"nothing read from {args.base_settings}")
+        elif "spare_capacity" not in base:
+            say(True, "base capacity", f"{args.base_settings} names no spare_capacity group")
+        else:
+            check_capacity(layout, registers, by_kind, flow_check.tcl_words(base["spare_capacity"]), say, base=True)
     inside = [inst for cells in spares.values() for inst, _ in cells
               if channel_max and in_channel(layout.centre(inst), macros, channel_max)]
     say(not inside, "channels", f"no spare between {len(macros)} macros in a channel" if not inside else
@@ -248,6 +271,61 @@ def read_port_directions(path):
         if inside and name and "DIRECTION" in words:
             directions[name] = words[words.index("DIRECTION") + 1]
     return directions
+
+
+def read_used(path, say):
+    """The fix's list of used spares: each cell's pins with their nets."""
+    listed = {}
+    for number, line in enumerate(open(path), 1):
+        if line.startswith("#"):
+            continue
+        words = line.split()
+        if len(words) != 3:
+            say(False, "used list", f"unparsed line {number}: {line.strip()}")
+            return None
+        cell, pin, net = words
+        listed.setdefault(cell, {}).setdefault(pin, []).append(net)
+    if not listed:
+        say(False, "used list", f"{path} lists no spare")
+        return None
+    return listed
+
+
+def check_used(layout, listed, say):
+    """Hold every listed spare to its listed nets, and give the kind of each."""
+    used = {}
+    for cell, connections in sorted(listed.items()):
+        match = SPARE.match(cell)
+        if cell not in layout.components:
+            say(False, f"used {cell}", "is not in the layout")
+            continue
+        if not match or match.group(2) in ("tielo", "tiehi"):
+            say(False, f"used {cell}", "is no spare gate or flop")
+            continue
+        used[cell] = match.group(2).replace("_", " ")
+        signal_pins = layout.pins[layout.master(cell)]
+        faults = []
+        for pin, nets in sorted(connections.items()):
+            actual = layout.net_of.get((cell, pin)) or "no net"
+            if pin not in signal_pins:
+                faults.append(f"{pin} is no signal pin of {layout.master(cell)}")
+            elif len(nets) > 1:
+                faults.append(f"{pin} is listed {len(nets)} times")
+            elif nets[0] != actual:
+                faults.append(f"{pin} is listed on {nets[0]} but is on {actual}")
+        faults += [f"{pin} is not listed (on {layout.net_of.get((cell, pin)) or 'no net'})"
+                   for pin in sorted(set(signal_pins) - set(connections))]
+        if faults:
+            say(False, f"used {cell}", "; ".join(faults))
+
+    kinds = {}
+    for cell, kind in sorted(used.items()):
+        kinds.setdefault(kind, []).append(cell)
+    taken = ", ".join(f"{len(cells)} {kind}" for kind, cells in kinds.items()) or "no spare"
+    say(True, "used", f"{taken}, left out of the pin rules, counts, reach and capacity")
+    for kind, cells in kinds.items():
+        say(True, f"used {kind}", " ".join(cells))
+    return used
 
 
 def check_pins(layout, spares, kinds, tie_high, ties, say):
@@ -368,7 +446,7 @@ def check_reach(layout, registers, by_kind, flops, reach, margin, say):
         for inst, (x, y), register_domain, group in registers:
             if domain and register_domain != domain:
                 continue
-            gap = min(abs(x - px) + abs(y - py) for px, py in places)
+            gap = min((abs(x - px) + abs(y - py) for px, py in places), default=math.inf)
             if gap > worst[group][0]:
                 worst[group] = (gap, inst)
         for group in ("control", "other"):
@@ -379,25 +457,34 @@ def check_reach(layout, registers, by_kind, flops, reach, margin, say):
         if inst:
             say(True, f"reach {kind} unfed", f"{gap:.1f} um at most (at {inst}), registers without "
                 "logic in front or in a channel, not bounded")
-    unserved = sorted({domain for _, _, domain, _ in registers} - set(flops))
+    unserved = sorted({domain for _, _, domain, _ in registers} - {domain for domain, cells in flops.items() if cells})
     say(not unserved, "flop domains", "every domain has spare flops" if not unserved else
         f"no spare flop of {', '.join(unserved)}")
 
 
-def check_capacity(layout, registers, by_kind, capacity, say):
+def check_capacity(layout, registers, by_kind, capacity, say, base=False):
+    """With base, the base level's groups are reported against its bars for
+    the next fix, and never fail."""
+    prefix = "base capacity" if base else "capacity"
     for patterns, distance, needs in zip(capacity[0::3], capacity[1::3], capacity[2::3]):
         patterns = flow_check.tcl_words(patterns)
         group = [place for inst, place, _, kind in registers if kind != "unfed" and
                  any(re.fullmatch(p.replace(".", r"\.").replace("*", ".*"), inst) for p in patterns)]
         if not group:
-            say(False, f"capacity {' '.join(patterns)}", "no register matches")
+            say(base, f"{prefix} {' '.join(patterns)}", "no register matches")
             continue
         mean = (sum(x for x, _ in group) / len(group), sum(y for _, y in group) / len(group))
         for kind, need in parse_tcl_dict(needs).items():
             near = [inst for inst in by_kind.get(kind, [])
                     if abs(layout.centre(inst)[0] - mean[0]) + abs(layout.centre(inst)[1] - mean[1]) <= float(distance)]
-            say(len(near) >= int(need), f"capacity {' '.join(patterns)} {kind}",
-                f"{len(near)} within {float(distance):.1f} um of the group's mean place, at least {need}")
+            name = f"{prefix} {' '.join(patterns)} {kind}"
+            within = f"within {float(distance):.1f} um of the group's mean place"
+            if base:
+                verdict = "still met" if len(near) >= int(need) else "no longer met"
+                say(True, name, f"{len(near)} unused {within}, so the base's bar of {need} is {verdict} "
+                    "(for the next fix, never a failure)")
+            else:
+                say(len(near) >= int(need), name, f"{len(near)} {within}, at least {need}")
 
 
 def macro_boxes(layout):
@@ -460,6 +547,8 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--settings", required=True, help="the level's flow folder")
     parser.add_argument("--stage-report", required=True, help="the spare stage's reports/spares.txt")
+    parser.add_argument("--used", help="the fix's list of used spare pins and their nets")
+    parser.add_argument("--base-settings", help="the base level's flow folder, whose capacity groups are reported")
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
     return report_lines.run(measure, args, args.report)

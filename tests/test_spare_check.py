@@ -114,18 +114,70 @@ def layout(components=None, nets=None, drop=(), far_register=False):
     return text + "END NETS\nEND DESIGN\n"
 
 
+SPARE_LO = ("( spare_c00_tielo L ) ( spare_c00_inv_0 A ) ( spare_c00_nand2_0 A ) ( spare_c00_nand2_0 B ) "
+            "( spare_c00_flop_clk D )")
+
+# a second spare inverter, so that the cluster holds seven cells
+STAGE_REPORT_FIXED = "spare_c00 3.000 3.000 normal 7 clk\n"
+
+USED = """# spares taken by the fix
+spare_c00_inv_0 A d_in
+spare_c00_inv_0 Y fix_0
+"""
+
+# the flop now holds logic_0's output and drives its A input, and the NAND2
+# keeps its B input on the tie
+USED_FLOP_AND_NAND2 = USED + """spare_c00_nand2_0 A link_2
+spare_c00_nand2_0 B spare_c00_lo
+spare_c00_nand2_0 Y fix_1
+spare_c00_flop_clk CLK clk_leaf
+spare_c00_flop_clk D d_out
+spare_c00_flop_clk SE scan_en
+spare_c00_flop_clk SI link_1
+spare_c00_flop_clk QN link_2
+"""
+
+
+def fixed_layout(fixed=True, inverter_at=(4400, 3000), flop_and_nand2=False):
+    """The cluster with a second spare inverter; the fix drives logic_0's B
+    input from d_in through spare_c00_inv_0, and can also take the NAND2
+    and the flop."""
+    nets = {"spare_c00_lo": SPARE_LO + " ( spare_c00_inv_1 A )"}
+    if fixed:
+        nets.update({"spare_c00_lo": SPARE_LO.replace("( spare_c00_inv_0 A ) ", "") + " ( spare_c00_inv_1 A )",
+                     "d_in": "( PIN d_in ) ( logic_0 A ) ( spare_c00_inv_0 A )",
+                     "link_1": "( ctrl_0 QN ) ( spare_c00_flop_clk SI )",
+                     "fix_0": "( spare_c00_inv_0 Y ) ( logic_0 B )"})
+    if flop_and_nand2:
+        nets.update({"spare_c00_lo": "( spare_c00_tielo L ) ( spare_c00_nand2_0 B ) ( spare_c00_inv_1 A )",
+                     "d_in": "( PIN d_in ) ( spare_c00_inv_0 A )",
+                     "d_out": "( PIN d_out ) ( logic_0 Y ) ( reg_0 D ) ( spare_c00_flop_clk D )",
+                     "link_2": "( spare_c00_flop_clk QN ) ( lockup_0 D ) ( logic_0 A ) ( spare_c00_nand2_0 A )",
+                     "fix_1": "( spare_c00_nand2_0 Y ) ( ctrl_0 D )"})
+    return layout(components={"spare_c00_inv_1": ("INVx2_ASAP7_75t_L", *inverter_at)}, nets=nets)
+
+
 class SpareCheckTest(unittest.TestCase):
-    def run_check(self, text, settings=SETTINGS, stage_report=STAGE_REPORT, lef_extra=""):
+    def run_check(self, text, settings=SETTINGS, stage_report=STAGE_REPORT, lef_extra="", used=None,
+                  base_settings=None):
         with tempfile.TemporaryDirectory() as folder:
             paths = {name: os.path.join(folder, name) for name in ("cells.lef", "block.def", "spares.txt")}
             open(paths["cells.lef"], "w").write(lef_text() + lef_extra)
             open(paths["block.def"], "w").write(text)
             open(paths["spares.txt"], "w").write(stage_report)
             open(os.path.join(folder, "settings.tcl"), "w").write(settings)
+            options = []
+            if used is not None:
+                options += ["--used", os.path.join(folder, "spares_used.txt")]
+                open(options[-1], "w").write(used)
+            if base_settings is not None:
+                options += ["--base-settings", os.path.join(folder, "base")]
+                os.mkdir(options[-1])
+                open(os.path.join(options[-1], "settings.tcl"), "w").write(base_settings)
             result = subprocess.run(
                 [sys.executable, SCRIPT, "--def", paths["block.def"], "--lef", paths["cells.lef"],
                  "--settings", folder, "--stage-report", paths["spares.txt"],
-                 "--report", os.path.join(folder, "report.txt")],
+                 "--report", os.path.join(folder, "report.txt")] + options,
                 capture_output=True, text=True)
         return result.returncode, result.stdout + result.stderr
 
@@ -234,6 +286,75 @@ class SpareCheckTest(unittest.TestCase):
     def test_missing_setting_fails(self):
         self.assert_fails(layout(), "spare_margin is not set",
                           settings=SETTINGS.replace("set spare_margin 1.0\n", ""))
+
+    # spares used by a metal-only fix
+
+    def assert_fixed_fails(self, used, *fragments, **options):
+        self.assert_fails(fixed_layout(**options), *fragments, stage_report=STAGE_REPORT_FIXED, used=used)
+
+    def test_used_list_passes(self):
+        status, output = self.run_check(fixed_layout(), stage_report=STAGE_REPORT_FIXED, used=USED)
+        self.assertEqual(status, 0, output)
+        self.assertIn("PASS used inv: spare_c00_inv_0", output)
+        self.assertIn("PASS count inv: 1 INVx2", output)
+
+    def test_used_pin_on_other_net_fails(self):
+        self.assert_fixed_fails(USED.replace("A d_in", "A d_out"),
+                                "FAIL used spare_c00_inv_0: A is listed on d_out but is on d_in")
+
+    def test_used_pin_not_listed_fails(self):
+        self.assert_fixed_fails(USED.replace("spare_c00_inv_0 Y fix_0\n", ""),
+                                "FAIL used spare_c00_inv_0: Y is not listed (on fix_0)")
+
+    def test_used_pin_listed_twice_fails(self):
+        self.assert_fixed_fails(USED + "spare_c00_inv_0 Y fix_0\n", "Y is listed 2 times")
+
+    def test_used_cell_not_a_spare_fails(self):
+        self.assert_fixed_fails(USED + "logic_0 B fix_0\nspare_c07_inv_0 A d_in\nspare_c00_tielo L spare_c00_lo\n",
+                                "FAIL used logic_0: is no spare gate or flop",
+                                "FAIL used spare_c07_inv_0: is not in the layout",
+                                "FAIL used spare_c00_tielo: is no spare gate or flop")
+
+    def test_used_list_unparsed_line_fails(self):
+        self.assert_fixed_fails(USED + "spare_c00_inv_0 Y\n", "FAIL used list: unparsed line 4: spare_c00_inv_0 Y")
+
+    def test_used_list_empty_fails(self):
+        self.assert_fixed_fails("# spares taken by the fix\n", "FAIL used list", "lists no spare")
+
+    def test_used_spares_left_out_of_pin_rules(self):
+        status, output = self.run_check(fixed_layout(flop_and_nand2=True), stage_report=STAGE_REPORT_FIXED)
+        self.assertIn("FAIL pins", output)
+        for fragment in ("spare_c00_inv_0/Y drives fix_0", "spare_c00_nand2_0/A is on link_2",
+                         "spare_c00_flop_clk/D is on d_out", "spare_c00_flop_clk/QN also drives"):
+            self.assertIn(fragment, output)
+        status, output = self.run_check(fixed_layout(flop_and_nand2=True), stage_report=STAGE_REPORT_FIXED,
+                                        used=USED_FLOP_AND_NAND2)
+        self.assertIn("PASS pins: every spare pin on its rule", output)
+        self.assertNotIn("FAIL used", output)
+        self.assertIn("PASS used flop clk: spare_c00_flop_clk", output)
+
+    def test_used_spares_left_out_of_counts(self):
+        # The free inverter is placed over 20 um from every register, so the
+        # reach and the capacity were met by the used one alone, and the
+        # count of two by both.
+        settings = (SETTINGS.replace("inv INVx2 1", "inv INVx2 2")
+                    + "set spare_capacity {\n    {ctrl_*} 5.0 {inv 1}\n}\n")
+        before = fixed_layout(fixed=False, inverter_at=(5000, 24000))
+        status, output = self.run_check(before, settings=settings, stage_report=STAGE_REPORT_FIXED)
+        self.assertEqual(status, 0, output)
+        self.assert_fails(fixed_layout(inverter_at=(5000, 24000)), "FAIL count inv: 1 INVx2, at least 2",
+                          "FAIL reach inv control", "FAIL reach inv other", "FAIL capacity ctrl_* inv: 0 within",
+                          "PASS pins", settings=settings, stage_report=STAGE_REPORT_FIXED, used=USED)
+
+    def test_base_capacity_reported_without_failing(self):
+        base = SETTINGS + "set spare_capacity {\n    {ctrl_*} 5.0 {inv 2 nand2 1}\n}\n"
+        status, output = self.run_check(fixed_layout(), stage_report=STAGE_REPORT_FIXED, used=USED,
+                                        base_settings=base)
+        self.assertEqual(status, 0, output)
+        self.assertIn("PASS base capacity ctrl_* inv: 1 unused within 5.0 um", output)
+        self.assertIn("bar of 2 is no longer met", output)
+        self.assertIn("PASS base capacity ctrl_* nand2: 1 unused", output)
+        self.assertIn("bar of 1 is still met", output)
 
 
 if __name__ == "__main__":
