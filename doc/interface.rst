@@ -126,11 +126,15 @@ the entry is read, so the same entry can be read in either format.
 Registers
 ---------
 
-Two releases of the block differ in their register block alone. Release 1.1
+The releases of the block differ in their register block alone. Release 1.1
 adds a result interrupt (CTRL.RESULT_IE and IRQ_STATUS.RESULT) and reads
 version 2 in ID. Release 1.0 reads ID 0x4F504101, and its CTRL bit 2 and
-IRQ_STATUS bit 2 are not implemented and read 0. Everything else on this
-page holds for both.
+IRQ_STATUS bit 2 are not implemented and read 0. Release 1.3.1 applies to
+the 1228.8 MHz grade only: it adds a command-space interrupt (CTRL.SPACE_IE
+and IRQ_STATUS.SPACE) and reads version 3 in ID. The 1105.92 MHz grade, and
+the 1228.8 MHz grade before release 1.3.1, read ID 0x4F504102, and their
+CTRL bit 3 and IRQ_STATUS bit 3 are not implemented and read 0. Everything
+else on this page holds for all of them.
 
 The register block is an AXI4-Lite slave with a 4 KB window. Address bits 1:0
 are ignored, and a write changes only the bytes whose strobe is set (CMD_GO
@@ -151,13 +155,15 @@ answers SLVERR. Writes to read-only fields are ignored.
      - ID
      - RO
      - 0x4F504102
-     - Block identity and version (0x4F504101 in release 1.0)
+     - Block identity and version (0x4F504101 in release 1.0, 0x4F504103
+       in the 1228.8 MHz grade from release 1.3.1)
    * - 0x004
      - CTRL
      - RW
      - 0
-     - [0] DONE_IE, [1] ERROR_IE, [2] RESULT_IE: interrupt enables
-       (RESULT_IE from release 1.1)
+     - [0] DONE_IE, [1] ERROR_IE, [2] RESULT_IE, [3] SPACE_IE: interrupt
+       enables (RESULT_IE from release 1.1, SPACE_IE in the 1228.8 MHz
+       grade from release 1.3.1)
    * - 0x008
      - STATUS
      - RO
@@ -167,9 +173,10 @@ answers SLVERR. Writes to read-only fields are ignored.
    * - 0x00C
      - IRQ_STATUS
      - RW1C
-     - 0, RESULT aside
+     - 0, RESULT and SPACE aside
      - [0] DONE, [1] ERROR. Writing 1 clears a bit. [2] RESULT (from
-       release 1.1) is read-only.
+       release 1.1) and [3] SPACE (1228.8 MHz grade, from release 1.3.1)
+       are read-only.
    * - 0x010
      - CMD_ADDR
      - RW
@@ -227,6 +234,18 @@ RESULT_TILES changes, the same edge at which a read would first return the
 new IRQ_STATUS.RESULT. For example, software that sets CTRL to 0x4 and queues a command
 with DRAIN sees irq rise once the finished tile is counted in RESULT_TILES,
 and fall once the last beat of the last waiting tile has been taken.
+
+IRQ_STATUS.SPACE, in the 1228.8 MHz grade from release 1.3.1, is not stored
+either. It reads 1 while the command queue is not full and the clk domain
+is out of reset, judged from the same values that STATUS shows as
+QUEUE_FULL and CLK_RESET and that decide whether a CMD_GO write is refused.
+It therefore reads 1 in exactly the cycles in which a CMD_GO write would be
+taken. It ignores writes, and reads 0 while the clk domain is in reset.
+Like RESULT, irq follows it at the first aclk edge after it changes, the
+same edge at which a read would first return the new value. Software that
+finds the queue full sets CTRL.SPACE_IE and waits for irq instead of
+polling STATUS, and clears SPACE_IE again once it has queued its commands,
+since irq stays 1 while the queue has room.
 
 Commands
 --------
@@ -329,10 +348,12 @@ asserted and released in any order and at any time relative to each other.
        effect until it ends.
      - register block, CTRL, IRQ_STATUS.DONE and ERROR, CMD_ADDR, CMD_MODE,
        operand buffers, passing bus. Bank contents become undefined, and
-       IRQ_STATUS.RESULT reads 0 as RESULT_TILES does.
+       IRQ_STATUS.RESULT reads 0 as RESULT_TILES does. IRQ_STATUS.SPACE
+       reads 0.
    * - aresetn alone
      - CTRL, IRQ_STATUS.DONE and ERROR, CMD_ADDR, CMD_MODE, any AXI transfer
-       in progress. IRQ_STATUS.RESULT goes on following RESULT_TILES.
+       in progress. IRQ_STATUS.RESULT goes on following RESULT_TILES, and
+       IRQ_STATUS.SPACE the queue.
        Every AXI ready and valid output and irq are 0 from the edge at which
        the reset takes effect until it ends.
      - everything on the clk side: queued and running commands go on and

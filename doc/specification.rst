@@ -1134,7 +1134,8 @@ and duckweed_opa_grade2 (eight opa_tile_grade2 instances), in the outlines
 and pins of release 1.0, so that one grade's macro can replace the other's
 without a change to the chip's floorplan or pin-level routing. The modules
 keep their names (opa_tile and duckweed_opa), and ID reads the same in both
-grades. The grade shows in the build folders, the Liberty library names
+grades up to release 1.3. Release 1.3.1 applies to this grade's top alone
+(section "Release 1.3.1: command-space interrupt"). The grade shows in the build folders, the Liberty library names
 (opa_tile_grade2_slow and so on) and the hand-off folders.
 
 The flow folders flow/opa_tile_grade2 and flow/duckweed_opa_grade2 source
@@ -1649,6 +1650,240 @@ only the three nets concerned, on M2 to M4; the frozen check kept the
 base layers, pins, outline, M5, M6, V4 and V5 (0 cells added, removed,
 resized or moved, 3 nets rerouted), and the netlist was proved equal to
 the patched RTL and unequal to the unpatched one.
+
+Release 1.3.1: command-space interrupt
+--------------------------------------
+
+Release 1.3.1 gives the 1228.8 MHz grade's top an interrupt that says the
+block would now take a command (CTRL.SPACE_IE, IRQ_STATUS.SPACE and ID
+version 3, as the interface document gives them). Firmware that queues
+commands in bursts then waits for irq instead of polling STATUS after a
+refused CMD_GO. The grade's base layers of release 1.3 are being taped
+out, so the change is made in the metal masks alone, with the spare cells
+of release 1.3 and the procedure under "The metal-only fix". This is the
+procedure's first use at the top, with several spares and a flop.
+
+The new level is duckweed_opa_grade2_eco2 (build folder
+build/duckweed_opa_grade2_eco2), with the grade's tile unchanged. The
+1105.92 MHz grade keeps release 1.1's function, and the grade's base
+levels stay as released in 1.3. The change is the patch
+eco/duckweed_opa_grade2_eco2.patch (opa_regs, the testbench, the reset
+check's bench and the testbench document), which make applies after
+release 1.1's patch to a source copy of the level's own. The patched RTL
+is synthesized once, as the reference for equivalence and sign-off
+(files.synth). The ECO stage starts only from a grade-2 top whose DEF and
+netlist have the sums of runs/grade2_base.sha256.
+
+Function
+~~~~~~~~
+
+SPACE is clk_reset_n and not (queue_count = 4), the same two values that
+refuse a CMD_GO, so it is 1 in exactly the cycles in which a CMD_GO would
+be taken. irq_q's next state gains the term SPACE and SPACE_IE's next
+state, as RESULT's term uses RESULT_IE's, so irq moves at the same aclk
+edge at which a read would first return the new SPACE. CTRL bit 3 loads
+w_data_q[3] with the other CTRL bits and is cleared by aresetn.
+
+Gates of the change
+~~~~~~~~~~~~~~~~~~~
+
+Like release 1.1's table, the change is only the added logic, built on
+the base's named registers and on the old next-state nets of irq_q,
+r_data_q[3] and r_data_q[0], which it ORs into. The resynthesized cones
+of those registers (the DONE_COUNT compare, the read multiplexer) are not
+rebuilt. Scan flops give QN only, so every register is read inverted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 48 24
+
+   * - Logic
+     - Form (scripts/spare_forms.py)
+     - Spares
+   * - SPACE
+     - NAND2 of count_q[1:0]'s complements, OAI21 from OAI22 with
+       count_q[2]'s complement and clk_reset_n (SPACE's complement), an
+       inverter, and a buffer as a hold delay on the way to irq_q
+     - NAND2, OAI22, INVx2, BUFx4
+   * - read word 0, 1 or 3 (ar_word_q[9:2] all zero)
+     - AND8 as four NAND2, two NOR2 and a NAND2 (its complement)
+     - 5 NAND2, 2 NOR2
+   * - read data bit 3
+     - NOR2 for word 1 or 3, an inverter of ar_word_q[1], MUX2 of the
+       complements of SPACE_IE and SPACE from AO22 (the bit's
+       complement), NAND2 with aclk's reset, NOR2, and OR2 from AO22 into
+       r_data_q[3]'s old next state
+     - 2 NOR2, INVx2, 2 AO22, NAND2
+   * - ID bit 0 (0x4F504102 to 0x4F504103)
+     - NAND2 and NOR2 for word 0, AO21 from AO22 with aclk's reset into
+       r_data_q[0]'s old next state
+     - NAND2, NOR2, AO22
+   * - write of byte 0 to CTRL
+     - AND8 of aw_word_q[9:2] as above, NAND2 of the two channels' full
+       flags, NAND2 of b_valid_q's complement and aw_word_q[1]'s, NOR2 of
+       aw_word_q[0] and the strobe, NOR2, NAND2 and NOR2 to join them,
+       and an inverter for the complement
+     - 8 NAND2, 5 NOR2, INVx2
+   * - CTRL.SPACE_IE
+     - MUX2 of w_data_q[3] and the flop's own value from AOI22 on the
+       complements (the inverter of the row above gives the select's
+       complement), AND2 from AO22 with aclk's reset, into a spare aclk
+       flop
+     - AOI22, AO22, SDFHx1
+   * - irq
+     - AO21 from AO22: SPACE and SPACE_IE's next state, ORed into irq_q's
+       old next state
+     - AO22
+   * - total
+     - 37 gates and a flop
+     - 16 NAND2, 10 NOR2, 3 INVx2, 5 AO22, an AOI22, an OAI22, a BUFx4
+       and an aclk SDFHx1
+
+Within 19 um of u_regs' mean place the base holds 29 NAND2, 14 NOR2, 14
+inverters, 7 AO22, 2 AOI22 and 4 BUFx4 ("Spare cells in the layouts"), so
+every kind fits, and the OAI22 comes from the normal cluster spare_c00 in
+the register block. The spare check reports what is left near u_regs
+after the change against the base's bar for a next fix (26 NAND2, 10
+NOR2, 11 inverters, 4 AO22, an AOI22 and 2 BUFx4). Within 19 um there
+remain 13 NAND2, 4 NOR2, 11 inverters, 2 AO22, an AOI22 and 3 BUFx4, so
+the bar no longer holds for NAND2, NOR2 and AO22, and a register bit
+built from scratch like release 1.1's would not fit there. A next bit in
+the register block can instead tap this change's decodes (eco2_ar_high_n,
+eco2_aw_high_n, eco2_write_ctrl and eco2_write_ctrl_n, eco2_ar_odd),
+which leaves it about an AOI22, four AO22 (or NAND2 and inverter forms),
+a NOR2 and one of the eight aclk spare flops left, and can take further
+gates from the normal clusters spare_c01 to spare_c03, 10 to 25 um away.
+The change also takes spare_c00's AOI22 and OAI22, the nearest to the
+CMD_ADDR registers, whose next ones lie 21.9 and 22.4 um away. The level's
+own settings therefore check control registers' reach at 23 um (19 um
+for the base), and its spare check names no capacity group.
+
+Each gate takes the free spare of its kind nearest the mean place of the
+registers and gates that feed it (6_eco_gates.txt in the level's reports).
+In the first layout (run e2_layout1) the spares come from clusters
+spare_c00 and spare_c17 to spare_c21 and lie 0.3 to 8.2 um from their
+targets; the write address decode's NAND2 are the farthest (6.5 to
+8.2 um), since the dense clusters sit nearer the read address registers.
+At SS a detour of d um through a spare of slope k costs about
+(6.0 + k) x 0.173 d + 0.0056 d^2 ps (section "Counts and placement"): at
+8.2 um with a NAND2 that is 16 ps, against an aclk period of 1,627.6 ps.
+The paths that cross from clk (count_q and clk_reset_n into irq_q and
+r_data_q[3]) have one clk period, 813.8 ps, and keep +333.7 and +325.6 ps
+at SS. The tightest path through the change is irq_q's old cone, which
+now passes one more AO22: +35.4 ps at SS from u_seq.done_count_q.
+
+Nets that the change taps
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The change adds loads to 31 existing nets: the QN nets of ar_word_q[9:0],
+aw_word_q[9:0], w_strb_q[0], w_data_q[3], aw_empty_q, w_empty_q,
+b_valid_q and u_seq.count_q[2:0], the spare flop's QN (scan_link_30,
+which also runs to the next SI), and the branches of the two resets
+nearest the register block (net6694 of aclk's reset, net4301 of
+clk_reset_n, found through buffers and inverter pairs of the reset trees).
+All of their wiring in the base is on M1 to M4. The three old next-state
+nets (net8996 of irq_q, _32801_ and _32781_ of the read data) lose their
+register's D and gain a gate input, and the spare tie nets lose or gain
+spare inputs; those 14 nets (the three old next-state nets and 11 tie
+nets), all on M1 to M4, are routed again whole. With the 37 new nets and
+the 31 tapped ones, 82 nets change.
+
+Flop
+~~~~
+
+CTRL.SPACE_IE is spare_c20_flop_aclk, the free aclk spare flop nearest
+ctrl_q[0]. It keeps its name, its place in its aclk chain (SI from
+_05600_, QN to the next SI), its clock leaf and its scan enable, and only
+its D moves from the tie to the new next state. Equivalence proves it
+equal to u_regs.ctrl_q[3] by function: the checker's registers are free,
+and sign-off's handles renamed registers.
+
+Hold
+~~~~
+
+Hold is tight where the sampled count crosses from clk: clk's tree
+reaches the register block about 27 ps before aclk's at FF, and the
+crossing carries 38 ps of uncertainty. In the first layout u_seq.count_q
+reached irq_q through three gates with +4.3 ps of hold at FF in the
+stage's own timing, which read release 1.1's rst_n path 3.5 ps kinder
+than sign-off did. SPACE therefore passes a spare BUFx4 on its way to
+irq_q, which gives +16.5 ps; count_q reaches r_data_q[3] through four
+gates without it at +16.6 ps (run e2_layout2). Sign-off's figures for both
+are in the run record. In shift mode test_mode bypasses both reset
+synchronizers, so rst_n and aresetn reach the new logic through the reset
+trees; the closest are aresetn into SPACE_IE's D (+34.1 ps at FF) and
+into r_data_q[0] (+35.7 ps). Release 1.1's miss (rst_n into irq_q through
+three gates, -2 ps) has no counterpart here: rst_n reaches irq_q through
+the reset tree, the OAI22, the inverter, the buffer and the AO22.
+
+Layers and masks
+~~~~~~~~~~~~~~~~
+
+The change routes on M1 to M4 with V1 to V3 (VIA12, VIA23 and VIA34), and
+every layer above with its vias (M5 to M9, V4 to V8) keeps the base's
+shapes. M1 is open to the router because two inputs of one AO22 on
+different nets left three line-end violations on M2 that no further
+router call closed (run e2_layout1). An integrator of release 1.3 orders
+again the masks that the mask list (scripts/mask_list.py) finds changed
+between the two GDS files, which can only be M1, V1, M2, V2, M3, V3 and
+M4; the integration notes take the list from its report.
+
+How the stage works
+~~~~~~~~~~~~~~~~~~~
+
+The ECO stage runs four sessions and a splice, from the base's 6_eco
+database copied as 0_start:
+
+1. flow/duckweed_opa_grade2_eco2/space_interrupt.tcl extracts the base's
+   parasitics, finds the registers by their RTL names and the spares by
+   query, clears dont_touch, cuts each spare input off its tie and
+   connects it, and writes the patched DEF with the nets routed again
+   whole, the tapped nets with their new loads, and the spares used with
+   every pin's net (reports/spares_used.txt).
+2. flow/duckweed_opa_grade2_eco2/held_route.tcl reads the patched DEF in a
+   scratch session. Every net within 20 um of the change's pins becomes a
+   special net whose wiring is special wires, so the router cannot move
+   it, and the rest are dropped. The nets routed whole lose their wires.
+   Each tapped net keeps all its wiring held, and its new loads go on a
+   branch net with the net's own pin nearest them, so the router draws
+   only the branch, from that pin. The router works on M1 to M4.
+3. scripts/def_splice.py puts the new wiring into the patched DEF: the
+   whole nets' wiring in place of their old, and each branch's wiring
+   added to its tapped net, and refuses wiring on any other layer.
+4. flow/duckweed_opa_grade2_eco2/wire_in.tcl and eco_result.tcl read the
+   spliced DEF, check it with the router's checker, look for unrouted
+   nets, extract it and save 6_eco.
+5. mode_timing.tcl times the base and the result in func and shift at SS,
+   TT and FF, one corner a session, and stops on an endpoint within 5 ps
+   that the change made new or worse.
+
+A tapped net's branch starts at the net's nearest pin, not at its
+nearest wire: on the pin the router meets no held wire of another net,
+while on a held wire of the same net it would see a short that it cannot
+remove. The scratch session's checker therefore finds a short and a
+lone via pad where each branch lands on its pin; those findings, between
+a tapped net and its own branch, are left to the check of the spliced
+layout, where both are one net.
+
+Checks
+~~~~~~
+
+Sign-off's configuration duckweed_opa_grade2_eco2 has the locked limits
+of the grade's top, files.synth the resynthesized netlist of the patched
+RTL, and a frozen table against the base's DEF that keeps base_layers,
+pins, pin_order and outline, and lists M5 to M9 and V4 to V8 as unchanged
+layers. Its goals allow no cell added, removed, moved or resized, and
+nets rerouted up to the change's own nets and tie nets with a little
+room. The ECO netlist is proved equal to the patched RTL by make's
+equivalence check and by sign-off's, and once, as a recorded run, unequal
+to the unpatched one. Every own check of the grade's top runs on the ECO
+layout, with the grade's tiles: pin alignment, the LEF comparison with
+the released top's abstract, flat timing at SS and FF, the clock tree,
+hold-buffer area, SLVT share, IR drop at the bumps, scan shift through
+every chain, four-state reset with the new flop, and the spare check,
+which holds the used spares to spares_used.txt instead of the spare
+rules and the rest to the level's own settings. The mask list compares
+the two GDS files layer by layer.
 
 Test plan
 ---------
