@@ -351,3 +351,136 @@ frozen check and equivalence, and the shares, four-state reset and power.
        are covered, and no cluster is snapped into a channel.
      - The spare check's channel item, and the registers left out
        reported with their distance (run sp_layout3).
+
+Command-space interrupt
+-----------------------
+
+The plan of release 1.3.1 (the specification's section "Release 1.3.1:
+command-space interrupt", before it was committed) and its gate mapping
+were reviewed by one reader with no part in the change, who had the
+requirements, the plan and the sections it rests on, the interface
+document, the RTL part of eco/duckweed_opa_grade2_eco2.patch, the ECO
+stage's scripts and the level's reports, logs, DEF and netlist. The reader
+ran no layout, synthesis or sign-off job. A small script evaluated the new
+gates of the ECO netlist from the registers' QN nets, the two reset
+branches and the spare ties over every input state of each changed D pin
+(about 4.2 million for irq_q) and found each equal to the patched RTL, with
+net6694 and net4301 traced through buffers and two inverter pairs to the
+synchronizer outputs in true polarity. A comparison of the base and ECO DEF
+files found cells, pins and supply wiring unchanged, no shape of any other
+net moved, no shape of a tapped net lost, and the base wiring of every
+changed net on M1 to M4. The spare check was run into a scratch folder, and
+the timer read the saved layout with the stage's constraints at SS and FF.
+The bench, the scan shift and four-state simulations, the mask list, the
+proof against the unpatched RTL and sign-off were not run, and eqcheck's
+EQUIVALENT verdict was read from the level's folder. Found sound: every
+form in context, with each QN polarity and tie value, the setup figures
+(+333.7 and +325.6 ps at SS from clk_reset_n, +35.4 ps on irq_q's old
+cone), the hold into irq_q (+16.5 ps at FF), the shift-mode reset paths
+(+34.1 ps and more) and the layer and mask claims. A CMD_GO carried out
+while SPACE reads 1 with three commands queued leaves irq at 1 for one more
+aclk cycle, count_q reaches 4 at the clk edge inside it, and at the next
+aclk edge irq falls and a read returns SPACE 0 with QUEUE_FULL 1. A read
+beside the write returns SPACE 1 next to irq 1, and the open write response
+keeps a second write out of that cycle, so nothing disagrees. rst_n alone
+takes SPACE and irq to 0 at the first aclk edge after E, keeps SPACE_IE and
+raises irq at the first aclk edge after R, from which a CMD_GO is taken
+again. aresetn alone takes irq to 0 through its AND, clears
+SPACE_IE at the next aclk edge and leaves SPACE following the queue. A
+write of 1 to IRQ_STATUS bit 3 answers OKAY and changes nothing, because
+the clear uses bits 1:0 and the CTRL decode needs aw_word_q[1] at 0. With
+all four enables set and every source pending, irq is the OR of the four
+terms and IRQ_STATUS reads 0xF. In shift, spare_c20_flop_aclk keeps its place between r_data_q[0] and
+w_strb_q[1] in its aclk chain, and its two new loads only delay the link
+(+17.8 ps of hold at FF). A tapped net with wiring above M4 near the tap
+would keep all of it held and get a branch on M1 to M4 from its nearest own
+pin, and the splice refuses wiring on any other layer, so the upper wiring
+is never touched. The stage would stop only where that pin is a tile pin
+on M5 or M6, and a far pin gives a long branch that only the timing check
+bounds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 32 30 24
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - CS-1
+     - low
+     - The gate table's row for the write of byte 0 to CTRL gives 9 NAND2
+       and 6 NOR2, where its own description, space_interrupt.tcl and the
+       netlist have 8 and 5, so the rows add up to 39 gates against the
+       stated 37. The taps paragraph says 12 existing nets are routed
+       again whole, but reports/6_eco_nets.txt lists 14 (the three old
+       next-state nets and 11 tie nets).
+     - The row reads 8 NAND2, 5 NOR2 and an INVx2, and the paragraph 14
+       nets, which with the 37 new nets and the 31 taps make 82 against
+       the frozen goal of 90.
+     - Counts by kind of reports/6_eco_gates.txt and of the whole lines of
+       reports/6_eco_nets.txt after the next ECO run, compared with the
+       table
+   * - CS-2
+     - low
+     - SPACE_IE's next state uses an AOI22 as a MUX2 on complemented data,
+       with the select's complement from a spare inverter.
+       scripts/spare_forms.py has no such form (its MUX2 is built from an
+       AO22), so tests/test_spare_forms.py never proves it, although the
+       table cites that file for every form. Only this review's evaluation
+       and the equivalence check show it right in this netlist.
+     - The form (AOI22 with A1 = s, A2 = not a, B1 = not s, B2 = not b,
+       which gives a when s is 1) is added to scripts/spare_forms.py.
+     - tests/test_spare_forms.py with the new form
+   * - CS-3
+     - medium
+     - After the change, 13 NAND2, 4 NOR2, 11 inverters, 2 AO22, an AOI22
+       and 3 BUFx4 are free within 19 um of u_regs' mean place, and the
+       nearest free AOI22 and OAI22 lie 21.9 and 22.4 um from
+       cmd_addr_q[7]. The plan names only the NAND2, so a next fix in the
+       register block planned on release 1.1's case (26 NAND2, 10 NOR2, 4
+       AO22) would find late that it does not fit. The level's settings
+       also widen the control reach to 19 um (23 um checked), which the
+       plan does not state.
+     - The plan lists what is left and how a next register bit is built
+       from it by tapping this change's decodes (eco2_ar_high_n,
+       eco2_aw_high_n, eco2_write_ctrl and its inverse, eco2_ar_odd,
+       eco2_bit_3_gate). Another CTRL enable with a read-only IRQ_STATUS
+       bit then needs an AOI22, four AO22 (two of them as NAND2 and
+       inverter forms), a NOR2 and one of the eight aclk flops left. The
+       wider reach is stated with its reason.
+     - The spare check's base capacity and reach items on the ECO layout
+       (this review's run gave the counts above), and the next bit's gate
+       list checked against them
+   * - CS-4
+     - low
+     - The hold reasoning names irq_q alone and rests on the stage's own
+       timing with a 3.5 ps offset measured on release 1.1's rst_n path,
+       in a sentence that reads as if the clock lead and the uncertainty
+       made the offset. count_q reaches r_data_q[3] without the buffer at
+       +16.6 ps at FF, as close as irq_q's +16.5 ps. Runs e2_layout1 and
+       e2_layout2 have no record in runs/, so no sign-off figure backs
+       either endpoint.
+     - The Hold paragraph gives both endpoints from u_seq.count_q, says
+       that the 26.7 ps lead of clk's tree at FF and the 38 ps of crossing
+       uncertainty make them tight, and quotes sign-off's slack for them in
+       func and shift at FF. Both runs get records.
+     - Sign-off's timing of duckweed_opa_grade2_eco2 (make
+       eco2-layout-signoff) at FF in both modes, with its lines for
+       u_regs.irq_q and u_regs.r_data_q[3], and the two run records
+   * - CS-5
+     - low
+     - Scan patterns made from release 1.3's netlist expect
+       spare_c20_flop_aclk to capture its tie, and irq_q, r_data_q[3] and
+       r_data_q[0] to capture release 1.3's logic, so their capture fails
+       on 1.3.1 silicon in the aclk chain although shift passes. Neither
+       the plan nor the integration notes, which have no 1.3.1 section
+       yet, tell the integrator this, or that CTRL.SPACE_IE is the
+       register named spare_c20_flop_aclk.
+     - A 1.3.1 section of the integration notes gives the masks to order
+       again from the mask list, the chains as unchanged in length and
+       order, patterns to be made again from the 1.3.1 netlist, and
+       spare_c20_flop_aclk as CTRL.SPACE_IE.
+     - make eco2-mask-list and the scan shift of make eco2-checks on the
+       ECO netlist, with the notes' figures taken from their reports

@@ -35,6 +35,12 @@ class SpareFormsTest(unittest.TestCase):
         form = ("abc", "not ((a and b) or c)", [("y", "aoi22", {"A1": "a", "A2": "b", "B1": "c", "B2": 0})])
         self.assertIsNotNone(spare_forms.prove(form, self.functions))
 
+    def test_complement_mux_with_swapped_data_fails(self):
+        name = "MUX2 from AOI22 and INV on complements"
+        inputs, function, spares = spare_forms.FORMS[name]
+        swapped = [(spares[0]), ("y", "aoi22", {"A1": "s", "A2": "p", "B1": "sn", "B2": "q"})]
+        self.assertIsNotNone(spare_forms.prove((inputs, function, swapped), self.functions))
+
     def test_evaluator(self):
         self.assertEqual(spare_forms.evaluate("!((A1 * A2) + (B1 * B2))", {"A1": 1, "A2": 1, "B1": 0, "B2": 0}), 0)
         self.assertEqual(spare_forms.evaluate("(A * !B) + (!A * B)", {"A": 1, "B": 0}), 1)
