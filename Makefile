@@ -102,7 +102,8 @@ test-shared: eco1-src opa_tile-views duckweed_opa-floorplan
 test-released: layout model-test cases-check bench early flow-check equiv own-checks layout-signoff \
     eco1-layout duckweed_opa_eco1-equiv eco1-bench eco1-layout-signoff eco1-checks
 
-test-grade2: grade2-layout grade2-early grade2-flow-check grade2-equiv grade2-bench grade2-layout-signoff grade2-own-checks
+test-grade2: grade2-layout grade2-early grade2-flow-check grade2-equiv grade2-bench grade2-layout-signoff grade2-own-checks \
+    eco2-layout eco2-views duckweed_opa_grade2_eco2-equiv eco2-unpatched-equiv eco2-bench eco2-layout-signoff eco2-checks
 
 # both levels at full size to GDS, the tile's routed views in between
 place: opa_tile-place opa_tile-views duckweed_opa-place
@@ -262,6 +263,7 @@ signoff: layout opa_tile-views duckweed_opa-views eco1-layout eco1-views
 	$(MAKE) --no-print-directory $(SIGNOFF_STAMPS)/duckweed_opa_eco1.done
 	$(MAKE) --no-print-directory eco1-checks
 	$(MAKE) --no-print-directory grade2-signoff
+	$(MAKE) --no-print-directory eco2-signoff
 
 # hand-off package, one folder a level with its manifest
 HANDOFF = build/handoff
@@ -303,7 +305,7 @@ endif
 
 HANDOFF_LEVELS = $(addprefix handoff-,$(LEVELS))
 .PHONY: handoff $(HANDOFF_LEVELS) handoff-duckweed_opa_eco1 handoff-grade2
-handoff: $(HANDOFF_LEVELS) handoff-duckweed_opa_eco1 handoff-grade2
+handoff: $(HANDOFF_LEVELS) handoff-duckweed_opa_eco1 handoff-grade2 handoff-duckweed_opa_grade2_eco2
 
 # The own checks whose reports are handed over run again, because nothing
 # stamps their reports to the layout. A file that cannot be copied stops
@@ -687,3 +689,270 @@ grade2-pictures: grade2-layout
 	LEFS="$(KIT_LEFS) $(duckweed_opa_grade2_MACRO_LEFS)" DEF=$(GRADE2_TOP)/6_eco.def \
 	    PNG=$(CURDIR)/runs/pictures/duckweed_opa_grade2_spares.png CELLS='spare_*' RESOLUTION=0.3 \
 	    QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_splash scripts/eco_picture.tcl
+
+# Release 1.3.1: the command-space interrupt on the grade's top, in the
+# metal masks alone. The patch in eco/ goes onto a copy of release 1.1's
+# patched sources, whose RTL is synthesized for the equivalence and
+# sign-off reference. The ECO stage wires spares of the grade's routed top.
+ECO2 = build/duckweed_opa_grade2_eco2
+ECO2_PATCH = eco/duckweed_opa_grade2_eco2.patch
+ECO2_COPIED = $(patsubst $(ECO1)/src/%,%,$(addprefix $(ECO1)/src/,$(ECO1_COPIED)))
+ECO2_RTL = $(addprefix $(ECO2)/src/,$(duckweed_opa_RTL))
+ECO2_TB = $(addprefix $(ECO2)/src/,$(filter tb/%.sv,$(ECO1_COPIED)))
+
+.PHONY: eco2-src eco2-synth eco2-bench
+
+$(ECO2)/stamps/src: FORCE | $(ECO1)/src/patched
+	$(call content_stamp,$(ECO2_PATCH) $(addprefix $(ECO1)/src/,$(ECO1_COPIED)))
+
+$(ECO2)/src/patched: $(ECO2)/stamps/src
+	rm -rf $(ECO2)/src
+	mkdir -p $(ECO2)/src
+	cd $(ECO1)/src && cp --parents $(ECO1_COPIED) $(abspath $(ECO2)/src)/
+	patch -s -d $(ECO2)/src -p1 < $(ECO2_PATCH)
+	touch $@
+
+$(ECO2)/design.json: $(ECO2)/src/patched scripts/eco_design.py constraints/duckweed_opa_grade2.func.sdc
+	$(PYTHON) scripts/eco_design.py --design $(ECO2)/src/designs/duckweed_opa.json --src $(ECO2)/src \
+	    $(GRADE2_PERIODS) --clock aclk=1.6276 --sdc constraints/duckweed_opa_grade2.func.sdc --out $@
+
+eco2-src: $(ECO2)/src/patched $(ECO2)/design.json
+
+eco2-bench: eco2-src
+	signoff run signoff/duckweed_opa_grade2_eco2.toml --only $(BENCH_CHECKS) --out build/signoff/duckweed_opa_grade2_eco2.bench \
+	    -j $(THREADS)
+
+# synthesis of the patched RTL, the reference of equivalence and sign-off
+ECO2_ENV = $(call level_env,duckweed_opa_grade2,$(ECO2)) FLOW_DIR=flow/duckweed_opa_grade2_eco2 LEVEL=duckweed_opa_grade2_eco2
+ECO2_INPUTS = flow/duckweed_opa_grade2_eco2/settings.tcl $(duckweed_opa_grade2_LEVEL_INPUTS) $(duckweed_opa_grade2_MACRO_LIBS_FAST)
+
+$(ECO2)/stamps/1_synth: FORCE | $(ECO2)/src/patched $(duckweed_opa_grade2_DEPENDS)
+	$(call content_stamp,$(ECO2_RTL) $(duckweed_opa_grade2_SDC) $(duckweed_opa_grade2_MACRO_LIBS_SLOW) \
+	    $(duckweed_opa_grade2_MACRO_LEFS) tools/synth.tcl flow/common/kit.tcl,$(TOOL_VERSIONS) opa_tile $(SYNTH_EFFORT))
+
+$(ECO2)/1_synth.v: $(ECO2)/stamps/1_synth
+	@mkdir -p $(ECO2)/logs $(ECO2)/reports
+	$(ECO2_ENV) SYNTH_NETLIST=$@ SYNTH_REPORTS=$(ECO2)/reports SYNTH_RTL="$(ECO2_RTL)" SYNTH_SDC=$(duckweed_opa_grade2_SDC) \
+	    SYNTH_BLACKBOX=opa_tile SYNTH_MACRO_LIBS="$(duckweed_opa_grade2_MACRO_LIBS_SLOW)" \
+	    SYNTH_MACRO_LEFS="$(duckweed_opa_grade2_MACRO_LEFS)" SYNTH_EFFORT=$(SYNTH_EFFORT) $(RUN_SYNTH) > $(ECO2)/logs/1_synth.log 2>&1 \
+	    || { tail -40 $(ECO2)/logs/1_synth.log; exit 1; }
+	@cat $(ECO2)/reports/synth_summary.txt
+
+# The ECO starts from the grade's routed top of release 1.3 alone: its
+# DEF and netlist must have the sums recorded for that base.
+$(ECO2)/stamps/0_start: FORCE | $(GRADE2_TOP)/6_eco.odb
+	$(call content_stamp,$(GRADE2_TOP)/6_eco.odb $(GRADE2_TOP)/6_eco.def)
+
+$(ECO2)/0_start.odb: $(ECO2)/stamps/0_start
+	sha256sum --strict -c $(GRADE2_BASE_SUMS)
+	cp $(GRADE2_TOP)/6_eco.odb $@
+	cp $(GRADE2_TOP)/6_eco.def $(ECO2)/0_start.def
+
+# The stage: connections in the base's database, wiring in a held-wire
+# scratch session, the splice, and the checks and parasitics of the result.
+# It stops where the change made a setup or hold miss in either sign-off
+# mode at any corner, and leaves no result behind.
+ECO2_SCRIPTS = $(addprefix flow/duckweed_opa_grade2_eco2/,space_interrupt.tcl held_route.tcl wire_in.tcl eco_result.tcl mode_timing.tcl)
+ECO2_OUTPUTS = $(ECO2)/6_eco.odb $(ECO2)/6_eco.def $(ECO2)/6_eco.v
+ECO2_SPLICE_LAYERS = --layer M1 --layer M2 --layer M3 --layer M4 --via VIA12 --via VIA23 --via VIA34
+
+$(ECO2)/stamps/6_eco: FORCE | $(ECO2)/0_start.odb
+	$(call content_stamp,$(ECO2)/0_start.odb $(ECO2_INPUTS) $(ECO2_SCRIPTS) scripts/def_splice.py \
+	    constraints/duckweed_opa.shift.sdc $(duckweed_opa_grade2_MACRO_LIBS_TYPICAL) \
+	    flow/common/route_checks.tcl flow/common/corner_report.tcl,$(TOOL_VERSIONS) $(THREADS))
+
+$(ECO2)/6_eco.odb: $(ECO2)/stamps/6_eco
+	@mkdir -p $(ECO2)/logs $(ECO2)/reports
+	@rm -f $(ECO2_OUTPUTS)
+	@$(foreach step,space_interrupt held_route,$(ECO2_ENV) $(RUN_PNR) flow/duckweed_opa_grade2_eco2/$(step).tcl \
+	    > $(ECO2)/logs/6_eco_$(step).log 2>&1 || { tail -40 $(ECO2)/logs/6_eco_$(step).log; exit 1; };)
+	$(PYTHON) scripts/def_splice.py --base $(ECO2)/6_eco_netlist.def --routed $(ECO2)/6_eco_held.def \
+	    --nets $(ECO2)/reports/6_eco_nets.txt --branches $(ECO2)/reports/6_eco_branches.txt $(ECO2_SPLICE_LAYERS) \
+	    --out $(ECO2)/6_eco_spliced.def --report $(ECO2)/reports/6_eco_splice.txt > $(ECO2)/logs/6_eco_splice.log \
+	    || { grep FAIL $(ECO2)/logs/6_eco_splice.log; exit 1; }
+	@$(foreach step,wire_in eco_result,$(ECO2_ENV) $(RUN_PNR) flow/duckweed_opa_grade2_eco2/$(step).tcl \
+	    > $(ECO2)/logs/6_eco_$(step).log 2>&1 || { tail -40 $(ECO2)/logs/6_eco_$(step).log; rm -f $(ECO2_OUTPUTS); exit 1; };)
+	@$(foreach layout,0_start 6_eco,$(foreach mode,func shift,$(foreach corner,slow typical fast,\
+	    $(ECO2_ENV) ECO_MODE=$(mode) ECO_LAYOUT=$(layout) CORNER=$(corner) $(RUN_PNR) \
+	    flow/duckweed_opa_grade2_eco2/mode_timing.tcl > $(ECO2)/logs/6_eco_timing_$(mode)_$(corner)_$(layout).log 2>&1 \
+	    || { tail -80 $(ECO2)/logs/6_eco_timing_$(mode)_$(corner)_$(layout).log; rm -f $(ECO2_OUTPUTS); exit 1; };)))
+	@cat $(ECO2)/reports/6_eco_summary.txt
+	@grep -h "^worst" $(ECO2)/reports/6_eco_timing_*_6_eco.txt
+
+$(ECO2)/6_eco.def $(ECO2)/6_eco.v: $(ECO2)/6_eco.odb ;
+
+.PHONY: eco2-eco
+eco2-eco: $(ECO2)/6_eco.odb
+
+$(ECO2)/stamps/7_final: FORCE | $(ECO2)/6_eco.odb
+	$(call content_stamp,$(ECO2)/6_eco.odb $(ECO2_INPUTS) flow/common/final.tcl flow/common/corner_report.tcl,$(TOOL_VERSIONS))
+
+$(ECO2)/spef/duckweed_opa_slow.spef: $(ECO2)/stamps/7_final
+	$(ECO2_ENV) $(RUN_PNR) flow/common/final.tcl > $(ECO2)/logs/7_final.log 2>&1 || { tail -40 $(ECO2)/logs/7_final.log; exit 1; }
+	sha256sum $(ECO2)/6_eco.v > $(ECO2)/spef/duckweed_opa.netlist.sha256
+
+$(ECO2)/spef/duckweed_opa_fast.spef: $(ECO2)/spef/duckweed_opa_slow.spef ;
+
+# GDS with the grade's tile layouts of release 1.3
+$(ECO2)/stamps/gds: FORCE | $(ECO2)/6_eco.odb $(duckweed_opa_grade2_MACRO_GDS)
+	$(call content_stamp,$(ECO2)/6_eco.def $(KIT_TECH) $(KIT_LEFS) $(KIT_GDS) $(duckweed_opa_grade2_MACRO_LEFS) \
+	    $(duckweed_opa_grade2_MACRO_GDS) scripts/gds_merge.py,$(duckweed_opa_grade2_GDS_ALLOW_EMPTY))
+
+$(ECO2)/7_final.gds: $(ECO2)/stamps/gds
+	$(PYTHON_EXE) scripts/gds_merge.py --def $(ECO2)/6_eco.def --top duckweed_opa --tech $(KIT_TECH) \
+	    $(foreach lef,$(KIT_LEFS) $(duckweed_opa_grade2_MACRO_LEFS),--lef $(lef)) \
+	    $(foreach gds,$(KIT_GDS) $(duckweed_opa_grade2_MACRO_GDS),--gds $(gds)) \
+	    --allow-empty '$(duckweed_opa_grade2_GDS_ALLOW_EMPTY)' --out $@ > $(ECO2)/logs/7_gds.log 2>&1 \
+	    || { tail -20 $(ECO2)/logs/7_gds.log; exit 1; }
+	@tail -1 $(ECO2)/logs/7_gds.log
+
+# abstract views, one corner a session
+$(ECO2)/stamps/views: FORCE | $(ECO2)/6_eco.odb
+	$(call content_stamp,$(ECO2)/6_eco.odb $(ECO2_INPUTS) $(duckweed_opa_grade2_MACRO_LIBS_TYPICAL) flow/common/abstract.tcl,$(TOOL_VERSIONS))
+
+$(ECO2)/views/duckweed_opa.lef: $(ECO2)/stamps/views
+	$(ECO2_ENV) VIEW=lef ABSTRACT_SOURCE=6_eco $(RUN_PNR) flow/common/abstract.tcl > $(ECO2)/logs/views_lef.log 2>&1 \
+	    || { tail -40 $(ECO2)/logs/views_lef.log; exit 1; }
+
+$(ECO2)/views/duckweed_opa_%.lib: $(ECO2)/stamps/views
+	$(ECO2_ENV) VIEW=$* ABSTRACT_SOURCE=6_eco $(RUN_PNR) flow/common/abstract.tcl > $(ECO2)/logs/views_$*.log 2>&1 \
+	    || { tail -40 $(ECO2)/logs/views_$*.log; exit 1; }
+
+.PHONY: eco2-final eco2-views eco2-layout
+eco2-synth: $(ECO2)/1_synth.v
+eco2-final: $(foreach corner,$(FINAL_CORNERS),$(ECO2)/spef/duckweed_opa_$(corner).spef) $(ECO2)/7_final.gds
+eco2-views: $(ECO2)/views/duckweed_opa.lef $(foreach corner,$(VIEW_CORNERS),$(ECO2)/views/duckweed_opa_$(corner).lib)
+eco2-layout: eco2-synth eco2-final
+
+$(eval $(call equiv_level,duckweed_opa_grade2,$(ECO2),6_eco,clk aclk,scan_en=0 test_mode=0,$(ECO2_RTL)))
+
+# The ECO netlist against release 1.1's RTL, which lacks the change: the
+# proof must find them unequal.
+ECO2_UNPATCHED = build/eco2_unpatched
+$(ECO2_UNPATCHED)/6_eco.odb: $(ECO2)/6_eco.odb
+	mkdir -p $(ECO2_UNPATCHED)
+	cp $(ECO2)/6_eco.odb $(ECO2)/6_eco.v $(ECO2_UNPATCHED)/
+
+$(eval $(call equiv_level,duckweed_opa_grade2,$(ECO2_UNPATCHED),6_eco,clk aclk,scan_en=0 test_mode=0))
+
+.PHONY: eco2-unpatched-equiv
+eco2-unpatched-equiv:
+	! $(MAKE) --no-print-directory eco2_unpatched-equiv
+	$(EQUIV_UNEQUAL) $(ECO2_UNPATCHED)/equiv/run.log
+
+# the project's own checks on the ECO layout, with the grade's tiles
+ECO2_MISS = $(MISS) $(1)_duckweed_opa_grade2_eco2 --
+ECO2_KIT_LEFS = $(foreach lef,$(KIT_LEFS) $(duckweed_opa_grade2_MACRO_LEFS),--lef $(lef))
+ECO2_MASKS = M1 V1 M2 V2 M3 V3 M4
+
+.PHONY: eco2-checks eco2-mask-list eco2-spare-check
+eco2-checks: eco2-layout eco2-views eco2-src grade2-layout duckweed_opa_grade2-views eco2-mask-list eco2-spare-check
+	$(call ECO2_MISS,lef_compare) $(PYTHON) scripts/lef_compare.py --macro duckweed_opa \
+	    --reference $(GRADE2_TOP)/views/duckweed_opa.lef --candidate $(ECO2)/views/duckweed_opa.lef \
+	    --report $(ECO2)/reports/lef_compare.txt
+	$(call ECO2_MISS,pin_alignment) $(PYTHON) scripts/pin_alignment.py --lef $(GRADE2_TILE_VIEWS)/opa_tile.lef \
+	    --def $(ECO2)/6_eco.def --report $(ECO2)/reports/pin_alignment.txt
+	$(call ECO2_MISS,scan_shift) $(PYTHON) scripts/scan_shift.py --top duckweed_opa \
+	    --netlist $(ECO2)/6_eco.v --settings flow/duckweed_opa_grade2 --report $(GRADE2_TOP)/reports/scan_chains.txt \
+	    --block-netlist opa_tile=$(GRADE2_TILE)/6_eco.v=flow/opa_tile_grade2 \
+	    --out build/scan/duckweed_opa_grade2_eco2 --simulator "$(call GATE_SIM,scan_shift_tb)"
+	$(call ECO2_MISS,reset_xcheck_rtl) $(PYTHON) scripts/reset_xcheck.py --rtl $(ECO2_RTL) \
+	    --bench $(ECO2)/src/tb/reset_xcheck_tb.sv --out build/xcheck/eco2_rtl --simulator "$(call GATE_SIM,reset_xcheck_tb)"
+	$(call ECO2_MISS,reset_xcheck_netlist) $(PYTHON) scripts/reset_xcheck.py --netlist $(ECO2)/6_eco.v \
+	    --netlist $(GRADE2_TILE)/6_eco.v --bench $(ECO2)/src/tb/reset_xcheck_tb.sv --out build/xcheck/eco2_6_eco \
+	    --simulator "$(call GATE_SIM,reset_xcheck_tb)"
+	$(call ECO2_MISS,hold_buffers) $(PYTHON) scripts/hold_buffers.py --def $(ECO2)/6_eco.def \
+	    --platform $(PLATFORM_DIR) $(foreach lef,$(duckweed_opa_grade2_MACRO_LEFS),--lef $(lef)) \
+	    --report $(ECO2)/reports/hold_buffers.txt
+	$(call ECO2_MISS,slvt_share) $(PYTHON) scripts/slvt_share.py --netlist $(ECO2)/6_eco.v \
+	    --macro fakeram_256x64 --macro opa_tile --report $(ECO2)/reports/slvt_share.txt
+	$(foreach corner,slow fast,$(call ECO2_MISS,clock_skew_$(corner)) env $(ECO2_ENV) \
+	    CORNER=$(corner) CLOCK_STAGE=6_eco CLOCK_PARASITICS=$(ECO2)/spef/duckweed_opa_$(corner).spef \
+	    $(RUN_PNR) scripts/clock_skew.tcl > $(ECO2)/logs/clock_skew_$(corner).log 2>&1 \
+	    || { tail -30 $(ECO2)/logs/clock_skew_$(corner).log; exit 1; }; \
+	    tail -25 $(ECO2)/reports/clock_skew_$(corner).txt;)
+	$(call ECO2_MISS,flat_timing) $(PYTHON) scripts/flat_timing.py $(FLAT_ARGS) --stage 6_eco \
+	    --top-folder duckweed_opa_grade2_eco2 --block-folder opa_tile_grade2 \
+	    --sdc constraints/duckweed_opa_grade2.func.sdc --out build/flat_eco2
+	$(call ECO2_MISS,bump_sites) $(PYTHON) scripts/bump_sites.py --def $(ECO2)/6_eco.def \
+	    --out signoff/duckweed_opa.sources.toml --check
+
+# The masks that differ from the base's GDS, which may only be those of
+# M1 to M4 and V1 to V3
+eco2-mask-list: eco2-final grade2-layout
+	$(call ECO2_MISS,mask_list) $(PYTHON) scripts/mask_list.py --reference $(GRADE2_TOP)/7_final.gds \
+	    --candidate $(ECO2)/7_final.gds --top duckweed_opa $(foreach mask,$(ECO2_MASKS),--allow $(mask)) \
+	    --tech $(KIT_TECH) --threads 4 --report $(ECO2)/reports/mask_list.txt
+
+# The used spares are held to the ECO stage's list, the rest to the level's
+# settings, and what is left near u_regs is reported against the base's bar.
+eco2-spare-check: eco2-eco
+	$(call ECO2_MISS,spare_check) $(PYTHON) scripts/spare_check.py --def $(ECO2)/6_eco.def $(ECO2_KIT_LEFS) \
+	    --settings flow/duckweed_opa_grade2_eco2 --stage-report $(GRADE2_TOP)/reports/spares.txt \
+	    --used $(ECO2)/reports/spares_used.txt --base-settings flow/duckweed_opa_grade2 \
+	    --report $(ECO2)/reports/spare_check.txt
+
+# pictures for the run record: the register block's area with the used
+# spares and the changed nets lit, and the whole top with its spares
+.PHONY: eco2-pictures
+eco2-pictures: eco2-eco
+	awk '{print $$2}' $(ECO2)/reports/6_eco_nets.txt | sort -u > $(ECO2)/reports/6_eco_changed_nets.txt
+	LEFS="$(KIT_LEFS) $(duckweed_opa_grade2_MACRO_LEFS)" DEF=$(ECO2)/6_eco.def \
+	    PNG=$(CURDIR)/runs/pictures/duckweed_opa_grade2_eco2_regs.png \
+	    CELLS="$$(awk '{print $$1}' $(ECO2)/reports/spares_used.txt | sort -u | tr '\n' ' ')" \
+	    NETS=$(ECO2)/reports/6_eco_changed_nets.txt RESOLUTION=0.02 QT_QPA_PLATFORM=offscreen \
+	    openroad -gui -exit -no_splash scripts/eco_picture.tcl
+	LEFS="$(KIT_LEFS) $(duckweed_opa_grade2_MACRO_LEFS)" DEF=$(ECO2)/6_eco.def \
+	    PNG=$(CURDIR)/runs/pictures/duckweed_opa_grade2_eco2_spares.png CELLS='spare_*' AREA=die RESOLUTION=0.3 \
+	    QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_splash scripts/eco_picture.tcl
+
+# sign-off's bench and layout checks on the ECO level, for CI
+.PHONY: eco2-layout-signoff eco2-signoff
+eco2-layout-signoff: eco2-layout eco2-src grade2-layout
+	signoff run signoff/duckweed_opa_grade2_eco2.toml --only $(LAYOUT_CHECKS),frozen \
+	    --out build/signoff/duckweed_opa_grade2_eco2.layout -j $(THREADS)
+
+# whole sign-off run of the ECO level, after the grade's tile's
+$(SIGNOFF_STAMPS)/duckweed_opa_grade2_eco2: FORCE | eco2-layout eco2-src grade2-layout
+	$(call content_stamp,$(SIGNOFF_SOURCES) $(ECO2_RTL) $(ECO2_TB) $(ECO2)/design.json \
+	    signoff/duckweed_opa_grade2_eco2.toml signoff/duckweed_opa_grade2_eco2.limits.toml \
+	    signoff/duckweed_opa.sources.toml constraints/duckweed_opa_grade2.func.sdc constraints/duckweed_opa.shift.sdc \
+	    $(ECO2)/0_start.def $(ECO2)/1_synth.v $(ECO2)/6_eco.def $(ECO2)/7_final.gds \
+	    $(duckweed_opa_grade2_DEPENDS) $(duckweed_opa_grade2_MACRO_GDS))
+
+$(SIGNOFF_STAMPS)/duckweed_opa_grade2_eco2.done: $(SIGNOFF_STAMPS)/duckweed_opa_grade2_eco2 $(SIGNOFF_STAMPS)/opa_tile_grade2.done
+	$(call signoff_whole,duckweed_opa_grade2_eco2)
+	touch $@
+
+eco2-signoff: eco2-layout eco2-src
+	$(MAKE) --no-print-directory $(SIGNOFF_STAMPS)/duckweed_opa_grade2_eco2.done
+	$(MAKE) --no-print-directory eco2-checks
+
+# Hand-off of release 1.3.1: the ECO top's GDS, netlist, SPEF, views and
+# power, with the reports of its checks. Its LEF is release 1.3's, which
+# the LEF comparison holds equal.
+ECO2_NAME = duckweed_opa_grade2_eco2
+duckweed_opa_grade2_eco2_HANDOFF = gds/$(ECO2_NAME).gds=$(ECO2)/7_final.gds lef/$(ECO2_NAME).lef=$(ECO2)/views/duckweed_opa.lef \
+    $(foreach corner,$(VIEW_CORNERS),lib/$(ECO2_NAME)_$(corner).lib=$(ECO2)/views/duckweed_opa_$(corner).lib) \
+    netlist/$(ECO2_NAME).v=$(ECO2)/6_eco.v \
+    $(foreach corner,$(FINAL_CORNERS),spef/$(ECO2_NAME)_$(corner).spef=$(ECO2)/spef/duckweed_opa_$(corner).spef) \
+    sdc/$(ECO2_NAME).func.sdc=constraints/duckweed_opa_grade2.func.sdc sdc/$(ECO2_NAME).shift.sdc=constraints/duckweed_opa.shift.sdc \
+    reports/signoff/report.json=build/signoff/$(ECO2_NAME)/report.json \
+    reports/signoff/summary.txt=build/signoff/$(ECO2_NAME).summary.txt \
+    reports/signoff/power.log=build/signoff/$(ECO2_NAME)/power/power.log \
+    $(foreach file,VDD.log VSS.log VDD.voltage.csv VSS.voltage.csv,reports/signoff/ir/$(file)=build/signoff/$(ECO2_NAME)/ir/$(file)) \
+    reports/signoff/ir/sources.toml=signoff/duckweed_opa.sources.toml \
+    $(foreach report,hold_buffers slvt_share lef_compare spare_check spares_used mask_list pin_alignment 6_eco_gates 6_eco_splice,\
+        reports/$(report).txt=$(ECO2)/reports/$(report).txt) \
+    reports/flat_timing.txt=build/flat_eco2/flat_timing.txt \
+    $(foreach corner,slow fast,reports/clock_skew_$(corner).txt=$(ECO2)/reports/clock_skew_$(corner).txt) \
+    $(foreach file,$(wildcard model/*.py tests/cases/*.hex),$(file)=$(file))
+
+.PHONY: handoff-duckweed_opa_grade2_eco2
+handoff-duckweed_opa_grade2_eco2: eco2-layout eco2-views $(SIGNOFF_STAMPS)/duckweed_opa_grade2_eco2.done eco2-checks cases-check
+	sha256sum --quiet -c $(ECO2)/spef/duckweed_opa.netlist.sha256
+	rm -rf $(HANDOFF)/$(ECO2_NAME)
+	@$(foreach file,$(duckweed_opa_grade2_eco2_HANDOFF),install -D -m 644 $(call handoff_source,$(file)) \
+	    $(HANDOFF)/$(ECO2_NAME)/$(call handoff_path,$(file));) true
+	$(HANDOFF_MANIFEST) --folder $(HANDOFF)/$(ECO2_NAME) --run '$(RUN)' \
+	    $(foreach file,$(duckweed_opa_grade2_eco2_HANDOFF),$(call handoff_path,$(file)))
