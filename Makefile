@@ -90,20 +90,22 @@ grade2-layout: opa_tile_grade2-final opa_tile_grade2-views duckweed_opa_grade2-f
 test: test-shared
 	@set -o pipefail; \
 	{ $(MAKE) --no-print-directory test-released 2>&1 | sed -u 's/^/[released] /'; } & released=$$!; \
+	{ $(MAKE) --no-print-directory eco2-bench THREADS=4 2>&1 | sed -u 's/^/[eco2 bench] /'; } & bench=$$!; \
 	$(MAKE) --no-print-directory test-grade2 2>&1 | sed -u 's/^/[grade2] /'; grade2=$$?; \
 	wait $$released; released=$$?; \
-	echo "test: released levels exit $$released, grade 2 exit $$grade2"; \
-	test $$released -eq 0 -a $$grade2 -eq 0
+	wait $$bench; bench=$$?; \
+	echo "test: released levels exit $$released, grade 2 exit $$grade2, release 1.3.1 bench exit $$bench"; \
+	test $$released -eq 0 -a $$grade2 -eq 0 -a $$bench -eq 0
 	$(MAKE) --no-print-directory grade2-lef-compare released-sums
 
 .PHONY: test-shared test-released test-grade2
-test-shared: eco1-src opa_tile-views duckweed_opa-floorplan
+test-shared: eco1-src eco2-src opa_tile-views duckweed_opa-floorplan
 
 test-released: layout model-test cases-check bench early flow-check equiv own-checks layout-signoff \
     eco1-layout duckweed_opa_eco1-equiv eco1-bench eco1-layout-signoff eco1-checks
 
 test-grade2: grade2-layout grade2-early grade2-flow-check grade2-equiv grade2-bench grade2-layout-signoff grade2-own-checks \
-    eco2-layout eco2-views duckweed_opa_grade2_eco2-equiv eco2-unpatched-equiv eco2-bench eco2-layout-signoff eco2-checks
+    eco2-layout eco2-views duckweed_opa_grade2_eco2-equiv eco2-unpatched-equiv eco2-layout-signoff eco2-checks
 
 # both levels at full size to GDS, the tile's routed views in between
 place: opa_tile-place opa_tile-views duckweed_opa-place
@@ -375,7 +377,7 @@ $(ECO1)/0_start.odb: $(ECO1)/stamps/0_start
 
 $(ECO1)/stamps/6_eco: FORCE | $(ECO1)/0_start.odb
 	$(call content_stamp,$(ECO1)/0_start.odb build/duckweed_opa/reports/scan_chains.txt $(ECO1_INPUTS) \
-	    flow/duckweed_opa_eco1/result_interrupt.tcl flow/duckweed_opa_eco1/mode_timing.tcl \
+	    flow/duckweed_opa_eco1/result_interrupt.tcl flow/duckweed_opa_eco1/mode_timing.tcl flow/common/eco_registers.tcl \
 	    constraints/duckweed_opa.shift.sdc $(duckweed_opa_MACRO_LIBS_TYPICAL) \
 	    flow/common/route_checks.tcl flow/common/corner_report.tcl,$(TOOL_VERSIONS) $(THREADS))
 
@@ -752,7 +754,8 @@ $(ECO2)/0_start.odb: $(ECO2)/stamps/0_start
 # scratch session, the splice, and the checks and parasitics of the result.
 # It stops where the change made a setup or hold miss in either sign-off
 # mode at any corner, and leaves no result behind.
-ECO2_SCRIPTS = $(addprefix flow/duckweed_opa_grade2_eco2/,space_interrupt.tcl held_route.tcl wire_in.tcl eco_result.tcl mode_timing.tcl)
+ECO2_SCRIPTS = $(addprefix flow/duckweed_opa_grade2_eco2/,space_interrupt.tcl held_route.tcl wire_in.tcl eco_result.tcl) \
+    flow/duckweed_opa_eco1/mode_timing.tcl flow/common/eco_registers.tcl
 ECO2_OUTPUTS = $(ECO2)/6_eco.odb $(ECO2)/6_eco.def $(ECO2)/6_eco.v
 ECO2_SPLICE_LAYERS = --layer M1 --layer M2 --layer M3 --layer M4 --via VIA12 --via VIA23 --via VIA34
 
@@ -773,8 +776,8 @@ $(ECO2)/6_eco.odb: $(ECO2)/stamps/6_eco
 	@$(foreach step,wire_in eco_result,$(ECO2_ENV) $(RUN_PNR) flow/duckweed_opa_grade2_eco2/$(step).tcl \
 	    > $(ECO2)/logs/6_eco_$(step).log 2>&1 || { tail -40 $(ECO2)/logs/6_eco_$(step).log; rm -f $(ECO2_OUTPUTS); exit 1; };)
 	@$(foreach layout,0_start 6_eco,$(foreach mode,func shift,$(foreach corner,slow typical fast,\
-	    $(ECO2_ENV) ECO_MODE=$(mode) ECO_LAYOUT=$(layout) CORNER=$(corner) $(RUN_PNR) \
-	    flow/duckweed_opa_grade2_eco2/mode_timing.tcl > $(ECO2)/logs/6_eco_timing_$(mode)_$(corner)_$(layout).log 2>&1 \
+	    $(ECO2_ENV) ECO_MODE=$(mode) ECO_LAYOUT=$(layout) CORNER=$(corner) ECO_FUNC_SDC=$(duckweed_opa_grade2_SDC) $(RUN_PNR) \
+	    flow/duckweed_opa_eco1/mode_timing.tcl > $(ECO2)/logs/6_eco_timing_$(mode)_$(corner)_$(layout).log 2>&1 \
 	    || { tail -80 $(ECO2)/logs/6_eco_timing_$(mode)_$(corner)_$(layout).log; rm -f $(ECO2_OUTPUTS); exit 1; };)))
 	@cat $(ECO2)/reports/6_eco_summary.txt
 	@grep -h "^worst" $(ECO2)/reports/6_eco_timing_*_6_eco.txt

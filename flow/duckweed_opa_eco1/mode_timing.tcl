@@ -26,7 +26,12 @@ read_db $build_dir/$layout.odb
 read_spef $build_dir/spef/$design.[expr {$layout eq "0_start" ? "start" : "eco"}].spef
 set ::flow_scan_free 0
 set ::clock_tree_built 1
-read_sdc constraints/duckweed_opa.$mode.sdc
+# A speed grade's ECO level times its own functional constraints.
+set mode_sdc constraints/duckweed_opa.$mode.sdc
+if {$mode eq "func" && [info exists ::env(ECO_FUNC_SDC)]} {
+    set mode_sdc $::env(ECO_FUNC_SDC)
+}
+read_sdc $mode_sdc
 set_propagated_clock [all_clocks]
 
 # Endpoints within the margin, from the timer's endpoint table. This timing

@@ -36,35 +36,7 @@ set start_setup [worst_slack -max]
 set start_hold [worst_slack -min]
 set start_cells [cell_names]
 
-# Registers are found by their RTL names, which synthesis and scan kept
-# ahead of the cell type that synthesis appends after a dollar sign.
-set registers [dict create]
-foreach inst [$block getInsts] {
-    set plain [string map {\\ ""} [$inst getName]]
-    set cut [string first \$ $plain]
-    if {$cut > 0} {
-        dict lappend registers [string range $plain 0 [expr {$cut - 1}]] $inst
-    }
-}
-
-proc register {name} {
-    set found {}
-    if {[dict exists $::registers $name]} {
-        set found [dict get $::registers $name]
-    }
-    if {[llength $found] != 1} {
-        error "eco: [llength $found] registers named $name"
-    }
-    return [lindex $found 0]
-}
-
-proc pin_net {inst pin} {
-    set net [[$inst findITerm $pin] getNet]
-    if {$net eq "NULL"} {
-        error "eco: [$inst getName]/$pin has no net"
-    }
-    return $net
-}
+source flow/common/eco_registers.tcl
 
 proc touch {net} {
     dict set ::touched_nets [$net getName] $net

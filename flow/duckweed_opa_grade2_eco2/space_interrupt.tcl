@@ -19,34 +19,7 @@ write_spef $spef
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# registers by their RTL names, ahead of the type after the dollar sign
-set registers [dict create]
-foreach inst [$block getInsts] {
-    set plain [string map {\\ ""} [$inst getName]]
-    set cut [string first \$ $plain]
-    if {$cut > 0} {
-        dict lappend registers [string range $plain 0 [expr {$cut - 1}]] $inst
-    }
-}
-
-proc register {name} {
-    set found {}
-    if {[dict exists $::registers $name]} {
-        set found [dict get $::registers $name]
-    }
-    if {[llength $found] != 1} {
-        error "eco2: [llength $found] registers named $name"
-    }
-    return [lindex $found 0]
-}
-
-proc pin_net {inst pin} {
-    set net [[$inst findITerm $pin] getNet]
-    if {$net eq "NULL"} {
-        error "eco2: [$inst getName]/$pin has no net"
-    }
-    return $net
-}
+source flow/common/eco_registers.tcl
 
 proc centre {inst} {
     set box [$inst getBBox]
@@ -205,9 +178,6 @@ set gates {
     space_ie_next aoi22 {A1 write_ctrl A2 data_3n B1 write_ctrl_n B2 space_ie_low}
     space_ie_d    ao22  {A1 space_ie_next A2 reset_n B1 0 B2 0}
     irq_d         ao22  {A1 old_irq A2 1 B1 space_late B2 space_ie_d}
-}
-if {[info exists eco2_extra_gates]} {
-    lappend gates {*}$eco2_extra_gates
 }
 
 # Spares and their ties are dont_touch, which also bars new connections.
