@@ -882,6 +882,83 @@ cells"). ``make grade2-spare-fix`` runs the procedure once as a worked
 example, with one spare inverter in the tile. reports/spares.txt in each grade-2 folder lists every cluster's
 place, and reports/spare_check.txt the counts, distances and pin rules.
 
+Release 1.3.1: command-space interrupt
+--------------------------------------
+
+Release 1.3.1 changes the 1228.8 MHz grade's top alone, in the metal
+masks of release 1.3: it adds CTRL.SPACE_IE and IRQ_STATUS.SPACE, and ID
+reads 0x4F504103. The grade's tile, the 1105.92 MHz levels and the
+grade's base layers are those of release 1.3. An integrator of release
+1.3 orders these masks again, which the mask list of the two GDS files
+gives (make eco2-mask-list, run e2_record):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Mask
+     - GDS layer
+     - Change
+   * - M1, V1
+     - 19/0, 21/0
+     - pin access of the used spares and of the branches
+   * - M2, V2, M3, V3
+     - 20/0, 25/0, 30/0, 35/0
+     - the new nets, the branches of the tapped nets and the ties
+   * - M4
+     - 40/0
+     - part of the new nets and branches
+
+Every other mask, base layers and M5 to M9 with V4 to V8 included, is
+unchanged, and so are the pins and the LEF abstract (the LEF comparison
+with release 1.3's finds no difference). The integrator also takes the
+new netlist, SPEF, Liberty views and power figures of the level
+duckweed_opa_grade2_eco2 (package folder duckweed_opa_grade2_eco2).
+Nothing changes at the pins, in the floorplan or in the chip's routing.
+
+For software, the new bits are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 10 58
+
+   * - Field
+     - Access
+     - Reset
+     - Meaning
+   * - CTRL[3] SPACE_IE
+     - RW
+     - 0
+     - enables irq while IRQ_STATUS.SPACE is 1; cleared by aresetn
+   * - IRQ_STATUS[3] SPACE
+     - RO
+     - see meaning
+     - 1 while the command queue is not full and the clk domain is out of
+       reset, so in exactly the cycles in which a CMD_GO would be taken;
+       0 during rst_n; writes are ignored
+   * - ID
+     - RO
+     - 0x4F504103
+     - version 3 marks release 1.3.1
+
+IRQ_STATUS reads 0x8 in an idle block after reset, where it read 0 in
+release 1.3. irq stays 1 while the queue has room and SPACE_IE is set, so
+firmware sets SPACE_IE after a refused CMD_GO and clears it once it has
+queued its burst.
+
+Scan: the chains keep their lengths and order. CTRL.SPACE_IE is the flop
+named spare_c20_flop_aclk in the netlist, in the aclk chain between
+u_regs.r_data_q[0] and u_regs.w_strb_q[1], and it, irq_q and r_data_q[3]
+and r_data_q[0] capture new logic, so test patterns made from release
+1.3's netlist must be made again from 1.3.1's.
+
+Spares left: 37 spare gates and one aclk flop are used (reports/
+spares_used.txt in the package). Within 19 um of the register block
+there remain 13 NAND2, 4 NOR2, 11 inverters, 2 AO22, an AOI22 and 3
+BUFx4, and 8 aclk spare flops are left on the top. A next register bit
+there should tap this change's decodes (specification, section "Release
+1.3.1: command-space interrupt").
+
 Hand-off package
 ----------------
 

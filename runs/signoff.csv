@@ -41,6 +41,20 @@ duckweed_opa_grade2,setup_slack_ns,0.032284
 duckweed_opa_grade2,synth_cells,30921
 duckweed_opa_grade2,timed_endpoints,35990
 duckweed_opa_grade2,wire_length_um,351330
+duckweed_opa_grade2_eco2,bench_cycles_per_update,2
+duckweed_opa_grade2_eco2,cell_area_um2,5854.32
+duckweed_opa_grade2_eco2,core_area_um2,73658.2
+duckweed_opa_grade2_eco2,die_area_um2,76124
+duckweed_opa_grade2_eco2,excepted_endpoints,6
+duckweed_opa_grade2_eco2,exceptions,5
+duckweed_opa_grade2_eco2,hold_slack_ns,0.004882
+duckweed_opa_grade2_eco2,max_delays_ns,0.8138
+duckweed_opa_grade2_eco2,period_ns,0.8138
+duckweed_opa_grade2_eco2,power_mw,180.711
+duckweed_opa_grade2_eco2,setup_slack_ns,0.032284
+duckweed_opa_grade2_eco2,synth_cells,30433
+duckweed_opa_grade2_eco2,timed_endpoints,35992
+duckweed_opa_grade2_eco2,wire_length_um,351530
 opa_tile,bench_cycles_per_update,2
 opa_tile,cell_area_um2,2372.11
 opa_tile,core_area_um2,3734.35
