@@ -484,3 +484,16 @@ bounds.
        spare_c20_flop_aclk as CTRL.SPACE_IE.
      - make eco2-mask-list and the scan shift of make eco2-checks on the
        ECO netlist, with the notes' figures taken from their reports
+
+Results of the tests and runs above (runs/eco2.rst): CS-1, the gate
+report counts 16 NAND2, 10 NOR2, 3 inverters, 5 AO22, an AOI22, an OAI22
+and a BUFx4, the net list 51 nets routed whole (37 new, 3 old next-state
+nets, 11 ties) and 31 tapped, and the frozen check 82 nets rerouted. CS-2,
+tests/test_spare_forms.py proves the new form and fails it with the data
+pins swapped. CS-3, the spare check's base capacity lines read 13 NAND2,
+4 NOR2, 11 inverters, 2 AO22, an AOI22 and 3 BUFx4, and its reach items
+pass at the level's 23 um; the next bit's gate list was not drawn up.
+CS-4, sign-off gives irq_q +13.2 ps and r_data_q[3] +13.1 ps of hold at
+FF in func and shift mode (run e2_record). CS-5, the integration notes'
+section on release 1.3.1, with the masks from the mask list and the scan
+shift passing on every chain.

@@ -474,6 +474,36 @@ Empty cells were not measured.
      - 0
      - 2,374, 5,847
      - spares.rst
+   * - e2_layout1
+     - duckweed_opa_grade2_eco2
+     - metal-only ECO on the spare base; held-wire routing on M2 to M4 left 3 line-end violations, M1 opened; a branch short until tapped nets were held
+     -
+     -
+     -
+     - 0
+     - 0 (router's checker)
+     - 5,854
+     - eco2.rst
+   * - e2_layout2
+     - duckweed_opa_grade2_eco2
+     - the same with a spare buffer on SPACE to irq_q; ECO stage passes (31 s)
+     - +25.5 (stage)
+     - 0
+     - +4.2 (stage, FF)
+     - 0
+     - 0
+     - 5,854
+     - eco2.rst
+   * - e2_record
+     - duckweed_opa_grade2_eco2
+     - whole sign-off with --record: SIGNOFF PASS, frozen check and goals, 82 nets rerouted, 0 cells changed
+     - +32.3 (sign-off)
+     - 0
+     - +4.9 (sign-off)
+     - 0
+     - 0
+     - 5,854
+     - eco2.rst, signoff/duckweed_opa_grade2_eco2.txt
 
 The hold figures before the clock tree come from the 50 ps neighbour lead
 on the tile's inputs and from the ports, and are left to hold repair after
@@ -593,6 +623,16 @@ the grade-2 base's sums, every own check), `signoff run --release` at all
 five levels and `make handoff RUN=release_537208f`, all passing
 (release_537208f.rst).
 
+Runs e2_layout1 and e2_layout2 are the layouts of release 1.3.1's
+command-space interrupt on the grade-2 top's spare base, made on the
+working tree with the scripts that the commit after them holds
+(eco2.rst); e2_frozen is sign-off's frozen check alone on e2_layout2.
+Run e2_record is the level's whole sign-off with --record on the layout
+of e2_layout2, run e2_checks is make eco2-checks on it, e2_unpatched is
+make eco2-unpatched-equiv, and e2_bench the bench, coverage and mutant
+runs of the patched testbench on the patched RTL, on release 1.1's RTL
+and on broken copies.
+
 Open and weak points
 --------------------
 
@@ -653,11 +693,21 @@ None of these is a miss against a limit.
 * The grade's constraints and its top's sign-off configuration repeat most
   of the released levels' lines with other numbers, since the released
   files are kept as they are.
-* One trial metal-only fix was made on the spare base, a single spare
-  inverter in the tile (run sp_fix_trial). A fix at the top, one with
-  several spares or a flop, one at the distance bounds and the held-wire
-  session are untried, so their costs rest on the plan's arithmetic and
-  the review's counts (spares.rst).
+* Release 1.3.1 made the first metal-only fix at the top, with 37 spare
+  gates and a spare flop and the held-wire session (eco2.rst). It took 16
+  of the 29 NAND2 near u_regs, so the base's bar for a next register bit
+  there (26 NAND2, 10 NOR2, 4 AO22) no longer holds: 13, 4 and 2 are
+  left, and a next bit must tap this change's decodes or reach the
+  normal clusters 10 to 25 um away. The level checks control registers'
+  reach at 23 um, since the nearest free AOI22 and OAI22 to the CMD_ADDR
+  bits are 21.9 and 22.4 um away.
+* The held-wire session starts each tapped net's branch at the net's
+  nearest pin, not at its nearest wire, because the router cannot land
+  on a held wire of the same net without seeing a short. A tapped net
+  whose nearest pin is far from the new load would get a long branch
+  that only the stage's timing bounds (eco2.rst).
+* In the held-wire session the router needed M1 to close the line ends
+  at one AO22 whose B inputs carry two nets (run e2_layout1).
 * The tree builder moved the top's whole clk tree by 48 ps when a few
   spare clusters moved (run sp_layout2), so at the top the spare flops
   join the finished tree instead. The top's tree builder stays sensitive

@@ -11,8 +11,12 @@ the ten 256 x 64 SRAMs, the feeders, the sequencer, the AXI4-Lite register
 block, the drain and result path, and a 544-bit bus that passes through the
 block from north to south. A second speed grade of the same block runs at
 1228.8 MHz in the same outline and pins, and on main its levels hold spare
-cells for a later fix in the metal masks alone (release 1.3). The specification, the interface
-document and the integration notes are in `doc/`.
+cells for a later fix in the metal masks alone (release 1.3). Main also
+builds the first such fix, a command-space interrupt on the grade's top
+made from those spares in M1 to M4 (level duckweed_opa_grade2_eco2, for
+release 1.3.1, whose release run has not been made yet). The
+specification, the interface document and the integration notes are in
+`doc/`.
 
 <img src="runs/pictures/duckweed_opa_route.png" alt="Routed top level" width="480">
 
@@ -137,6 +141,34 @@ against release 1.2's runs g2_final and g2_record.
 
 ![Spares of the grade-2 tile, lit](runs/pictures/opa_tile_grade2_spares.png)
 
+### Release 1.3.1: command-space interrupt (on main, not yet released)
+
+The grade's top gains CTRL.SPACE_IE, IRQ_STATUS.SPACE and ID 0x4F504103 in
+the metal masks alone, from 37 spare gates and a spare aclk flop of
+release 1.3 (specification, section "Release 1.3.1: command-space
+interrupt"; interface document, section "Registers"). Figures are from
+runs e2_record and e2_checks (`runs/eco2.rst`) against release 1.3's top
+(run release_537208f).
+
+| Figure | Target | duckweed_opa_grade2_eco2 (1.3) | Source |
+|---|---|---|---|
+| Whole sign-off (run e2_record) | SIGNOFF PASS | SIGNOFF PASS | sign-off |
+| Cells added, removed, resized, moved | 0 | 0, 0, 0, 0 | sign-off frozen and goals |
+| Base layers, pins, outline, M5 to M9 and V4 to V8 | unchanged | 0 changes | sign-off frozen |
+| Nets rerouted | the change's and the ties' | 82 | sign-off frozen |
+| Masks that differ (mask list) | M1 to M4, V1 to V3 only | M1, V1, M2, V2, M3, V3, M4 | `make eco2-mask-list` |
+| Equivalence | equal to the patched RTL, unequal to 1.1's | both | `make duckweed_opa_grade2_eco2-equiv eco2-unpatched-equiv` |
+| Setup at SS, hold at FF, sign-off | met | +32.3, +4.9 ps (+32.3, +4.4) | sign-off slack |
+| Hold of the new paths at FF | met | +13.1 ps and more, both modes | sign-off slack |
+| Power on the workload run | reported | 180.7 mW (180.7) | sign-off power |
+| IR drop, VDD | under 2% | 1.85% (1.85%) | sign-off ir |
+| Same LEF as release 1.3 | no difference | no difference | `make eco2-checks` |
+| Spares used, left near u_regs | | 38; 13 NAND2, 4 NOR2, 11 inverters, 2 AO22 | spare check |
+
+![The register block of release 1.3.1, used spares and changed nets lit](runs/pictures/duckweed_opa_grade2_eco2_regs.png)
+
+![The grade-2 top's spares](runs/pictures/duckweed_opa_grade2_eco2_spares.png)
+
 The tile came out at 46% of its planned size (specification, section
 "Size"). The patched RTL synthesizes to fewer cells than the released RTL
 because synthesis maps the feeders' adders differently after any edit
@@ -164,8 +196,15 @@ against sign-off's, the router's freedom to move untouched wires in an
 ECO, and for the 1228.8 MHz grade its thin IR drop (1.85% of 2% in
 release 1.3), hold slack and neighbour-lead margin. One trial metal-only
 fix, a spare inverter in the tile, passes the frozen check and
-equivalence (`make grade2-spare-fix`, `runs/spares.rst`); none
-has been tried at the top or with several spares.
+equivalence (`make grade2-spare-fix`, `runs/spares.rst`).
+
+Not yet released: release 1.3.1 (level duckweed_opa_grade2_eco2) passes
+its whole sign-off and every own check on main (run e2_record), but its
+release run (a clean checkout, `make signoff` at all six configurations,
+`signoff run --release` at every level and `make handoff`) has not been
+made, so it is not signed off as a release. Its weak points are in
+`runs/README.rst`: the spares it leaves near the register block, and the
+branch of a tapped net starting at the net's nearest pin.
 
 ## Building and testing
 
@@ -182,7 +221,11 @@ hold-buffer area, clock tree, flat timing, and at the grade the spare
 check) and sign-off's layout and timing checks. It then builds the ECO top of release 1.1 from the released top's
 routed database, and runs its equivalence proof, its bench, its layout,
 timing and frozen checks and the own checks. Side by side with all of that,
-it takes the 1228.8 MHz grade's tile and top through the same steps, then
+it takes the 1228.8 MHz grade's tile and top through the same steps,
+followed by release 1.3.1's level (its ECO stage on the grade's top, its
+equivalence proofs against the patched and the unpatched RTL, its layout,
+timing and frozen checks, the mask list and the own checks), with that
+level's bench, coverage and mutants in a third lane. It then
 compares the grade's LEFs with the released levels' and the released
 levels' DEFs and netlists with the sums of run release_323b6d3, and the
 grade-2 levels' with those of their spare base (`runs/grade2_base.sha256`,
@@ -193,8 +236,8 @@ what changed is rebuilt. `THREADS` sets the thread count (6 by default, as
 CI uses); another count gives another layout.
 
 `make signoff` builds every level to GDS and its views and runs the whole
-sign-off of the tile, the top, the ECO top and the grade's tile and top,
-with the own checks.
+sign-off of the tile, the top, the ECO top, the grade's tile and top and
+release 1.3.1's top, with the own checks.
 `make grade2-spare-fix` runs a trial metal-only fix with one spare of the
 grade-2 tile and proves it with the frozen check and equivalence.
 `make handoff RUN=NAME` then writes the package for chip integration to
@@ -206,7 +249,9 @@ tree, routing, an ECO stage on the routed layout, the final extraction and
 reports, and the GDS merge. The ECO top of release 1.1 is the patch in
 `eco/` applied to a copy of the sources, and the ECO stage in
 `flow/duckweed_opa_eco1/` on the released top (specification, section
-"Release 1.1 ECO").
+"Release 1.1 ECO"). Release 1.3.1 applies a second patch after it, and its
+stage in `flow/duckweed_opa_grade2_eco2/` wires spares of the grade's
+routed top in a held-wire routing session (`make eco2-eco`).
 
 The project needs the installed ASAP7 platform of the OpenROAD flow scripts
 (`FLOW_HOME`), the synthesis, layout, simulation and equivalence tools named
