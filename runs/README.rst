@@ -626,7 +626,8 @@ five levels and `make handoff RUN=release_537208f`, all passing
 Runs e2_layout1 and e2_layout2 are the layouts of release 1.3.1's
 command-space interrupt on the grade-2 top's spare base, made on the
 working tree with the scripts that the commit after them holds
-(eco2.rst); e2_frozen is sign-off's frozen check alone on e2_layout2.
+(eco2.rst); e2_frozen is sign-off's frozen check alone on e2_layout2,
+and e2_wire_anchor a scratch trial of branches from the nearest wire.
 Run e2_record is the level's whole sign-off with --record on the layout
 of e2_layout2, run e2_checks is make eco2-checks on it, e2_unpatched is
 make eco2-unpatched-equiv, and e2_bench the bench, coverage and mutant

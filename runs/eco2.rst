@@ -223,12 +223,25 @@ opa_regs (tb/README.rst of the patched copy). Mutants: 30 of 30 and 19 of
 20 in control, the survivor being the known 92; no mutant fell in the
 new logic.
 
+Run e2_wire_anchor: a branch from the nearest wire
+--------------------------------------------------
+
+To start each branch at the tapped net's nearest wire rather than its
+nearest pin, a scratch copy of the held-wire session took the held
+segment of the net on M2 to M4 nearest the new loads out of the held
+wiring and made it a pin of the branch net. The router then left 238
+findings after three calls, of which six lay between different nets of
+the final layout (corner and line-end spacing on M2 and M3, and M3
+spacing to VSS), against none with the nearest pin. The stage keeps the
+nearest pin, and the trial is not part of the flow.
+
 What was not done
 -----------------
 
 - Only sign-off and the ECO stage timed the result; no silicon or
   gate-level timing simulation was run.
 - The branch of a tapped net starts at the net's nearest pin, not at its
-  nearest wire; every branch here is 0.8 to 6.6 um from its pin.
+  nearest wire (run e2_wire_anchor); the pins are 0.8 to 6.6 um from the
+  new loads' mean place.
 - The release run of 1.3.1 (a clean checkout, make signoff at all six
   configurations and signoff run --release) is not part of these runs.
