@@ -217,13 +217,19 @@ bump-sites-check:
 RELEASED_SUMS = runs/release_323b6d3.sha256
 GRADE2_BASE_SUMS = runs/grade2_base.sha256
 GRADE2_BASE_FILES = $(foreach level,$(GRADE2_TILE) $(GRADE2_TOP),$(level)/6_eco.def $(level)/6_eco.v)
-.PHONY: released-sums grade2-base-sums
-released-sums: layout eco1-layout grade2-layout
+ECO2_SUMS = runs/grade2_eco2.sha256
+.PHONY: released-sums grade2-base-sums eco2-sums
+released-sums: layout eco1-layout grade2-layout eco2-eco
 	sha256sum --strict -c $(RELEASED_SUMS)
 	sha256sum --strict -c $(GRADE2_BASE_SUMS)
+	sha256sum --strict -c $(ECO2_SUMS)
 
 grade2-base-sums: grade2-layout
 	sha256sum $(GRADE2_BASE_FILES) > $(GRADE2_BASE_SUMS)
+
+# release 1.3.1's DEF and netlist, written by make eco2-sums
+eco2-sums: eco2-eco
+	sha256sum $(ECO2)/6_eco.def $(ECO2)/6_eco.v > $(ECO2_SUMS)
 
 # whole sign-off run of each level, redone when one of its inputs changes
 # A run empties its own folder first, so the stamps are kept beside it.

@@ -229,7 +229,8 @@ level's bench, coverage and mutants in a third lane. It then
 compares the grade's LEFs with the released levels' and the released
 levels' DEFs and netlists with the sums of run release_323b6d3, and the
 grade-2 levels' with those of their spare base (`runs/grade2_base.sha256`,
-written by `make grade2-base-sums`). An own
+written by `make grade2-base-sums`), and release 1.3.1's top with
+`runs/grade2_eco2.sha256` (written by `make eco2-sums`). An own
 check that fails passes only while `signoff/pending` lists its key. Stages
 are keyed on the content of their inputs and their thread count, so only
 what changed is rebuilt. `THREADS` sets the thread count (6 by default, as
