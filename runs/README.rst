@@ -633,6 +633,8 @@ of e2_layout2, run e2_checks is make eco2-checks on it, e2_unpatched is
 make eco2-unpatched-equiv, and e2_bench the bench, coverage and mutant
 runs of the patched testbench on the patched RTL, on release 1.1's RTL
 and on broken copies.
+Run release_65c23d1 is release 1.3.1's release run at commit 65c23d1,
+not yet finished (release_65c23d1.rst).
 
 Open and weak points
 --------------------

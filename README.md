@@ -14,7 +14,7 @@ block from north to south. A second speed grade of the same block runs at
 cells for a later fix in the metal masks alone (release 1.3). Main also
 builds the first such fix, a command-space interrupt on the grade's top
 made from those spares in M1 to M4 (level duckweed_opa_grade2_eco2, for
-release 1.3.1, whose release run has not been made yet). The
+release 1.3.1, whose release run is not finished). The
 specification, the interface document and the integration notes are in
 `doc/`.
 
@@ -199,10 +199,13 @@ fix, a spare inverter in the tile, passes the frozen check and
 equivalence (`make grade2-spare-fix`, `runs/spares.rst`).
 
 Not yet released: release 1.3.1 (level duckweed_opa_grade2_eco2) passes
-its whole sign-off and every own check on main (run e2_record), but its
-release run (a clean checkout, `make signoff` at all six configurations,
-`signoff run --release` at every level and `make handoff`) has not been
-made, so it is not signed off as a release. Its weak points are in
+its whole sign-off and every own check on main (run e2_record). Its
+release run, release_65c23d1, is half made: in a clean checkout of commit
+65c23d1, `make signoff` passed at all six configurations with every own
+check and all released sums equal, and `signoff run --release` passed at
+the levels listed in `runs/release_65c23d1.rst`; the release runs of the
+ECO top of 1.1 and the grade-2 top and `make handoff` are still to be
+made, so 1.3.1 is not signed off as a release. Its weak points are in
 `runs/README.rst`: the spares it leaves near the register block, and the
 branch of a tapped net starting at the net's nearest pin.
 
