@@ -6,9 +6,8 @@ interrupt, made in the metal masks alone on release 1.3's spare base
 (run record eco2.rst). It comes from commit 65c23d1, which also rebuilds
 and signs off every earlier level unchanged. The run is not finished:
 the release runs of the ECO top of 1.1 and of the grade-2 top, and the
-hand-off, are still to be made in the same checkout
-(/var/cache/duckweed-opa/rel131/main, outside the repository), so release
-1.3.1 is not signed off yet. If that checkout is lost, the run starts
+hand-off, are still to be made in the same checkout, which lies outside
+the repository, so release 1.3.1 is not signed off yet. If that checkout is lost, the run starts
 again from a clean checkout of 65c23d1.
 
 The run
