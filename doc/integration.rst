@@ -890,7 +890,7 @@ masks of release 1.3: it adds CTRL.SPACE_IE and IRQ_STATUS.SPACE, and ID
 reads 0x4F504103. The grade's tile, the 1105.92 MHz levels and the
 grade's base layers are those of release 1.3. An integrator of release
 1.3 orders these masks again, which the mask list of the two GDS files
-gives (make eco2-mask-list, run e2_record):
+gives (make eco2-mask-list, run e2_checks):
 
 .. list-table::
    :header-rows: 1
@@ -952,8 +952,8 @@ u_regs.r_data_q[0] and u_regs.w_strb_q[1], and it, irq_q and r_data_q[3]
 and r_data_q[0] capture new logic, so test patterns made from release
 1.3's netlist must be made again from 1.3.1's.
 
-Spares left: 37 spare gates and one aclk flop are used (reports/
-spares_used.txt in the package). Within 19 um of the register block
+Spares left: 37 spare gates and one aclk flop are used
+(reports/spares_used.txt in the package). Within 19 um of the register block
 there remain 13 NAND2, 4 NOR2, 11 inverters, 2 AO22, an AOI22 and 3
 BUFx4, and 8 aclk spare flops are left on the top. A next register bit
 there should tap this change's decodes (specification, section "Release
