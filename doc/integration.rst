@@ -964,15 +964,19 @@ Hand-off package
 
 The block is handed over in one folder a level, opa_tile for the tile and
 duckweed_opa for the top of release 1.0, duckweed_opa_eco1 for the top of
-release 1.1, and opa_tile_grade2 and duckweed_opa_grade2 for the 1228.8 MHz
-grade (releases 1.2 and 1.3), which the release writes with ``make handoff`` after the whole
-sign-off run of every level. The grade's folders name their files after
-the level (gds/duckweed_opa_grade2.gds and so on) and also hold the LEF
-and bench comparisons' reports. Paths below are inside a level's folder,
-with LEVEL for its name (duckweed_opa in both tops' folders). The release
-1.1 folder also holds the tile's views of release 1.0 under tile/ (gds/,
-lef/ and lib/, as in the tile's own folder), since its GDS holds that
-tile's layout.
+release 1.1, opa_tile_grade2 and duckweed_opa_grade2 for the 1228.8 MHz
+grade (releases 1.2 and 1.3), and duckweed_opa_grade2_eco2 for the grade's
+top of release 1.3.1, which the release writes with ``make handoff`` after
+the whole sign-off run of every level. The grade's folders name their
+files after the level (gds/duckweed_opa_grade2.gds and so on) and also
+hold the LEF comparison's report; the base levels' folders hold the bench
+comparison's too. Release 1.3.1's folder holds no tile: its GDS holds the
+grade-2 tiles of release 1.3, whose folder opa_tile_grade2 is unchanged.
+Paths below are inside a level's folder, with LEVEL for its name
+(duckweed_opa in the folders of release 1.0's and 1.1's tops). The
+release 1.1 folder also holds the tile's views of release 1.0 under tile/
+(gds/, lef/ and lib/, as in the tile's own folder), since its GDS holds
+that tile's layout.
 
 .. list-table::
    :header-rows: 1
@@ -1004,7 +1008,17 @@ tile's layout.
      - hold-buffer area and SLVT share of the final layout
    * - reports/spares.txt, reports/spare_check.txt (grade 2, from release 1.3)
      - the spare clusters with their places, and the spare check's counts,
-       distances and pin rules
+       distances and pin rules. Release 1.3.1's folder has no spares.txt,
+       since its clusters are release 1.3's
+   * - reports/spares_used.txt, reports/6_eco_gates.txt,
+       reports/6_eco_splice.txt, reports/mask_list.txt (release 1.3.1)
+     - the spares that the ECO took with the net on each of their pins,
+       each gate of the change with its spare kind, the spare that it took
+       and their distance, each net that the splice wrote with its layers,
+       and the GDS layers that differ from release 1.3's top (see
+       "Release 1.3.1: command-space interrupt")
+   * - reports/signoff/power.log (release 1.3.1)
+     - the power report of the level's whole sign-off run
    * - reports/pin_alignment.txt (top)
      - tile-to-tile pins on matching tracks
    * - reports/flat_timing.txt (top)

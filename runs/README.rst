@@ -504,6 +504,16 @@ Empty cells were not measured.
      - 0
      - 5,854
      - eco2.rst, signoff/duckweed_opa_grade2_eco2.txt
+   * - release_65c23d1
+     - all six
+     - release 1.3.1: make signoff, --release at every level, make handoff; SIGNOFF PASS at all six
+     - +13.4, +42.2, +42.2, +22.3, +32.3, +32.3 (sign-off)
+     - 0
+     - +8.6, +0.8, +1.0, +8.7, +4.4, +4.9 (sign-off)
+     - 0
+     - 0
+     - 2,372, 5,810, 5,813, 2,376, 5,854, 5,854
+     - release_65c23d1.rst
 
 The hold figures before the clock tree come from the 50 ps neighbour lead
 on the tile's inputs and from the ports, and are left to hold repair after
@@ -633,8 +643,10 @@ of e2_layout2, run e2_checks is make eco2-checks on it, e2_unpatched is
 make eco2-unpatched-equiv, and e2_bench the bench, coverage and mutant
 runs of the patched testbench on the patched RTL, on release 1.1's RTL
 and on broken copies.
-Run release_65c23d1 is release 1.3.1's release run at commit 65c23d1,
-not yet finished (release_65c23d1.rst).
+Run release_65c23d1 is release 1.3.1 at commit 65c23d1: in a clean
+checkout, make signoff THREADS=6, signoff run --release at all six
+levels and make handoff RUN=release_65c23d1, all passing
+(release_65c23d1.rst).
 
 Open and weak points
 --------------------

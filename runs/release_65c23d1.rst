@@ -1,14 +1,10 @@
-Release 1.3.1, run release_65c23d1 (in progress)
-================================================
+Release 1.3.1, run release_65c23d1
+==================================
 
 Release 1.3.1 is the 1228.8 MHz grade's top with the command-space
 interrupt, made in the metal masks alone on release 1.3's spare base
-(run record eco2.rst). It comes from commit 65c23d1, which also rebuilds
-and signs off every earlier level unchanged. The run is not finished:
-the release runs of the ECO top of 1.1 and of the grade-2 top, and the
-hand-off, are still to be made in the same checkout, which lies outside
-the repository, so release 1.3.1 is not signed off yet. If that checkout is lost, the run starts
-again from a clean checkout of 65c23d1.
+(run record eco2.rst). It comes from commit 65c23d1, which also rebuilt
+and signed off every earlier level unchanged.
 
 The run
 -------
@@ -41,13 +37,17 @@ only in what make released-sums compares, passed in 1,795 s.
      - SIGNOFF PASS
      - 21.9
    * - ``signoff run --release``, ECO top of 1.1 and grade-2 top
-     - not yet run
-     -
+     - SIGNOFF PASS, SIGNOFF PASS
+     - 22.5, 21.1
    * - ``make handoff RUN=release_65c23d1``
-     - not yet run
-     -
+     - six folders with passing manifests: 14 files for the tile, 64 for
+       the top, 69 for the ECO top of 1.1, 18 for the grade-2 tile, 68 for
+       the grade-2 top and 71 for release 1.3.1's top
+       (duckweed_opa_grade2_eco2), whose LEF comparison with release 1.3's
+       top finds 0 differences in 1,888 signal pins and 101 supply shapes
+     - 3.0
 
-The verdicts so far:
+The release runs' verdicts:
 
 ::
 
@@ -55,6 +55,15 @@ The verdicts so far:
     SIGNOFF PASS opa_tile_grade2: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
     SIGNOFF PASS opa_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
     SIGNOFF PASS duckweed_opa: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS duckweed_opa_eco1: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF PASS duckweed_opa_grade2: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 Release 1.3.1's DEF and netlist are those of run e2_layout2, so its
-sign-off figures are those of run e2_record.
+sign-off figures are those of run e2_record: 0 cells added, removed,
+resized or moved, 82 nets rerouted on M1 to M4, setup +32.3 ps at SS and
+hold +4.9 ps at FF, 180.71 mW, and an IR drop of 1.85% on VDD. Against the
+grade-2 top's folder, its folder adds the ECO stage's reports of its
+gates and splice, the mask list, the list of spares used and the
+sign-off power log, and leaves out the bench comparison and the spare
+stage's list of clusters (71 files against 68). Commits after 65c23d1 change only runs/, the README and the
+integration notes.

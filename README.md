@@ -11,10 +11,9 @@ the ten 256 x 64 SRAMs, the feeders, the sequencer, the AXI4-Lite register
 block, the drain and result path, and a 544-bit bus that passes through the
 block from north to south. A second speed grade of the same block runs at
 1228.8 MHz in the same outline and pins, and on main its levels hold spare
-cells for a later fix in the metal masks alone (release 1.3). Main also
-builds the first such fix, a command-space interrupt on the grade's top
-made from those spares in M1 to M4 (level duckweed_opa_grade2_eco2, for
-release 1.3.1, whose release run is not finished). The
+cells for a later fix in the metal masks alone (release 1.3). Release 1.3.1
+is the first such fix, a command-space interrupt on the grade's top made
+from those spares in M1 to M4 (level duckweed_opa_grade2_eco2). The
 specification, the interface document and the integration notes are in
 `doc/`.
 
@@ -32,6 +31,7 @@ west and north bands, the eight tiles in the south-east corner.
 | 1.1 | 323b6d3 | release_323b6d3 | result interrupt (CTRL.RESULT_IE, IRQ_STATUS.RESULT, ID version 2) as a functional ECO on the 1.0 top: 29 cells added, none moved | 53 files, with the tile of 1.0 |
 | 1.2 | cf782e4 | release_cf782e4 | the 1228.8 MHz grade of 1.1 (opa_tile_grade2, duckweed_opa_grade2) in the outline and pins of 1.0; 1.0.1 and 1.1 rebuilt with equal DEFs and netlists | grade-2 tile 16 files, grade-2 top 66 |
 | 1.3 | 537208f | release_537208f | spare cells in the 1228.8 MHz grade's base for a later metal-only fix (240 in each tile, 329 at the top), with 1.2's function, pins and outlines; 1.0.1 and 1.1 rebuilt with equal DEFs and netlists | grade-2 tile 18 files, grade-2 top 68 |
+| 1.3.1 | 65c23d1 | release_65c23d1 | command-space interrupt (CTRL.SPACE_IE, IRQ_STATUS.SPACE, ID 0x4F504103) on the 1228.8 MHz grade's top of 1.3, in M1 to M4 and V1 to V3 alone from 38 spares: no cell added, removed or moved; earlier levels rebuilt with equal DEFs and netlists | 71 files; the grade-2 tile stays 1.3's |
 
 Each release is a clean checkout of its commit: `make signoff THREADS=6`,
 then the sign-off command with `--release` at every level, then `make
@@ -40,7 +40,8 @@ release runs, every own check passed and `signoff/pending` was empty. The
 records are `runs/closure.rst` (1.0), `runs/release_323b6d3.rst` (1.0.1),
 `runs/eco1.rst` (1.1), `runs/grade2.rst` with
 `runs/release_cf782e4.rst` (1.2) and `runs/spares.rst` with
-`runs/release_537208f.rst` (1.3), and the integration notes list the
+`runs/release_537208f.rst` (1.3) and `runs/eco2.rst` with
+`runs/release_65c23d1.rst` (1.3.1), and the integration notes list the
 package.
 
 Release 1.3 builds the grade's levels with spare cells, so release 1.2's
@@ -141,14 +142,15 @@ against release 1.2's runs g2_final and g2_record.
 
 ![Spares of the grade-2 tile, lit](runs/pictures/opa_tile_grade2_spares.png)
 
-### Release 1.3.1: command-space interrupt (on main, not yet released)
+### Release 1.3.1: command-space interrupt
 
 The grade's top gains CTRL.SPACE_IE, IRQ_STATUS.SPACE and ID 0x4F504103 in
 the metal masks alone, from 37 spare gates and a spare aclk flop of
 release 1.3 (specification, section "Release 1.3.1: command-space
 interrupt"; interface document, section "Registers"). Figures are from
 runs e2_record and e2_checks (`runs/eco2.rst`) against release 1.3's top
-(run release_537208f).
+(run release_537208f); release run release_65c23d1 rebuilt the same DEF
+and netlist and gave SIGNOFF PASS in its plain and release runs.
 
 | Figure | Target | duckweed_opa_grade2_eco2 (1.3) | Source |
 |---|---|---|---|
@@ -176,10 +178,11 @@ because synthesis maps the feeders' adders differently after any edit
 
 ## What is closed and what is open
 
-Closed, at commit 537208f (run release_537208f): every target of the
-tables above at all five levels, the spare check included, with SIGNOFF
-PASS in the whole and the release runs, every own check passing and
-nothing in `signoff/pending`.
+Closed, at commit 65c23d1 (run release_65c23d1): every target of the
+tables above at all six levels, the spare check and the mask list
+included, with SIGNOFF PASS in the whole and the release runs, every own
+check passing and nothing in `signoff/pending`. Release 1.3 was closed
+at commit 537208f (run release_537208f).
 The three 1105.92 MHz levels were first closed at commit 323b6d3 (run
 release_323b6d3). Since then
 (commits up to 6759f37): the ECO level's mutant 27 (run bench_250019a), the
@@ -198,16 +201,9 @@ release 1.3), hold slack and neighbour-lead margin. One trial metal-only
 fix, a spare inverter in the tile, passes the frozen check and
 equivalence (`make grade2-spare-fix`, `runs/spares.rst`).
 
-Not yet released: release 1.3.1 (level duckweed_opa_grade2_eco2) passes
-its whole sign-off and every own check on main (run e2_record). Its
-release run, release_65c23d1, is half made: in a clean checkout of commit
-65c23d1, `make signoff` passed at all six configurations with every own
-check and all released sums equal, and `signoff run --release` passed at
-the levels listed in `runs/release_65c23d1.rst`; the release runs of the
-ECO top of 1.1 and the grade-2 top and `make handoff` are still to be
-made, so 1.3.1 is not signed off as a release. Its weak points are in
-`runs/README.rst`: the spares it leaves near the register block, and the
-branch of a tapped net starting at the net's nearest pin.
+Release 1.3.1's weak points are in `runs/README.rst`: the spares it
+leaves near the register block, and the branch of a tapped net starting
+at the net's nearest pin, not its nearest wire.
 
 ## Building and testing
 
