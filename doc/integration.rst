@@ -911,7 +911,11 @@ gives (make eco2-mask-list, run e2_checks):
 
 Every other mask, base layers and M5 to M9 with V4 to V8 included, is
 unchanged, and so are the pins and the LEF abstract (the LEF comparison
-with release 1.3's finds no difference). The integrator also takes the
+with release 1.3's finds no difference). The LEF file itself is not
+byte for byte release 1.3's: in run release_65c23d1 the two files hold
+the same lines, but release 1.3.1's lists the VDD and VSS pins first and
+release 1.3's lists them after the signal pins, so a plain text
+comparison of the two shows the supply pins moved. The integrator also takes the
 new netlist, SPEF, Liberty views and power figures of the level
 duckweed_opa_grade2_eco2 (package folder duckweed_opa_grade2_eco2).
 Nothing changes at the pins, in the floorplan or in the chip's routing.

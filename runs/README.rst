@@ -723,6 +723,11 @@ None of these is a miss against a limit.
   that only the stage's timing bounds (eco2.rst).
 * In the held-wire session the router needed M1 to close the line ends
   at one AO22 whose B inputs carry two nets (run e2_layout1).
+* Release 1.3.1's LEF is equal to release 1.3's by the LEF comparison,
+  but the file lists the supply pins first where 1.3's lists them after
+  the signal pins, so the two files differ as text and by SHA-256
+  (release_65c23d1.rst). The hand-off writes the abstract again from the
+  ECO layout instead of copying release 1.3's file.
 * The tree builder moved the top's whole clk tree by 48 ps when a few
   spare clusters moved (run sp_layout2), so at the top the spare flops
   join the finished tree instead. The top's tree builder stays sensitive

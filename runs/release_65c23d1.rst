@@ -65,5 +65,9 @@ hold +4.9 ps at FF, 180.71 mW, and an IR drop of 1.85% on VDD. Against the
 grade-2 top's folder, its folder adds the ECO stage's reports of its
 gates and splice, the mask list, the list of spares used and the
 sign-off power log, and leaves out the bench comparison and the spare
-stage's list of clusters (71 files against 68). Commits after 65c23d1 change only runs/, the README and the
+stage's list of clusters (71 files against 68). The level's LEF holds the
+same lines as the grade-2 top's in this run, in another order (VDD and
+VSS first, where the grade-2 top's lists them after the signal pins), so
+the files' SHA-256 differ though the LEF comparison finds no difference.
+Commits after 65c23d1 change only runs/, the README and the
 integration notes.
