@@ -915,8 +915,8 @@ with release 1.3's finds no difference). The LEF file itself is not
 byte for byte release 1.3's: in run release_65c23d1 the two files hold
 the same lines, but release 1.3.1's lists the VDD and VSS pins first and
 release 1.3's lists them after the signal pins, so a plain text
-comparison of the two shows the supply pins moved. The integrator also takes the
-new netlist, SPEF, Liberty views and power figures of the level
+comparison of the two shows the supply pins moved. The integrator also
+takes the new netlist, SPEF, Liberty views and power figures of the level
 duckweed_opa_grade2_eco2 (package folder duckweed_opa_grade2_eco2).
 Nothing changes at the pins, in the floorplan or in the chip's routing.
 

@@ -31,7 +31,7 @@ west and north bands, the eight tiles in the south-east corner.
 | 1.1 | 323b6d3 | release_323b6d3 | result interrupt (CTRL.RESULT_IE, IRQ_STATUS.RESULT, ID version 2) as a functional ECO on the 1.0 top: 29 cells added, none moved | 53 files, with the tile of 1.0 |
 | 1.2 | cf782e4 | release_cf782e4 | the 1228.8 MHz grade of 1.1 (opa_tile_grade2, duckweed_opa_grade2) in the outline and pins of 1.0; 1.0.1 and 1.1 rebuilt with equal DEFs and netlists | grade-2 tile 16 files, grade-2 top 66 |
 | 1.3 | 537208f | release_537208f | spare cells in the 1228.8 MHz grade's base for a later metal-only fix (240 in each tile, 329 at the top), with 1.2's function, pins and outlines; 1.0.1 and 1.1 rebuilt with equal DEFs and netlists | grade-2 tile 18 files, grade-2 top 68 |
-| 1.3.1 | 65c23d1 | release_65c23d1 | command-space interrupt (CTRL.SPACE_IE, IRQ_STATUS.SPACE, ID 0x4F504103) on the 1228.8 MHz grade's top of 1.3, in M1 to M4 and V1 to V3 alone from 38 spares: no cell added, removed or moved; earlier levels rebuilt with equal DEFs and netlists | 71 files; the grade-2 tile stays 1.3's |
+| 1.3.1 | 65c23d1 | release_65c23d1 | command-space interrupt (CTRL.SPACE_IE, IRQ_STATUS.SPACE, ID 0x4F504103) on the 1228.8 MHz grade's top of 1.3, in M1 to M4 and V1 to V3 alone from 38 spares: no cell added, removed, resized or moved; earlier levels rebuilt with equal DEFs and netlists | 71 files; the grade-2 tile stays 1.3's |
 
 Each release is a clean checkout of its commit: `make signoff THREADS=6`,
 then the sign-off command with `--release` at every level, then `make
