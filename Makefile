@@ -7,6 +7,7 @@ export PYTHON
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/lowpower.mk
 
 # RTL by level
 TILE_RTL = rtl/opa_clock_gate.sv rtl/opa_fp16_widen.sv rtl/opa_fp_booth_tree.sv \

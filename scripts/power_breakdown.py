@@ -60,7 +60,7 @@ PORT_UNITS = {
 }
 
 # Logic that feeds a macro's pins counts with the macro's inputs.
-MACRO_INPUTS = {"SRAM macros": "SRAM wrappers", "tiles": "tile inputs"}
+MACRO_INPUTS = {"SRAM macros": "SRAM wrappers", "tiles": "buffers to the tiles"}
 
 CLOCK_UNIT = "clock tree and gates"
 HOLD_UNIT = "hold buffers"
