@@ -1885,6 +1885,233 @@ which holds the used spares to spares_used.txt instead of the spare
 rules and the rest to the level's own settings. The mask list compares
 the two GDS files layer by layer.
 
+Low-power revision
+------------------
+
+Release 1.4 is a low-power revision of the 1105.92 MHz block for a radio
+unit with a tighter thermal budget. One engine may draw at most 150.0 mW
+on the top's sustained workload run (K = 8), measured as release 1.1's
+161.06 mW was: the sign-off power of the final netlist with extracted
+parasitics at the typical corner, each tile counted at its own run's power
+(K = 256) and each SRAM at its Liberty power plus the 3 mW that the limits
+add. Function, clocks, port budgets, every other target, the ten SRAMs,
+the outlines, pins and pin order, and the workload runs stay as in release
+1.1. The new levels are opa_tile_lp (eight instances) and duckweed_opa_lp,
+with module names opa_tile and duckweed_opa. They are built from a source
+copy of their own: the frozen RTL, release 1.1's patch, then
+eco/duckweed_opa_lp.patch. Release 1.1's copy, which also feeds the ECO
+top and the grade-2 levels, stays untouched.
+
+Budget
+~~~~~~
+
+Run lp_measure (run record "Low-power revision: release 1.1's power,
+measured") splits release 1.1's 161.06 mW into the eight tiles (81.23 mW
+at the tile's K = 8 figure, 81.26 at K = 256), the SRAMs' Liberty power
+(31.43), the 30.00 mW that the limits add and the top's own cells
+(18.40). The SRAM model charges nearly all its power to each clock edge,
+enabled or not, so a saving from gating or skipping SRAM clocks would be
+the model's and not the memory's. The SRAMs' clocking, enables and
+accesses therefore stay as they are, and their 61.43 mW is fixed. The
+tiles and the top's own cells, which drew 99.66 mW with the tiles at
+their K = 256 figure, must come down to 88.57 mW, 11.1% less.
+
+Each lever below has its expected saving from the breakdown of run
+lp_measure, the cell swaps of run lp_whatif (which keep wires and
+activity, so each is derated for the slower slews and added buffers of a
+real tree), or the near path's use on the workload runs (run
+lp_nearcount). All three are in the same run record.
+
+.. list-table:: Tile levers, per tile, against 10.158 mW (K = 256)
+   :header-rows: 1
+   :widths: 24 34 12 30
+
+   * - Lever
+     - Reason in the breakdown
+     - Expected (mW)
+     - Cost
+   * - clock tree of smaller buffers, RVT (root BUFx8, leaves BUFx4f and
+       BUFx6f, in place of BUFx16f and BUFx12 LVT)
+     - tree and gates 1.64 mW, 16% of the tile; the swap alone gives
+       -0.53 to -0.65
+     - -0.50
+     - more tree levels and buffers for the 60 ps slew limit; insertion
+       delay from 118 to 152 ps up to about 200 ps, which the top's tile
+       trunk must lead by
+   * - near-path registers of the four FP32 adders behind their own gate
+     - the near path's 32 registers and their normalizer (about 0.16 mW
+       an adder) load on every stage edge, but only 26 to 32% of the
+       post-adds' and 2 to 9% of the accumulate adders' operations use
+       the near path
+     - -0.35
+     - one clock gate an adder, and an enable of the exponent compare
+       in the first stage, which must meet the gate's setup
+   * - drain chain register loaded only with a valid word
+     - dr_data_q (64 registers, 0.09 mW) is clocked on every edge and
+       changes on 0.3% of them at K = 256
+     - -0.08
+     - one clock gate, enabled by drain_active or dr_in_valid
+   * - y register loaded once an update slot
+     - y_data_q (96 registers, 0.16 mW) loads the same y in both cycles
+       of a slot
+     - -0.06
+     - one gate term from x_in_ctrl's valid and element bits
+   * - power recovery after the tree and after global route: RVT and
+       smaller cells where slack allows, registers included
+     - logic and registers in LVT and SLVT; all-RVT bound -0.40 for the
+       logic and registers
+     - -0.15
+     - spends setup slack down to the stage's margin; RVT scan flops are
+       18 to 27 ps slower from clock to output at SS, so only registers
+       with that much slack take them
+   * - hold repair with fewer cells
+     - hold buffers 0.16 mW; RVT registers and a later tree need fewer
+     - -0.02
+     - none beyond the hold margin kept
+   * - Tile
+     -
+     - -1.16
+     - 9.00 mW a tile, 72.0 mW for eight
+
+.. list-table:: Top levers, against the top's own 18.40 mW (K = 8)
+   :header-rows: 1
+   :widths: 24 34 12 30
+
+   * - Lever
+     - Reason in the breakdown
+     - Expected (mW)
+     - Cost
+   * - clock tree leaves BUFx6f RVT in place of BUFx12 LVT; tile trunk,
+       SRAM taps and aclk pads as in release 1.1
+     - tree and gates 4.9 mW, 27% of the top's own cells; 804 BUFx12
+       leaves for 6,662 registers; the swap alone gives -1.42
+     - -1.40
+     - more leaves; the SRAM leads, the aclk offset and the port register
+       window are tuned again on the new tree
+   * - load port register loaded only with an accepted beat
+     - port_beat_q (522 registers, 0.77 mW) takes ld_data on every edge,
+       and a beat is accepted in about one cycle in ten
+     - -0.75
+     - one clock gate enabled by ld_valid and ld_ready; the port
+       registers' window holds through the gate
+   * - near-path registers of the ten feeder adders behind their own gate
+     - the feeders' adders use the near path in 11 to 17% of their
+       operations
+     - -0.45
+     - as in the tile
+   * - power recovery, as in the tile
+     - all-RVT bound about -0.3 for the logic
+     - -0.15
+     - as in the tile
+   * - hold repair with fewer cells
+     - hold buffers 0.26 mW
+     - -0.05
+     - the top's hold-buffer area is 6.51% against 7%, so the repair must
+       not grow
+   * - dead register opa_drain.row_0_valid_q removed
+     - loaded every cycle and never read
+     - 0
+     - none
+   * - Top's own cells
+     - 
+     - -2.80
+     - 15.6 mW
+
+If every lever gives what the tables expect, the block draws 72.0 mW in
+tiles, 15.6 mW in the top's own cells and 61.43 mW in SRAMs, 149.0 mW,
+1.0 mW under the goal. The tile's tree and the near-path gates carry most
+of the doubt, since the swaps and event counts leave out the new tree's
+wires and the gated normalizers' share of the shared result logic. Levers
+held in reserve, in order: the tile's leaves all BUFx4f (-0.1 a tile more
+in run lp_whatif), a denser tile placement for shorter wires, and the same
+smaller leaves at the top.
+
+Levers not taken, and why:
+
+* The passing-bus stages stay ungated: the bus carries new data in every
+  cycle of the workload run, and the specification leaves its encoding
+  to the core.
+* The drain output register drives res_data, a port, so its gate keeps
+  its enable.
+* Taking out the input port buffers of a tile or of the top would move
+  their wires' power to a driver outside the level that measures it.
+* No register is duplicated, retimed or moved by a cycle.
+
+Rules of the RTL changes
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every RTL change is in eco/duckweed_opa_lp.patch, which touches no test
+file. A new clock gate is an opa_clock_gate instance whose test enable is
+scan_en, so scan shift opens every new gate, and capture uses the
+functional enables. No port of the block and no software-visible register
+may differ from release 1.1's in any cycle. A register that differs from
+release 1.1's (a gated one that holds an old value) must never be read
+while it differs. Each patched module carries an assertion of that, which
+the bench checks on the RTL: a copy of release 1.1's register, kept for
+simulation only, must equal the gated register in every cycle in which
+the logic reads it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - Change
+     - Enable of the new gate
+     - Read only when
+   * - near-path registers of opa_fp32_add (near_mag_q, near_count_q,
+       near_sign_q, near_cancel_q)
+     - the stage's enable, an effective subtraction and exponents at most
+       one apart
+     - the same three were true at the last stage edge, which the stage
+       registers carry (near_selected needs them)
+   * - dr_data_q of opa_tile
+     - drain_active or dr_in_valid
+     - dr_valid_q, the same condition one edge later; the top's drain
+       takes row data only with their valid
+   * - y_data_q of opa_tile
+     - y_in_valid, and not the second element of a valid x word
+     - always: the y feeders hold y for both cycles of a slot, so the
+       register never differs (the assertion checks the input at the
+       skipped edge)
+   * - port_beat_q of opa_load
+     - ld_valid and ld_ready
+     - port_valid_q, the accept one edge later
+   * - opa_drain.row_0_valid_q
+     - removed
+     - never read
+
+The tile's outputs dr_out_data differ from release 1.1's while
+dr_out_valid is low, which only another tile's drain register or the top's
+drain sees, and neither reads them then. Every other tile output and every
+port of the block keep release 1.1's value in every cycle. Equivalence of
+each level's patched RTL with release 1.1's is tried with the changed
+registers matched under their enables, and the result is recorded as
+proved, failed or undecided.
+
+Layout
+~~~~~~
+
+The levels use the 1105.92 MHz levels' floorplans, pins, power grids and
+scan order, and change the tree's cells, the clock-gate and register
+flavours and the repair's power recovery. The tile's new insertion delay
+moves its clock pin's lead at the top. The top's tree is balanced to it
+by the tile trunk, as before, and the flat clock check holds 646 ps of
+insertion, 120 ps of skew, 20 ps between neighbouring tile clock pins and
+the port registers within 30 ps of their mean. The top's IR drop is
+measured with each tile at its new power.
+
+CI and thread count
+~~~~~~~~~~~~~~~~~~~
+
+CI gains a lane for the two new levels beside the released, grade-2 and
+bench lanes: the flow of opa_tile_lp and then duckweed_opa_lp through
+detailed routing and the ECO stage, the early and flow checks, equivalence
+of each last netlist, and the level's bench, coverage and mutants. The
+layouts run at 6 threads, the count that make signoff and the recorded
+sums use, since another count gives another layout. A CI dry run is timed
+as soon as the lane exists. If it passes 30 minutes, the bench lanes' -j
+is lowered first, since it does not touch a layout.
+
 Test plan
 ---------
 

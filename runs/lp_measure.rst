@@ -350,6 +350,39 @@ all-RVT rows are a bound that timing cannot reach: they include the
 registers and the tree, so what the logic alone could give back is about
 0.27 mW a tile and 0.3 mW at the top.
 
+Near-path use (run lp_nearcount)
+--------------------------------
+
+Each FP32 adder registers both a near and a far path result, and uses the
+near one only for an effective subtraction of operands whose exponents
+are at most one apart. To price a gate on the near path's registers, a
+scratch copy of release 1.1's RTL (not committed) counted, in every
+opa_fp32_add instance, the stage edges and the edges whose operands need
+the near path, over both workload runs in the simulator:
+
+.. list-table:: Share of stage edges that need the near path
+   :header-rows: 1
+
+   * - Adders
+     - K = 256
+     - K = 8
+   * - tile post-adds (16)
+     - 26 to 32%
+     - 27 to 31%
+   * - tile accumulate adders (16)
+     - 2 to 5%
+     - 7 to 9%
+   * - x feeder adders (2)
+     - 12 to 14%
+     - 12 to 14%
+   * - y feeder adders (8)
+     - 11 to 15%
+     - 11 to 17%
+
+The near path's 32 registers of one adder draw 0.06 mW in the tile (0.03
+in a y feeder), and the logic that only they feed about 0.1 mW more
+(0.04), in run lp_measure's tables.
+
 Where the power goes, and what the figure leaves out
 -----------------------------------------------------
 
