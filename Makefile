@@ -7,7 +7,6 @@ export PYTHON
 
 include tools/tools.mk
 include flow/flow.mk
-include flow/lowpower.mk
 
 # RTL by level
 TILE_RTL = rtl/opa_clock_gate.sv rtl/opa_fp16_widen.sv rtl/opa_fp_booth_tree.sv \
@@ -966,3 +965,6 @@ handoff-duckweed_opa_grade2_eco2: eco2-layout eco2-views $(SIGNOFF_STAMPS)/duckw
 	    $(HANDOFF)/$(ECO2_NAME)/$(call handoff_path,$(file));) true
 	$(HANDOFF_MANIFEST) --folder $(HANDOFF)/$(ECO2_NAME) --run '$(RUN)' \
 	    $(foreach file,$(duckweed_opa_grade2_eco2_HANDOFF),$(call handoff_path,$(file)))
+
+# Release 1.4, the low-power revision
+include flow/lowpower.mk

@@ -22,3 +22,142 @@ power-whatif:
 	    WHATIF_REPORT=$(abspath build/power_whatif.txt) \
 	    WHATIF_LEFS="$(if $(filter top,$(POWER_LEVEL)),$(duckweed_opa_MACRO_LEFS))" \
 	    $(RUN_PNR) scripts/power_whatif.tcl
+
+# Release 1.4, the low-power revision of the 1105.92 MHz grade: the levels
+# opa_tile_lp and duckweed_opa_lp, from a source copy of their own with
+# release 1.1's patch and then the revision's. Their flow folders source the
+# 1105.92 MHz levels' scripts and settings and change the tree, the
+# registers' flavour and the power recovery (specification, section
+# "Low-power revision").
+LP_TILE = build/opa_tile_lp
+LP_TOP = build/duckweed_opa_lp
+LP_TILE_VIEWS = $(LP_TILE)/views
+LP_PATCH = eco/duckweed_opa_lp.patch
+LP_SRC = $(LP_TOP)/src
+LP_TILE_RTL = $(addprefix $(LP_SRC)/,$(TILE_RTL))
+LP_TOP_RTL = $(addprefix $(LP_SRC)/,$(TOP_RTL))
+LP_FLAVOURS = RVT LVT SLVT
+
+$(LP_TOP)/stamps/src: FORCE
+	$(call content_stamp,$(ECO1_PATCH) $(LP_PATCH) $(ECO1_COPIED))
+
+$(LP_SRC)/patched: $(LP_TOP)/stamps/src
+	rm -rf $(LP_SRC)
+	mkdir -p $(LP_SRC)
+	cp --parents $(ECO1_COPIED) $(LP_SRC)/
+	patch -s -d $(LP_SRC) -p1 < $(ECO1_PATCH)
+	patch -s -d $(LP_SRC) -p1 < $(LP_PATCH)
+	touch $@
+
+opa_tile_lp_MODULE = opa_tile
+opa_tile_lp_RTL = $(LP_TILE_RTL)
+opa_tile_lp_SDC = constraints/opa_tile.func.sdc
+opa_tile_lp_KIT_FLAVOURS = $(LP_FLAVOURS)
+opa_tile_lp_DEPENDS = $(LP_SRC)/patched
+opa_tile_lp_ABSTRACT_SOURCE = 6_eco
+opa_tile_lp_EXTRA_INPUTS = $(wildcard flow/opa_tile/*.tcl) flow/common/recover_power.tcl
+$(eval $(call flow_level,opa_tile_lp,$(LP_TILE)))
+
+duckweed_opa_lp_MODULE = duckweed_opa
+duckweed_opa_lp_RTL = $(LP_TILE_RTL) $(LP_TOP_RTL)
+duckweed_opa_lp_SDC = constraints/duckweed_opa.func.sdc
+duckweed_opa_lp_KIT_FLAVOURS = $(LP_FLAVOURS)
+duckweed_opa_lp_BLACKBOX = opa_tile
+duckweed_opa_lp_MACRO_LEFS = $(SRAM_LEF) $(LP_TILE_VIEWS)/opa_tile.lef
+duckweed_opa_lp_MACRO_LIBS_SLOW = $(SRAM_LIB) $(LP_TILE_VIEWS)/opa_tile_slow.lib
+duckweed_opa_lp_MACRO_LIBS_FAST = $(SRAM_LIB) $(LP_TILE_VIEWS)/opa_tile_fast.lib
+duckweed_opa_lp_MACRO_LIBS_TYPICAL = $(SRAM_LIB) $(LP_TILE_VIEWS)/opa_tile_typical.lib
+duckweed_opa_lp_MACRO_GDS = $(LP_TILE)/7_final.gds
+duckweed_opa_lp_DEPENDS = $(LP_SRC)/patched build/duckweed_opa/2_floorplan.def $(LP_TILE_VIEWS)/opa_tile.lef \
+    $(LP_TILE_VIEWS)/opa_tile_slow.lib $(LP_TILE_VIEWS)/opa_tile_fast.lib $(LP_TILE_VIEWS)/opa_tile_typical.lib
+duckweed_opa_lp_ABSTRACT_SOURCE = 6_eco
+duckweed_opa_lp_EXTRA_INPUTS = $(wildcard flow/duckweed_opa/*.tcl) flow/duckweed_opa_grade2/pins.tcl \
+    flow/common/recover_power.tcl build/duckweed_opa/2_floorplan.def
+$(eval $(call flow_level,duckweed_opa_lp,$(LP_TOP)))
+
+LP_LEVELS = opa_tile_lp duckweed_opa_lp
+.PHONY: lp-src lp-layout
+lp-src: $(LP_SRC)/patched
+lp-layout: opa_tile_lp-final opa_tile_lp-views duckweed_opa_lp-final
+
+# the sign-off command's descriptions, from the patched copy
+LP_INPUTS = $(LP_SRC)/patched scripts/eco_design.py
+$(LP_TILE)/design.json: $(LP_INPUTS) designs/opa_tile.json
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/eco_design.py --design designs/opa_tile.json --src $(LP_SRC) --out $@
+
+$(LP_TOP)/design.json: $(LP_INPUTS)
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/eco_design.py --design $(LP_SRC)/designs/duckweed_opa.json --src $(LP_SRC) --out $@
+
+LP_DESIGNS = $(LP_TILE)/design.json $(LP_TOP)/design.json
+LP_MISS = $(MISS) $(1)_lp --
+
+.PHONY: lp-designs lp-bench lp-layout-signoff lp-equiv lp-early lp-flow-check
+lp-designs: $(LP_DESIGNS)
+
+lp-bench: lp-designs
+	signoff run signoff/duckweed_opa_lp.toml --only $(BENCH_CHECKS) --out build/signoff/duckweed_opa_lp.bench -j $(THREADS)
+	signoff run signoff/opa_tile_lp.toml --only $(BENCH_CHECKS) --out build/signoff/opa_tile_lp.bench -j $(THREADS)
+
+lp-layout-signoff: lp-layout lp-designs
+	signoff run signoff/opa_tile_lp.toml --only $(LAYOUT_CHECKS) --out build/signoff/opa_tile_lp.layout -j $(THREADS)
+	signoff run signoff/duckweed_opa_lp.toml --only $(LAYOUT_CHECKS) --out build/signoff/duckweed_opa_lp.layout -j $(THREADS)
+
+$(eval $(call equiv_level,opa_tile_lp,$(LP_TILE),6_eco,clk,scan_en=0))
+$(eval $(call equiv_level,duckweed_opa_lp,$(LP_TOP),6_eco,clk aclk,scan_en=0 test_mode=0))
+lp-equiv: opa_tile_lp-equiv duckweed_opa_lp-equiv
+
+lp-early: lp-designs opa_tile_lp-early duckweed_opa_lp-early
+lp-flow-check: opa_tile_lp-check duckweed_opa_lp-check
+
+# Same outline and pins as release 1.0: each level's LEF against 1.0's
+.PHONY: lp-lef-compare lp-own-checks lp-checks
+lp-lef-compare: lp-layout opa_tile-views duckweed_opa-views duckweed_opa_lp-views
+	$(call LP_MISS,lef_compare_opa_tile) $(PYTHON) scripts/lef_compare.py --macro opa_tile \
+	    --reference $(TILE_VIEWS)/opa_tile.lef --candidate $(LP_TILE_VIEWS)/opa_tile.lef \
+	    --report $(LP_TILE)/reports/lef_compare.txt
+	$(call LP_MISS,lef_compare_duckweed_opa) $(PYTHON) scripts/lef_compare.py --macro duckweed_opa \
+	    --reference build/duckweed_opa/views/duckweed_opa.lef --candidate $(LP_TOP)/views/duckweed_opa.lef \
+	    --report $(LP_TOP)/reports/lef_compare.txt
+
+LP_ENV = $(call level_env,duckweed_opa_lp,$(LP_TOP))
+
+lp-own-checks: lp-layout
+	$(call LP_MISS,pin_alignment) $(PYTHON) scripts/pin_alignment.py --lef $(LP_TILE_VIEWS)/opa_tile.lef \
+	    --def $(LP_TOP)/6_eco.def --report $(LP_TOP)/reports/pin_alignment.txt
+	$(call LP_MISS,scan_shift_opa_tile) $(PYTHON) scripts/scan_shift.py --top opa_tile --netlist $(LP_TILE)/6_eco.v \
+	    --settings flow/opa_tile_lp --report $(LP_TILE)/reports/scan_chains.txt --out build/scan/opa_tile_lp \
+	    --simulator "$(call GATE_SIM,scan_shift_tb)"
+	$(call LP_MISS,scan_shift_duckweed_opa) $(PYTHON) scripts/scan_shift.py --top duckweed_opa \
+	    --netlist $(LP_TOP)/6_eco.v --settings flow/duckweed_opa_lp --report $(LP_TOP)/reports/scan_chains.txt \
+	    --block-netlist opa_tile=$(LP_TILE)/6_eco.v=flow/opa_tile_lp \
+	    --out build/scan/duckweed_opa_lp --simulator "$(call GATE_SIM,scan_shift_tb)"
+	$(call LP_MISS,reset_xcheck_netlist) $(PYTHON) scripts/reset_xcheck.py --netlist $(LP_TOP)/6_eco.v \
+	    --netlist $(LP_TILE)/6_eco.v --bench $(LP_SRC)/tb/reset_xcheck_tb.sv --out build/xcheck/lp_6_eco \
+	    --simulator "$(call GATE_SIM,reset_xcheck_tb)"
+	$(call LP_MISS,hold_buffers_opa_tile) $(PYTHON) scripts/hold_buffers.py --def $(LP_TILE)/6_eco.def \
+	    --platform $(PLATFORM_DIR) --report $(LP_TILE)/reports/hold_buffers.txt
+	$(call LP_MISS,hold_buffers_duckweed_opa) $(PYTHON) scripts/hold_buffers.py --def $(LP_TOP)/6_eco.def \
+	    --platform $(PLATFORM_DIR) $(foreach lef,$(duckweed_opa_lp_MACRO_LEFS),--lef $(lef)) \
+	    --report $(LP_TOP)/reports/hold_buffers.txt
+	$(call LP_MISS,slvt_share_opa_tile) $(PYTHON) scripts/slvt_share.py --netlist $(LP_TILE)/6_eco.v \
+	    --report $(LP_TILE)/reports/slvt_share.txt
+	$(call LP_MISS,slvt_share_duckweed_opa) $(PYTHON) scripts/slvt_share.py --netlist $(LP_TOP)/6_eco.v \
+	    --macro fakeram_256x64 --macro opa_tile --report $(LP_TOP)/reports/slvt_share.txt
+	$(foreach corner,slow fast,$(call LP_MISS,clock_skew_$(corner)) env $(LP_ENV) \
+	    CORNER=$(corner) CLOCK_STAGE=6_eco CLOCK_PARASITICS=$(LP_TOP)/spef/duckweed_opa_$(corner).spef \
+	    $(RUN_PNR) scripts/clock_skew.tcl > $(LP_TOP)/logs/clock_skew_$(corner).log 2>&1 \
+	    || { tail -30 $(LP_TOP)/logs/clock_skew_$(corner).log; exit 1; }; \
+	    tail -25 $(LP_TOP)/reports/clock_skew_$(corner).txt;)
+	$(call LP_MISS,flat_timing) $(PYTHON) scripts/flat_timing.py $(FLAT_ARGS) --stage 6_eco \
+	    --top-folder duckweed_opa_lp --block-folder opa_tile_lp \
+	    --sdc constraints/duckweed_opa.func.sdc --out build/flat_lp
+	$(call LP_MISS,bump_sites) $(PYTHON) scripts/bump_sites.py --def $(LP_TOP)/6_eco.def \
+	    --out signoff/duckweed_opa.sources.toml --check
+
+lp-checks: lp-lef-compare lp-own-checks
+
+# the CI lane of the revision
+.PHONY: test-lp
+test-lp: lp-layout lp-early lp-flow-check lp-equiv lp-bench lp-layout-signoff lp-checks

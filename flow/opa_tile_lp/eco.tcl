@@ -1,0 +1,2 @@
+# opa_tile, low-power revision: power recovery on the routed layout
+source flow/common/recover_power.tcl
