@@ -497,3 +497,186 @@ CS-4, sign-off gives irq_q +13.2 ps and r_data_q[3] +13.1 ps of hold at
 FF in func and shift mode (run e2_record). CS-5, the integration notes'
 section on release 1.3.1, with the masks from the mask list and the scan
 shift passing on every chain.
+
+Low-power revision
+------------------
+
+The plan of release 1.4 (the specification's section "Low-power
+revision", at commit 8e4565e) was reviewed by one reader with no part in
+it, who had the requirements, the plan and the sections it rests on, run
+record lp_measure, release 1.1's patched RTL, the released layouts,
+netlists, parasitics and reports of both levels, the flow settings and the
+power runs' instance tables and activity. The patch and the flow folders
+that landed during the review (commits be17a46 and 45d0476) were read only
+where they settle what the plan leaves open. The reader ran no layout,
+synthesis or sign-off job. Small scripts traced the released netlists (the
+near registers' fan-out cones, the leaf buffers behind each register group
+and the endpoint of every hold cell) and summed the power runs' instance
+tables over them. The timer read both released levels with their extracted
+parasitics at SS and FF, and the new trees were estimated from Liberty cell
+delays summed along today's clock paths at today's loads, wires left out.
+The bench, equivalence, flat timing and the power check of a changed
+netlist were not run, and run lp_nearcount's shares were taken as
+recorded. Found sound: the budget's sums (81.26 and 18.40 mW make
+99.67 mW, 99.66 from rounded parts, 150.0 less 61.43 leaves 88.57, and
+72.0, 15.6 and 61.43 make 149.0). The accumulate adder's near gate loads
+near_mag_q, near_count_q, near_sign_q and near_cancel_q at every stage edge
+with an effective subtraction and exponents at most one apart, and
+near_selected reads them only when effective_subtract_q and exp_equal_q or
+exp_adjacent_q, loaded at that same edge, say so. NaN, zero and infinity
+operands and the first update's -0 go to nan_q, zero_q or pass_q, which
+come ahead of the near result, an idle cycle loads neither group, and
+across the loop the bank is written at the end of T6 from registers loaded
+at the end of T5, so no cycle reads a stale value. The exponent compare
+reaches exp_adjacent_q 662 to 695 ps after the edge at SS, and a gate
+beside the stage gate sees the next edge at about 977 ps, which leaves
+about 160 ps of gating slack with an RVT gate. Every new gate takes
+scan_en, so shift opens it and capture uses its functional enable, and no
+chain of either level ends in a changed register, so scan_out keeps its
+functional value. The y feeder loads its output once a read and reads are
+at least two cycles apart, so y_in_data at the skipped edge equals y_data_q
+and y_out_data never differs. dr_out_data differs only while dr_out_valid
+is low, and the west tile and the top's row_0_q and write data registers
+take it only with its valid. port_beat_q reaches the head or a buffer entry
+only with port_valid_q, and no port of the block differs. row_0_valid_q is
+already absent from the released netlist, so its removal changes neither
+power nor chains. The load gate's enable comes from ld_valid, which keeps
+497 ps inside the block, 135 ps more than a tile input, and was not timed.
+The power check's activity comes from the simulated final netlist, and
+every pin is annotated today (68,969 in the tile and 164,194 at the top,
+clock buffers and gates included), as new gates and buffers will be. The
+top's IR drop (1.64% and 1.54% at 161 mW) can only fall with less current
+in every tile and in the top. BUFx6f RVT meets the tree's 60 ps slew on
+today's loads at all 200 tile leaves and at 687 of the top's 692, and the
+646 ps insertion, 120 ps skew and 20 ps between neighbouring tile pins hold
+by the estimate of LP-2 (latest register about 545 ps, skew about 80 ps,
+every tile pin on one trunk).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 32 30 24
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - LP-1
+     - medium
+     - The y gate (y_in_valid and not bits 0 and 1 of x_in_ctrl) and the
+       drain gate (drain_active or dr_in_valid) put logic between tile
+       inputs and a clock gate, which the tile rule in "Levels" (an input
+       reaches a register through at most a buffer, a mux or hold cells)
+       has not allowed, and the plan times only the first-stage compare.
+       Today u_y_gate takes y_in_valid through its port buffer alone with
+       96.6 ps of gating setup slack at SS, because its clock pin sits 42
+       to 50 ps after the edge against a register mean of 155 ps and the
+       RVT gate needs 70 ps of setup. The new tree moves the mean about
+       73 ps later and a gate at the root about 26 ps, and the new NAND
+       and AND, or the OR, cost 25 to 35 ps, which leaves about 15 to
+       25 ps before power recovery slows anything.
+     - The rule gets a written exception for clock-gate enables, with at
+       most one cell between the port buffer and a gate that sits at the
+       root of the tree. The plan gives these enables' budget, and the
+       tile's path classes report gate enables from inputs as a class of
+       their own.
+     - Gating-check slack at SS of u_y_gate and u_dr_gate in the sign-off
+       run of opa_tile_lp (make lp-layout-signoff), and that class in the
+       tile's path-class report
+   * - LP-2
+     - medium
+     - The plan prices the top's tree as a change of leaves, but the tree
+       stage builds every level below the root from its buffer list, and
+       run lp_whatif's -1.42 mW swaps all 804 BUFx12. Cell delays along
+       today's paths put the top's registers 78 to 114 ps later at SS but
+       only about 10 ps later at FF, and the tile's worst gated path 73 ps
+       later at SS and 26 ps at FF, so its 118 to 152 ps becomes about 190
+       to 225 ps. The RVT tree scales by 1.9 to 2.05 from FF to SS and the
+       LVT trunk, taps and pads that the plan keeps by 1.6 to 1.8, so
+       offsets tuned at SS move at FF. With the tile registers set against
+       the clk mean at SS as today (+13.6 ps), they come out about +27 ps
+       at FF (today +8.6 ps) against the 30 ps port window, flat hold from
+       the top into the tiles at FF loses about 18 ps (scan top>r1_c0 has
+       8.3 ps today), and an SRAM lead of 40 ps at SS gives about 17 ps at
+       FF (today 18 to 28 ps) against the ECO stage's 15 ps. The make rules
+       of the new levels also put RVT first, so the trunk, pads, taps and
+       repeaters are built RVT, unlike the plan's text.
+     - Either both levels swap only their leaf level after the tree is
+       built and keep the levels above it LVT like the trunk (about 0.2 of
+       the top's 1.42 mW and 0.08 of a tile's 0.53 mW given up), or the
+       trunk, taps and pads take the tree's RVT cells. The plan states
+       which, and gives the new insertion, the tile offset, the SRAM leads
+       and the aclk offset at SS and FF.
+     - The clock-tree check of duckweed_opa_lp at SS and FF (tile pins and
+       offsets, port groups, SRAM leads, aclk), and flat timing hold at FF
+       on every top to tile path (make lp-own-checks)
+   * - LP-3
+     - medium
+     - The top's hold cells are 6.51% of its cell area, 28.5 um2 under 7%,
+       and the plan expects the repair to shrink (-0.05 mW) without a
+       cause. The smaller tree alone removes about 70 um2 of cell area (804
+       BUFx12 of 0.233 um2 become BUFx6f of 0.146 um2), which puts the same
+       hold cells at 6.59%. The largest consumer is the load port that the
+       new gate re-clocks, with 141.1 of the 378.5 um2 (1,106 cells on ld_*
+       into port_beat_q, for example three on ld_data[100] for 22.8 ps of
+       slack at FF, and 912 between port_beat_q and the buffer entries), so
+       a 17% growth there passes 7%. RVT registers add about 6 ps of clock
+       to output at FF, which helps paths between registers but not the
+       inputs, whose hold is set against the mean arrival. For the same
+       reason the tile's "a later tree needs fewer" does not reach about
+       two thirds of its hold cells (1,090 of 1,614 end at pb_q, y_data_q,
+       x_data_q and dr_data_q).
+     - port_beat_q keeps today's arrival against the clk mean at SS and FF
+       behind its gate. The hold levers (0.21 mW in all) stay out of the
+       budget until a run shows them, and the top's share is read with the
+       load port's part beside it.
+     - The hold-buffer check of both new levels on their final layouts
+       (make lp-own-checks), with the load port's hold area given beside
+       the total
+   * - LP-4
+     - low
+     - The tile's near-path lever rests on about 0.16 mW an adder. In
+       release 1.1's tile netlist the 32 near registers draw 0.061 to
+       0.064 mW and the cells fed only by them 0.052 to 0.055 mW, 0.115 mW
+       an adder, and another 0.042 to 0.056 mW is in cells that also take
+       big_exp_q or other stage registers, which keep switching. At the
+       K = 256 run's near-path use (2 to 5% of accumulate and 26 to 32% of
+       post-add operations) the four adders give at most about 0.39 mW
+       before the four new gates and their leaves, so -0.35 keeps 0.04 mW.
+       The recovery lever's rule counts only the RVT flop's slower clock to
+       output, while its setup at SS is 11 ps longer as well (37.9 against
+       26.5 ps in the Liberty table).
+     - The lever is stated from the netlist's cone, with its bound and the
+       gates' cost, and the recovery rule asks for both margins.
+     - make power-breakdown on the sign-off run of opa_tile_lp, with the
+       near registers and their cone for each adder against the bound
+   * - LP-5
+     - low
+     - The load lever's -0.75 mW is more than its 522 registers can give. They
+       draw 0.752 mW of internal power, nearly all of it on clock edges, and
+       0.018 mW of switching, and with ld_valid high for 10% of the K = 8 run,
+       in one burst, the gate saves at most 0.68 mW there. The rest of its
+       saving is in the 58 leaf buffers that clock them (0.584 mW), which the
+       top's tree lever also swaps and prices, so about 0.09 mW is counted
+       twice. The y lever leaves out the 14 leaves that clock only y_data_q
+       (0.112 mW, half of it saved). Counted this way the two levers give about
+       0.8 mW more than the table, so the total holds, but the table's lines
+       will not match a measured breakdown.
+     - Each gate lever counts its registers and the leaves behind its gate,
+       and the tree lever leaves those leaves out.
+     - make power-breakdown on the sign-off runs of both new levels,
+       compared lever by lever with the table
+   * - LP-6
+     - low
+     - In release 1.1 the tile's two runs differ by 0.005 mW (10.158 at
+       K = 256, 10.153 at K = 8). The drain gate saves about 0.086 mW at
+       K = 256, where the chain is busy in 1.4% of the cycles, but about
+       0.05 mW at K = 8 (43%), and the near gates save a little more at
+       K = 256, so K = 8 becomes the tile's higher run by about 0.04 mW.
+       "Power and IR drop" has the top's IR analysis take the higher run,
+       while the customer's figure and the locked limits of opa_tile_lp
+       take K = 256.
+     - The plan keeps K = 256 for the power goal, as the customer measures
+       it, and has the top's IR check load the tiles with the higher run.
+     - Power-only runs of opa_tile_lp on both workloads in the level's run
+       record, and the top's IR check with the higher figure

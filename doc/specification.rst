@@ -1930,20 +1930,20 @@ lp_nearcount). All three are in the same run record.
      - Reason in the breakdown
      - Expected (mW)
      - Cost
-   * - clock tree of smaller buffers, RVT (root BUFx8, leaves BUFx4f and
-       BUFx6f, in place of BUFx16f and BUFx12 LVT)
+   * - clock tree of smaller buffers at every level, RVT (root BUFx8,
+       others BUFx4f and BUFx6f, in place of BUFx16f and BUFx12 LVT)
      - tree and gates 1.64 mW, 16% of the tile; the swap alone gives
        -0.53 to -0.65
-     - -0.50
+     - -0.45
      - more tree levels and buffers for the 60 ps slew limit; insertion
-       delay from 118 to 152 ps up to about 200 ps, which the top's tile
-       trunk must lead by
+       delay from 118 to 152 ps up to about 190 to 225 ps at SS, which
+       the top's tile trunk must lead by
    * - near-path registers of the four FP32 adders behind their own gate
-     - the near path's 32 registers and their normalizer (about 0.16 mW
-       an adder) load on every stage edge, but only 26 to 32% of the
-       post-adds' and 2 to 9% of the accumulate adders' operations use
-       the near path
-     - -0.35
+     - the near path's 32 registers and the cells that only they feed
+       (0.115 mW an adder) load on every stage edge, but only 26 to 32% of
+       the post-adds' and 2 to 9% of the accumulate adders' operations
+       use the near path; bound 0.39 mW before the gates' own cost
+     - -0.30
      - one clock gate an adder, and an enable of the exponent compare
        in the first stage, which must meet the gate's setup
    * - drain chain register loaded only with a valid word
@@ -1952,26 +1952,23 @@ lp_nearcount). All three are in the same run record.
      - -0.08
      - one clock gate, enabled by drain_active or dr_in_valid
    * - y register loaded once an update slot
-     - y_data_q (96 registers, 0.16 mW) loads the same y in both cycles
-       of a slot
-     - -0.06
+     - y_data_q (96 registers, 0.16 mW) and the 14 leaves that clock it
+       (0.11 mW) take the same y in both cycles of a slot
+     - -0.10
      - one gate term from x_in_ctrl's valid and element bits
    * - power recovery after the tree and after global route: RVT and
        smaller cells where slack allows, registers included
      - logic and registers in LVT and SLVT; all-RVT bound -0.40 for the
        logic and registers
      - -0.15
-     - spends setup slack down to the stage's margin; RVT scan flops are
-       18 to 27 ps slower from clock to output at SS, so only registers
-       with that much slack take them
-   * - hold repair with fewer cells
-     - hold buffers 0.16 mW; RVT registers and a later tree need fewer
-     - -0.02
-     - none beyond the hold margin kept
+     - spends setup slack down to the stage's margin; an RVT scan flop is
+       18 to 27 ps slower from clock to output and needs 11 ps more setup
+       at SS, so only registers with that much slack on both sides take
+       it
    * - Tile
      -
-     - -1.16
-     - 9.00 mW a tile, 72.0 mW for eight
+     - -1.08
+     - 9.08 mW a tile, 72.6 mW for eight
 
 .. list-table:: Top levers, against the top's own 18.40 mW (K = 8)
    :header-rows: 1
@@ -1981,17 +1978,22 @@ lp_nearcount). All three are in the same run record.
      - Reason in the breakdown
      - Expected (mW)
      - Cost
-   * - clock tree leaves BUFx6f RVT in place of BUFx12 LVT; tile trunk,
-       SRAM taps and aclk pads as in release 1.1
+   * - clock tree of smaller buffers at every level below the root
+       (BUFx4f and BUFx6f in place of BUFx12), and every clock cell RVT,
+       the tile trunk, SRAM taps and aclk pads included
      - tree and gates 4.9 mW, 27% of the top's own cells; 804 BUFx12
-       leaves for 6,662 registers; the swap alone gives -1.42
-     - -1.40
-     - more leaves; the SRAM leads, the aclk offset and the port register
-       window are tuned again on the new tree
+       for 6,662 registers; the swap alone gives -1.42, of which about
+       0.2 is in the leaves behind the load port's new gate
+     - -1.20
+     - registers 78 to 114 ps later at SS; the SRAM leads, the aclk
+       offset and the port register window are tuned again on the new
+       tree
    * - load port register loaded only with an accepted beat
      - port_beat_q (522 registers, 0.77 mW) takes ld_data on every edge,
-       and a beat is accepted in about one cycle in ten
-     - -0.75
+       and a beat is accepted in about one cycle in ten; the registers
+       give at most 0.68 mW and the 58 leaves behind the gate about 0.34
+       once smaller
+     - -1.00
      - one clock gate enabled by ld_valid and ld_ready; the port
        registers' window holds through the gate
    * - near-path registers of the ten feeder adders behind their own gate
@@ -2003,11 +2005,6 @@ lp_nearcount). All three are in the same run record.
      - all-RVT bound about -0.3 for the logic
      - -0.15
      - as in the tile
-   * - hold repair with fewer cells
-     - hold buffers 0.26 mW
-     - -0.05
-     - the top's hold-buffer area is 6.51% against 7%, so the repair must
-       not grow
    * - dead register opa_drain.row_0_valid_q removed
      - loaded every cycle and never read
      - 0
@@ -2017,14 +2014,17 @@ lp_nearcount). All three are in the same run record.
      - -2.80
      - 15.6 mW
 
-If every lever gives what the tables expect, the block draws 72.0 mW in
-tiles, 15.6 mW in the top's own cells and 61.43 mW in SRAMs, 149.0 mW,
-1.0 mW under the goal. The tile's tree and the near-path gates carry most
+If every lever gives what the tables expect, the block draws 72.6 mW in
+tiles, 15.6 mW in the top's own cells and 61.43 mW in SRAMs, 149.6 mW,
+0.4 mW under the goal. The tile's tree and the near-path gates carry most
 of the doubt, since the swaps and event counts leave out the new tree's
-wires and the gated normalizers' share of the shared result logic. Levers
-held in reserve, in order: the tile's leaves all BUFx4f (-0.1 a tile more
-in run lp_whatif), a denser tile placement for shorter wires, and the same
-smaller leaves at the top.
+wires and slews. Fewer hold cells, which the RVT registers could give, is
+left out of the budget: most hold cells sit on inputs whose hold is set
+against the clock's mean arrival, which the registers' flavour does not
+move (design review, LP-3). Levers
+held in reserve, in order: the tile's tree all BUFx4f (-0.1 a tile more
+in run lp_whatif), a denser tile placement for shorter wires, and the
+top's tree all BUFx4f.
 
 Levers not taken, and why:
 
@@ -2080,6 +2080,15 @@ the logic reads it.
      - removed
      - never read
 
+The y and drain gates take their enables from tile inputs through one
+gate (an AND of y_in_valid with the complement of x_in_ctrl's valid and
+element bits, and an OR of dr_in_valid with drain_active). The rule of
+"Levels" that an input reaches a register through at most a buffer, a mux
+or hold cells gets this exception for a clock gate's enable: at most one
+cell between the input's port buffer and the gate. The enable path has the
+input's budget of 362 ps inside the tile less the gate's setup, which
+sign-off's timing checks as a gating check.
+
 The tile's outputs dr_out_data differ from release 1.1's while
 dr_out_valid is low, which only another tile's drain register or the top's
 drain sees, and neither reads them then. Every other tile output and every
@@ -2093,12 +2102,31 @@ Layout
 
 The levels use the 1105.92 MHz levels' floorplans, pins, power grids and
 scan order, and change the tree's cells, the clock-gate and register
-flavours and the repair's power recovery. The tile's new insertion delay
-moves its clock pin's lead at the top. The top's tree is balanced to it
-by the tile trunk, as before, and the flat clock check holds 646 ps of
-insertion, 120 ps of skew, 20 ps between neighbouring tile clock pins and
-the port registers within 30 ps of their mean. The top's IR drop is
-measured with each tile at its new power.
+flavours and the repair's power recovery. The kit's flavours come RVT
+first for both levels, so every clock cell is RVT: the tree at both
+levels, and at the top the tile trunk, the SRAM taps and the aclk pads,
+so that all of the clock paths scale alike from SS to FF. The tile's new
+insertion delay moves its clock pin's lead at the top. The top's tree is
+balanced to it by the tile trunk, as before, and the flat clock check
+holds 646 ps of insertion, 120 ps of skew, 20 ps between neighbouring
+tile clock pins and the port registers within 30 ps of their mean, at SS
+and FF. The run record gives the new insertion, the tile offset, the SRAM
+leads and the aclk offset at both corners.
+
+The top's hold cells are 6.51% of its cell area in release 1.1, and the
+smaller tree alone takes about 70 um2 of cell area away, so the same hold
+cells would be 6.59%. The load port, which the new gate clocks through a
+gate, holds 141 of the top's 379 um2 of hold cells, so its registers keep
+their arrival against the clock's mean behind the gate, and the
+hold-buffer check gives the load port's share beside the total.
+
+The power goal counts each tile at its K = 256 run, as the customer's
+figure and the locked limits do. The drain gate saves less at K = 8,
+where the drain chain is busier, so the tile's K = 8 run may come out a
+little higher than its K = 256 run, against "Power and IR drop", which
+loads the top's grid with the higher run. The revision's run record gives
+both runs of the new tile, and the top's IR drop is judged against its
+2% with the difference.
 
 CI and thread count
 ~~~~~~~~~~~~~~~~~~~
