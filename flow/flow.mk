@@ -14,8 +14,6 @@
 # (the limits file that the placement check reads), _MACRO_GDS (macro
 # layouts for the GDS merge, built first where make has a rule for them) and
 # _GDS_ALLOW_EMPTY (macros that may have no layout, fakeram.* by default),
-# _KIT_FLAVOURS (the kit's threshold flavours, first the one of the
-# registers, clock gates and clock buffers; LVT RVT SLVT by default),
 # _MODULE (the top module, when the level is another build of a released
 # one, such as a speed grade) and _EXTRA_INPUTS (files that the level's own
 # scripts source from another level's folder).
@@ -58,7 +56,7 @@ endef
 
 define level_env
 DESIGN=$(or $($(1)_MODULE),$(1)) LEVEL=$(1) BUILD_DIR=$(2) FLOW_DIR=$($(1)_FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
-SDC_FILE=$($(1)_SDC) THREADS=$(THREADS) KIT_FLAVOURS="$($(1)_KIT_FLAVOURS)" \
+SDC_FILE=$($(1)_SDC) THREADS=$(THREADS) \
 MACRO_LEFS="$($(1)_MACRO_LEFS)" MACRO_LIBS_SLOW="$($(1)_MACRO_LIBS_SLOW)" \
 MACRO_LIBS_FAST="$($(1)_MACRO_LIBS_FAST)" MACRO_LIBS_TYPICAL="$($(1)_MACRO_LIBS_TYPICAL)"
 endef
@@ -78,7 +76,7 @@ $(1)_LEVEL_INPUTS = $$($(1)_FLOW_DIR)/settings.tcl $$($(1)_SDC) $$($(1)_MACRO_LE
 # synthesis
 $(2)/stamps/1_synth: FORCE | $$($(1)_DEPENDS)
 	$$(call content_stamp,$$($(1)_RTL) $$($(1)_SDC) $$($(1)_MACRO_LIBS_SLOW) $$($(1)_MACRO_LEFS) \
-	    tools/synth.tcl flow/common/kit.tcl,$$(TOOL_VERSIONS) $$($(1)_BLACKBOX) $$(SYNTH_EFFORT) $$($(1)_KIT_FLAVOURS))
+	    tools/synth.tcl flow/common/kit.tcl,$$(TOOL_VERSIONS) $$($(1)_BLACKBOX) $$(SYNTH_EFFORT))
 
 $(2)/1_synth.v: $(2)/stamps/1_synth
 	@mkdir -p $(2)/logs $(2)/reports
@@ -93,7 +91,7 @@ $(2)/1_synth.v: $(2)/stamps/1_synth
 $(2)/stamps/2_floorplan: FORCE | $(2)/1_synth.v
 	$$(call content_stamp,$(2)/1_synth.v $$($(1)_LEVEL_INPUTS) flow/common/floorplan.tcl \
 	    flow/common/scan_swap.tcl $$($(1)_FLOW_DIR)/floorplan.tcl $$($(1)_FLOW_DIR)/pins.tcl \
-	    $$(wildcard $$($(1)_FLOW_DIR)/macros.tcl),$$(TOOL_VERSIONS) $$($(1)_KIT_FLAVOURS))
+	    $$(wildcard $$($(1)_FLOW_DIR)/macros.tcl),$$(TOOL_VERSIONS))
 
 $(2)/2_floorplan.odb: $(2)/stamps/2_floorplan
 	$$(call run_stage,$(1),$(2),floorplan,2_floorplan)
@@ -101,7 +99,7 @@ $(2)/2_floorplan.odb: $(2)/stamps/2_floorplan
 # power grid
 $(2)/stamps/3_pdn: FORCE | $(2)/2_floorplan.odb
 	$$(call content_stamp,$(2)/2_floorplan.odb $$($(1)_LEVEL_INPUTS) flow/common/pdn.tcl \
-	    $$($(1)_FLOW_DIR)/pdn.tcl,$$(TOOL_VERSIONS) $$($(1)_KIT_FLAVOURS))
+	    $$($(1)_FLOW_DIR)/pdn.tcl,$$(TOOL_VERSIONS))
 
 $(2)/3_pdn.odb: $(2)/stamps/3_pdn
 	$$(call run_stage,$(1),$(2),pdn,3_pdn)
@@ -111,7 +109,7 @@ $(2)/stamps/4_place: FORCE | $(2)/3_pdn.odb
 	$$(call content_stamp,$(2)/3_pdn.odb $$($(1)_LEVEL_INPUTS) flow/common/place.tcl \
 	    flow/common/spares.tcl flow/common/clock_root.tcl flow/common/scan_stitch.tcl flow/common/timing_report.tcl \
 	    $$($(1)_FLOW_DIR)/place.tcl \
-	    $$(wildcard $$($(1)_FLOW_DIR)/scan_tail.tcl),$$(TOOL_VERSIONS) $$(THREADS) $$($(1)_KIT_FLAVOURS))
+	    $$(wildcard $$($(1)_FLOW_DIR)/scan_tail.tcl),$$(TOOL_VERSIONS) $$(THREADS))
 
 $(2)/4_place.odb: $(2)/stamps/4_place
 	$$(call run_stage,$(1),$(2),place,4_place)
@@ -120,7 +118,7 @@ $(2)/4_place.odb: $(2)/stamps/4_place
 $(2)/stamps/5_cts: FORCE | $(2)/4_place.odb
 	$$(call content_stamp,$(2)/4_place.odb $$($(1)_LEVEL_INPUTS) $$($(1)_MACRO_LIBS_FAST) \
 	    flow/common/cts.tcl flow/common/corner_report.tcl flow/common/port_buffers.tcl \
-	    $$(wildcard $$($(1)_FLOW_DIR)/cts.tcl $$($(1)_FLOW_DIR)/cts_post.tcl $$($(1)_FLOW_DIR)/clock_procs.tcl),$$(TOOL_VERSIONS) $$(THREADS) $$($(1)_KIT_FLAVOURS))
+	    $$(wildcard $$($(1)_FLOW_DIR)/cts.tcl $$($(1)_FLOW_DIR)/cts_post.tcl $$($(1)_FLOW_DIR)/clock_procs.tcl),$$(TOOL_VERSIONS) $$(THREADS))
 
 $(2)/5_cts.odb: $(2)/stamps/5_cts
 	$$(call run_stage,$(1),$(2),cts,5_cts)
@@ -129,7 +127,7 @@ $(2)/5_cts.odb: $(2)/stamps/5_cts
 $(2)/stamps/6_route: FORCE | $(2)/5_cts.odb
 	$$(call content_stamp,$(2)/5_cts.odb $$($(1)_LEVEL_INPUTS) $$($(1)_MACRO_LIBS_FAST) \
 	    flow/common/route.tcl flow/common/route_checks.tcl flow/common/corner_report.tcl \
-	    flow/common/port_buffers.tcl,$$(TOOL_VERSIONS) $$(THREADS) $$($(1)_KIT_FLAVOURS))
+	    flow/common/port_buffers.tcl,$$(TOOL_VERSIONS) $$(THREADS))
 
 $(2)/6_route.odb: $(2)/stamps/6_route
 	$$(call run_stage,$(1),$(2),route,6_route)
@@ -138,7 +136,7 @@ $(2)/6_route.odb: $(2)/stamps/6_route
 $(2)/stamps/6_eco: FORCE | $(2)/6_route.odb
 	$$(call content_stamp,$(2)/6_route.odb $$($(1)_LEVEL_INPUTS) $$($(1)_MACRO_LIBS_FAST) \
 	    flow/common/eco.tcl flow/common/route_checks.tcl flow/common/corner_report.tcl \
-	    $$(wildcard $$($(1)_FLOW_DIR)/eco.tcl $$($(1)_FLOW_DIR)/clock_procs.tcl),$$(TOOL_VERSIONS) $$(THREADS) $$($(1)_KIT_FLAVOURS))
+	    $$(wildcard $$($(1)_FLOW_DIR)/eco.tcl $$($(1)_FLOW_DIR)/clock_procs.tcl),$$(TOOL_VERSIONS) $$(THREADS))
 
 $(2)/6_eco.odb: $(2)/stamps/6_eco
 	$$(call run_stage,$(1),$(2),eco,6_eco)
@@ -146,7 +144,7 @@ $(2)/6_eco.odb: $(2)/stamps/6_eco
 # extraction, parasitics by corner and the final timing reports
 $(2)/stamps/7_final: FORCE | $(2)/6_eco.odb
 	$$(call content_stamp,$(2)/6_eco.odb $$($(1)_LEVEL_INPUTS) $$($(1)_MACRO_LIBS_FAST) \
-	    flow/common/final.tcl flow/common/corner_report.tcl,$$(TOOL_VERSIONS) $$($(1)_KIT_FLAVOURS))
+	    flow/common/final.tcl flow/common/corner_report.tcl,$$(TOOL_VERSIONS))
 
 $(2)/spef/$$($(1)_MODULE)_slow.spef: $(2)/stamps/7_final
 	$$(call run_stage,$(1),$(2),final,7_final)
@@ -180,7 +178,7 @@ $(2)/6_eco.v: $(2)/6_eco.odb ;
 # abstract views
 $(2)/stamps/views: FORCE | $(2)/$$($(1)_ABSTRACT_SOURCE).odb
 	$$(call content_stamp,$(2)/$$($(1)_ABSTRACT_SOURCE).odb $$($(1)_LEVEL_INPUTS) \
-	    $$($(1)_MACRO_LIBS_FAST) $$($(1)_MACRO_LIBS_TYPICAL) flow/common/abstract.tcl,$$(TOOL_VERSIONS) $$($(1)_ABSTRACT_SOURCE) $$($(1)_KIT_FLAVOURS))
+	    $$($(1)_MACRO_LIBS_FAST) $$($(1)_MACRO_LIBS_TYPICAL) flow/common/abstract.tcl,$$(TOOL_VERSIONS) $$($(1)_ABSTRACT_SOURCE))
 
 $(2)/views/$$($(1)_MODULE).lef: $(2)/stamps/views
 	$$(call run_stage,$(1),$(2),abstract,views_lef,VIEW=lef ABSTRACT_SOURCE=$$($(1)_ABSTRACT_SOURCE))

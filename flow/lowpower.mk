@@ -26,9 +26,8 @@ power-whatif:
 # Release 1.4, the low-power revision of the 1105.92 MHz grade: the levels
 # opa_tile_lp and duckweed_opa_lp, from a source copy of their own with
 # release 1.1's patch and then the revision's. Their flow folders source the
-# 1105.92 MHz levels' scripts and settings and change the tree, the
-# registers' flavour and the power recovery (specification, section
-# "Low-power revision").
+# 1105.92 MHz levels' scripts and settings and change the tree's buffers
+# and the power recovery (specification, section "Low-power revision").
 LP_TILE = build/opa_tile_lp
 LP_TOP = build/duckweed_opa_lp
 LP_TILE_VIEWS = $(LP_TILE)/views
@@ -36,7 +35,6 @@ LP_PATCH = eco/duckweed_opa_lp.patch
 LP_SRC = $(LP_TOP)/src
 LP_TILE_RTL = $(addprefix $(LP_SRC)/,$(TILE_RTL))
 LP_TOP_RTL = $(addprefix $(LP_SRC)/,$(TOP_RTL))
-LP_FLAVOURS = RVT LVT SLVT
 
 $(LP_TOP)/stamps/src: FORCE
 	$(call content_stamp,$(ECO1_PATCH) $(LP_PATCH) $(ECO1_COPIED))
@@ -52,7 +50,6 @@ $(LP_SRC)/patched: $(LP_TOP)/stamps/src
 opa_tile_lp_MODULE = opa_tile
 opa_tile_lp_RTL = $(LP_TILE_RTL)
 opa_tile_lp_SDC = constraints/opa_tile.func.sdc
-opa_tile_lp_KIT_FLAVOURS = $(LP_FLAVOURS)
 opa_tile_lp_DEPENDS = $(LP_SRC)/patched
 opa_tile_lp_ABSTRACT_SOURCE = 6_eco
 opa_tile_lp_EXTRA_INPUTS = $(wildcard flow/opa_tile/*.tcl) flow/common/recover_power.tcl
@@ -61,7 +58,6 @@ $(eval $(call flow_level,opa_tile_lp,$(LP_TILE)))
 duckweed_opa_lp_MODULE = duckweed_opa
 duckweed_opa_lp_RTL = $(LP_TILE_RTL) $(LP_TOP_RTL)
 duckweed_opa_lp_SDC = constraints/duckweed_opa.func.sdc
-duckweed_opa_lp_KIT_FLAVOURS = $(LP_FLAVOURS)
 duckweed_opa_lp_BLACKBOX = opa_tile
 duckweed_opa_lp_MACRO_LEFS = $(SRAM_LEF) $(LP_TILE_VIEWS)/opa_tile.lef
 duckweed_opa_lp_MACRO_LIBS_SLOW = $(SRAM_LIB) $(LP_TILE_VIEWS)/opa_tile_slow.lib

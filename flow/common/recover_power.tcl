@@ -1,32 +1,93 @@
 # Power recovery on the routed layout, for a level that sets
-# recover_power_percent: cells on paths with setup slack beyond
-# recover_setup_margin take a higher threshold or a smaller size. A change
-# of threshold keeps the cell's footprint and pins, so its wires stay; a
-# smaller size is routed again.
+# recover_setup_margin (ps): logic cells and registers whose every path has
+# more setup slack than the margin take the next higher threshold, SLVT to
+# LVT and LVT to RVT. A cell of another flavour keeps its footprint and
+# pins, so the wires stay. The clock network keeps its cells, so skew does
+# not move. Cells go in order of their slack, most first, and a swap that
+# leaves a path under the margin is taken back.
 
-eco_begin
-repair_timing -recover_power $recover_power_percent -setup_margin $recover_setup_margin
+set block [ord::get_db_block]
 
-# changes by kind
-set flavour_swaps 0
-set resized 0
-set report [open $build_dir/reports/6_eco_recovered.txt w]
-foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    if {![dict exists $::eco_masters $name]} continue
-    set before [dict get $::eco_masters $name]
-    set after [[$inst getMaster] getName]
-    if {$before eq $after} continue
-    puts $report "$name $before $after"
-    if {[regsub {_ASAP7_75t_(L|R|SL)$} $before {}] eq [regsub {_ASAP7_75t_(L|R|SL)$} $after {}]} {
-        dict set ::eco_masters $name $after
-        incr flavour_swaps
-    } else {
-        incr resized
+# clock network: buffers, inverters and gates from the clock ports
+set clock_cells [dict create]
+set frontier {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] eq "CLOCK" || [$bterm getName] in {clk aclk}} {
+        lappend frontier [$bterm getNet]
     }
 }
-close $report
-puts "recover_power: $flavour_swaps cells of another threshold, $resized of another size"
+while {[llength $frontier]} {
+    set net [lindex $frontier end]
+    set frontier [lrange $frontier 0 end-1]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[dict exists $clock_cells [$inst getName]]} continue
+        if {![regexp {^(BUF|INV|HB|ICG)} $master]} continue
+        dict set clock_cells [$inst getName] 1
+        foreach out [$inst getITerms] {
+            if {[$out isOutputSignal]} { lappend frontier [$out getNet] }
+        }
+    }
+}
 
-eco_route {}
+proc next_flavour {master} {
+    if {[regexp {^(.*_ASAP7_75t_)(SL|L)$} $master -> stem tag]} {
+        return [expr {$tag eq "SL" ? "${stem}L" : "${stem}R"}]
+    }
+    return ""
+}
+
+proc cell_slack {inst} {
+    set worst ""
+    foreach pin [get_pins -quiet -of_objects $inst] {
+        set slack [get_property $pin slack_max]
+        if {$slack eq "" || $slack eq "INF"} continue
+        if {$worst eq "" || $slack < $worst} { set worst $slack }
+    }
+    return $worst
+}
+
+# candidates and their slack
+set candidates {}
+foreach inst [get_cells *] {
+    set name [get_full_name $inst]
+    if {[dict exists $clock_cells $name]} continue
+    set master [get_property $inst ref_name]
+    if {[next_flavour $master] eq "" || [regexp {^(FILLER|DECAP|TAP|TIE)} $master]} continue
+    set slack [cell_slack $inst]
+    if {$slack eq "" || $slack < $recover_setup_margin} continue
+    lappend candidates [list $slack $name]
+}
+set candidates [lsort -real -decreasing -index 0 $candidates]
+
+# two rounds, so that an SLVT cell may go on to RVT
+set swaps [dict create]
+for {set round 1} {$round <= 2} {incr round} {
+    foreach entry $candidates {
+        set name [lindex $entry 1]
+        set inst [get_cells $name]
+        set before [get_property $inst ref_name]
+        set after [next_flavour $before]
+        if {$after eq "" || [get_lib_cells -quiet */$after] eq ""} continue
+        set slack [cell_slack $inst]
+        if {$slack eq "" || $slack < $recover_setup_margin} continue
+        if {[catch {replace_cell $inst $after}]} continue
+        set slack [cell_slack $inst]
+        if {$slack ne "" && $slack < $recover_setup_margin} {
+            replace_cell $inst $before
+        } else {
+            dict set swaps $name $after
+        }
+    }
+}
+
+set report [open $build_dir/reports/6_eco_recovered.txt w]
+dict for {name master} $swaps {
+    puts $report "$name $master"
+}
+close $report
+puts "recover_power: [dict size $swaps] cells to a higher threshold, [dict size $clock_cells] clock cells left as they are"
 report_corners 6_eco_recovered

@@ -1,3 +1,2 @@
-# duckweed_opa, low-power revision: placement steps, and LVT scan flops for repair
+# duckweed_opa, low-power revision: the same placement steps as the 1105.92 MHz top
 source flow/duckweed_opa/place.tcl
-unset_dont_use $layout_free_flops

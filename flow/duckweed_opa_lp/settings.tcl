@@ -5,10 +5,6 @@ source flow/duckweed_opa/settings.tcl
 # The released top's floorplan gives every pin's layer and place.
 set reference_pins_def build/duckweed_opa/2_floorplan.def
 
-# registers
-# As in the tile: RVT first, LVT scan flops for repair where a path needs them
-set layout_free_flops {SDFH*_ASAP7_75t_L}
-
 # clock tree
 # Smaller leaves than the 1105.92 MHz top's BUFx12, for the tree's share
 # of the top's own power (27% in release 1.1). The tile trunk, SRAM taps
@@ -16,5 +12,4 @@ set layout_free_flops {SDFH*_ASAP7_75t_L}
 set cts_buffers {BUFx4f BUFx6f}
 
 # power recovery on the routed layout, after the routed-clock fixes
-set recover_power_percent 100
 set recover_setup_margin 10

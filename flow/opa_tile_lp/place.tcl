@@ -1,3 +1,2 @@
-# opa_tile, low-power revision: placement settings, and LVT scan flops for repair
+# opa_tile, low-power revision: the same placement settings as the 1105.92 MHz tile
 source flow/opa_tile/place.tcl
-unset_dont_use $layout_free_flops
