@@ -1930,8 +1930,8 @@ lp_nearcount). All three are in the same run record.
      - Reason in the breakdown
      - Expected (mW)
      - Cost
-   * - clock tree of smaller buffers at every level, RVT (root BUFx8,
-       others BUFx4f and BUFx6f, in place of BUFx16f and BUFx12 LVT)
+   * - clock tree of smaller buffers at every level (root BUFx8, others
+       BUFx4f and BUFx6f, in place of BUFx16f and BUFx12)
      - tree and gates 1.64 mW, 16% of the tile; the swap alone gives
        -0.53 to -0.65
      - -0.45
@@ -1956,15 +1956,15 @@ lp_nearcount). All three are in the same run record.
        (0.11 mW) take the same y in both cycles of a slot
      - -0.10
      - one gate term from x_in_ctrl's valid and element bits
-   * - power recovery after the tree and after global route: RVT and
-       smaller cells where slack allows, registers included
+   * - power recovery on the routed layout: the next higher threshold
+       for every cell whose paths keep 10 ps of setup slack, registers
+       included
      - logic and registers in LVT and SLVT; all-RVT bound -0.40 for the
        logic and registers
      - -0.15
-     - spends setup slack down to the stage's margin; an RVT scan flop is
-       18 to 27 ps slower from clock to output and needs 11 ps more setup
-       at SS, so only registers with that much slack on both sides take
-       it
+     - spends setup slack down to the margin; an RVT scan flop is 18 to
+       27 ps slower from clock to output and needs 11 ps more setup at SS,
+       so only registers with that much slack on every pin take it
    * - Tile
      -
      - -1.08
@@ -1979,8 +1979,8 @@ lp_nearcount). All three are in the same run record.
      - Expected (mW)
      - Cost
    * - clock tree of smaller buffers at every level below the root
-       (BUFx4f and BUFx6f in place of BUFx12), and every clock cell RVT,
-       the tile trunk, SRAM taps and aclk pads included
+       (BUFx4f and BUFx6f in place of BUFx12); the tile trunk, SRAM taps
+       and aclk pads as in release 1.1
      - tree and gates 4.9 mW, 27% of the top's own cells; 804 BUFx12
        for 6,662 registers; the swap alone gives -1.42, of which about
        0.2 is in the leaves behind the load port's new gate
@@ -2102,10 +2102,15 @@ Layout
 
 The levels use the 1105.92 MHz levels' floorplans, pins, power grids and
 scan order, and change the tree's cells, the clock-gate and register
-flavours and the repair's power recovery. The kit's flavours come RVT
-first for both levels, so every clock cell is RVT: the tree at both
-levels, and at the top the tile trunk, the SRAM taps and the aclk pads,
-so that all of the clock paths scale alike from SS to FF. The tile's new
+flavours and the repair's power recovery. Every clock cell stays LVT, as
+in release 1.1, so that all of the clock paths scale alike from SS to FF.
+A first tile with the kit's flavours RVT first (registers, gates and tree
+RVT) missed setup by 11.8 ps on its input and lockup-latch paths, because
+an RVT tree slows from FF to SS about as much as the RVT hold cells on the
+inputs do, and the inputs' early clock no longer pays for those cells
+(runs lp_tile1 to lp_tile3 in the revision's run record). Registers take
+RVT only through the power recovery, where their paths have the slack.
+The tile's new
 insertion delay moves its clock pin's lead at the top. The top's tree is
 balanced to it by the tile trunk, as before, and the flat clock check
 holds 646 ps of insertion, 120 ps of skew, 20 ps between neighbouring
