@@ -65,7 +65,7 @@ diff -ruN a/rtl/opa_fp32_add.sv b/rtl/opa_fp32_add.sv
          near_mag_q <= near_mag;
          near_count_q <= near_count;
          near_sign_q <= near_sign;
-@@ -270,4 +287,32 @@
+@@ -270,4 +287,36 @@
          end
      end
  
@@ -74,13 +74,17 @@ diff -ruN a/rtl/opa_fp32_add.sv b/rtl/opa_fp32_add.sv
 +    // while the stage registers say that the near path is not taken. The
 +    // copies below load as the stage registers do, and must agree with the
 +    // near registers whenever near_selected can read them.
-+    logic        stage_loaded = 1'b0;
++    logic        stage_loaded;
 +    logic [24:0] near_mag_copy;
 +    logic [4:0]  near_count_copy;
 +    logic        near_sign_copy;
 +    logic        near_cancel_copy;
 +
-+    always_ff @(posedge stage_clk) begin
++    // An initial block, not a declaration, so that a random start state
++    // cannot set the flag.
++    initial stage_loaded = 1'b0;
++
++    always @(posedge stage_clk) begin
 +        stage_loaded <= 1'b1;
 +        near_mag_copy <= near_mag;
 +        near_count_copy <= near_count;
@@ -130,18 +134,31 @@ diff -ruN a/rtl/opa_load.sv b/rtl/opa_load.sv
          port_beat_q <= {ld_wr_y, ld_wr_x, ld_addr, ld_data};
      end
  
-@@ -124,4 +133,24 @@
+@@ -124,4 +133,37 @@
      assign beat_addr = head[519:512];
      assign beat_data = head[511:0];
  
 +`ifndef SYNTHESIS
 +    // Copy of the port register as release 1.1 loads it, on every edge. The
 +    // two must agree whenever the head or a buffer entry can take the beat.
-+    logic                 reset_seen = 1'b0;
++    // The check starts after four edges of reset in a row, so that a random
++    // start state before the first reset cannot trip it.
++    logic [2:0]           reset_edges;
++    logic                 reset_seen;
 +    logic [BEAT_BITS-1:0] port_beat_copy;
 +
-+    always_ff @(posedge clk) begin
-+        if (!reset_n) begin
++    initial begin
++        reset_edges = 3'd0;
++        reset_seen = 1'b0;
++    end
++
++    always @(posedge clk) begin
++        if (reset_n) begin
++            reset_edges <= 3'd0;
++        end else if (reset_edges != 3'd4) begin
++            reset_edges <= reset_edges + 3'd1;
++        end
++        if (reset_edges == 3'd4) begin
 +            reset_seen <= 1'b1;
 +        end
 +        port_beat_copy <= {ld_wr_y, ld_wr_x, ld_addr, ld_data};
@@ -214,26 +231,43 @@ diff -ruN a/rtl/opa_tile.sv b/rtl/opa_tile.sv
          if (drain_active) begin
              dr_data_q <= {drain_im, drain_re};
          end else begin
-@@ -243,4 +261,35 @@
+@@ -243,4 +261,52 @@
  
      assign scan_out = 4'b0;
  
 +`ifndef SYNTHESIS
 +    // Copies of the y and drain registers as release 1.1 loads them. Once
-+    // the tile has been reset, the y register must always agree with its
-+    // copy, and the drain register whenever dr_out_valid says that it holds
-+    // a word.
-+    logic        reset_seen = 1'b0;
-+    logic        y_loaded = 1'b0;
++    // the tile has been reset, the y register must agree with its copy from
++    // its first load, and the drain register whenever dr_out_valid says that
++    // it holds a word. The checks start after four edges of reset in a row,
++    // so that a random start state before the first reset cannot trip them.
++    logic [2:0]  reset_edges;
++    logic        reset_seen;
++    logic        y_loaded;
 +    logic [95:0] y_data_copy;
 +    logic [63:0] dr_data_copy;
 +
-+    always_ff @(posedge clk) begin
-+        if (!rst_n_q) begin
++    initial begin
++        reset_edges = 3'd0;
++        reset_seen = 1'b0;
++        y_loaded = 1'b0;
++    end
++
++    always @(posedge clk) begin
++        if (rst_n_q) begin
++            reset_edges <= 3'd0;
++        end else if (reset_edges != 3'd4) begin
++            reset_edges <= reset_edges + 3'd1;
++        end
++        if (reset_edges == 3'd4) begin
 +            reset_seen <= 1'b1;
 +        end
++        if (!rst_n_q) begin
++            y_loaded <= 1'b0;
++        end else if (y_load && reset_seen) begin
++            y_loaded <= 1'b1;
++        end
 +        if (y_in_valid) begin
-+            y_loaded <= reset_seen & rst_n_q;
 +            y_data_copy <= y_in_data;
 +        end
 +        dr_data_copy <= drain_active ? {drain_im, drain_re} : dr_in_data;
