@@ -272,6 +272,7 @@ signoff: layout opa_tile-views duckweed_opa-views eco1-layout eco1-views
 	$(MAKE) --no-print-directory eco1-checks
 	$(MAKE) --no-print-directory grade2-signoff
 	$(MAKE) --no-print-directory eco2-signoff
+	$(MAKE) --no-print-directory lp-signoff
 
 # hand-off package, one folder a level with its manifest
 HANDOFF = build/handoff

@@ -157,3 +157,30 @@ lp-checks: lp-lef-compare lp-own-checks
 # the CI lane of the revision
 .PHONY: test-lp
 test-lp: lp-layout lp-early lp-flow-check lp-equiv lp-bench lp-layout-signoff lp-checks
+
+# whole sign-off runs of the revision, the tile's first, since the top
+# counts each tile at that run's power
+$(SIGNOFF_STAMPS)/opa_tile_lp: FORCE | lp-layout lp-designs
+	$(call content_stamp,$(SIGNOFF_SOURCES) $(opa_tile_lp_RTL) $(wildcard $(LP_SRC)/tb/*.sv) $(LP_TILE)/design.json \
+	    signoff/opa_tile_lp.toml signoff/opa_tile_lp.limits.toml constraints/opa_tile.func.sdc \
+	    constraints/opa_tile.shift.sdc $(LP_TILE)/1_synth.v $(LP_TILE)/6_eco.def $(LP_TILE)/7_final.gds)
+
+$(SIGNOFF_STAMPS)/opa_tile_lp.done: $(SIGNOFF_STAMPS)/opa_tile_lp
+	$(call signoff_whole,opa_tile_lp)
+	touch $@
+
+$(SIGNOFF_STAMPS)/duckweed_opa_lp: FORCE | lp-layout lp-designs duckweed_opa_lp-views
+	$(call content_stamp,$(SIGNOFF_SOURCES) $(duckweed_opa_lp_RTL) $(wildcard $(LP_SRC)/tb/*.sv) \
+	    $(LP_TOP)/design.json signoff/duckweed_opa_lp.toml signoff/duckweed_opa_lp.limits.toml \
+	    signoff/duckweed_opa.sources.toml constraints/duckweed_opa.func.sdc constraints/duckweed_opa.shift.sdc \
+	    $(LP_TOP)/1_synth.v $(LP_TOP)/6_eco.def $(LP_TOP)/7_final.gds \
+	    $(duckweed_opa_lp_DEPENDS) $(duckweed_opa_lp_MACRO_GDS))
+
+$(SIGNOFF_STAMPS)/duckweed_opa_lp.done: $(SIGNOFF_STAMPS)/duckweed_opa_lp $(SIGNOFF_STAMPS)/opa_tile_lp.done
+	$(call signoff_whole,duckweed_opa_lp)
+	touch $@
+
+.PHONY: lp-signoff
+lp-signoff: lp-layout lp-designs
+	$(MAKE) --no-print-directory $(SIGNOFF_STAMPS)/duckweed_opa_lp.done
+	$(MAKE) --no-print-directory lp-checks

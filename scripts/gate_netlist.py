@@ -220,14 +220,39 @@ def is_sequential(base):
     return re.match(r"(SDF|DFF|DHL|DLL|ICG|ASYNC)", base) is not None
 
 
+KIT_SUFFIX = "_ASAP7_75t_R"
+# the kit's R flop and latch models, renamed in a copy so that a wrapper of
+# the R name can give them an output delay too
+MODEL_SUFFIX = "_ASAP7_75t_R_kit"
+
+
+def delayed(base):
+    return is_sequential(base) and not base.startswith("ICG")
+
+
+def write_kit_models(folder):
+    """Copies of the kit's models with every flop and latch model renamed."""
+    paths = []
+    for source in kit_model_paths():
+        text = open(source).read()
+        text = re.sub(r"^(module\s+)(\w+)" + KIT_SUFFIX + r"\b",
+                      lambda match: match.group(0) if not delayed(match.group(2))
+                      else match.group(1) + match.group(2) + MODEL_SUFFIX, text, flags=re.M)
+        path = os.path.join(folder, os.path.basename(source))
+        with open(path, "w") as stream:
+            stream.write(text)
+        paths.append(path)
+    return paths
+
+
 def write_flavour_wrappers(path, used_cells, output_delay):
-    """Modules for the L and SL cells that the netlists use, on the kit's R models.
+    """Modules for the cells that the netlists use, on the kit's R models.
 
     The kit ships behavioural models for its R cells only, and the other Vt
-    flavours share their function. Flops and latches get a small output
-    delay, because in a simulation without delays a clock path through
-    gates and buffers can let a flop take its neighbour's new value at the
-    same edge.
+    flavours share their function. Flops and latches of every flavour get a
+    small output delay, on the renamed copies that write_kit_models makes,
+    because in a simulation without delays a clock path through gates and
+    buffers can let a flop take its neighbour's new value at the same edge.
     """
     cells = kit_cells()
     lines = ["`timescale 1ns/1ps", ""]
@@ -235,14 +260,11 @@ def write_flavour_wrappers(path, used_cells, output_delay):
         base, flavour = split_flavour(cell)
         if base not in cells:
             raise SystemExit(f"no kit model for {cell}")
-        if flavour == "_ASAP7_75t_R":
-            if is_sequential(base) and not base.startswith("ICG"):
-                raise SystemExit(f"{cell} would simulate without the flop output delay")
-            continue
-        if not flavour:
+        if not flavour or (flavour == KIT_SUFFIX and not delayed(base)):
             continue
         pins = cells[base]
-        delay = output_delay if is_sequential(base) and not base.startswith("ICG") else None
+        delay = output_delay if delayed(base) else None
+        model = base + (MODEL_SUFFIX if delay is not None else KIT_SUFFIX)
         header = ", ".join(pin for pin, _ in pins)
         lines.append(f"module {cell} ({header});" if pins else f"module {cell};")
         for pin, direction in pins:
@@ -255,7 +277,7 @@ def write_flavour_wrappers(path, used_cells, output_delay):
                 connections.append(f".{pin}({pin}_model)")
             else:
                 connections.append(f".{pin}({pin})")
-        lines.append(f"    {base}_ASAP7_75t_R model ({', '.join(connections)});")
+        lines.append(f"    {model} model ({', '.join(connections)});")
         lines.append("endmodule")
         lines.append("")
     with open(path, "w") as stream:

@@ -58,7 +58,7 @@ def main():
 
     # The RTL's clock gates instantiate the kit cell, and netlists need every
     # cell they use, the L and SL flavours through wrappers.
-    files = gate_netlist.kit_model_paths()
+    files = gate_netlist.write_kit_models(arguments.out)
     if arguments.netlist:
         used = set()
         blocks = set()

@@ -382,7 +382,7 @@ def main():
     wrappers = os.path.join(arguments.out, "cell_flavours.v")
     gate_netlist.write_flavour_wrappers(wrappers, used, 0.05)
     bench = write_testbench(arguments.out, level.module, width, len(words))
-    files = gate_netlist.kit_model_paths() + [wrappers, SRAM_MODEL] + sources + \
+    files = gate_netlist.write_kit_models(arguments.out) + [wrappers, SRAM_MODEL] + sources + \
         [arguments.netlist, DRIVER, bench]
     file_list = os.path.join(arguments.out, "files.f")
     with open(file_list, "w") as stream:

@@ -33,6 +33,42 @@ while {[llength $frontier]} {
     }
 }
 
+# Cells on paths from input ports, up to and with the registers that take
+# them, keep recover_input_margin where a level sets one.
+set input_cells [dict create]
+if {[info exists recover_input_margin]} {
+    set frontier {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] eq "INPUT" && ![dict exists $clock_cells [$bterm getName]]
+                && [$bterm getName] ni {clk aclk} && [$bterm getSigType] ne "CLOCK"} {
+            lappend frontier [$bterm getNet]
+        }
+    }
+    while {[llength $frontier]} {
+        set net [lindex $frontier end]
+        set frontier [lrange $frontier 0 end-1]
+        if {$net eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            if {[dict exists $input_cells [$inst getName]]} continue
+            dict set input_cells [$inst getName] 1
+            set master [$inst getMaster]
+            if {[$master isBlock] || [regexp {^(SDF|DFF|DHL|DLL|ICG)} [$master getName]]} continue
+            foreach out [$inst getITerms] {
+                if {[$out isOutputSignal]} { lappend frontier [$out getNet] }
+            }
+        }
+    }
+}
+
+proc margin_of {name} {
+    if {[dict exists $::input_cells $name]} {
+        return [expr {max($::recover_setup_margin, $::recover_input_margin)}]
+    }
+    return $::recover_setup_margin
+}
+
 proc next_flavour {master} {
     if {[regexp {^(.*_ASAP7_75t_)(SL|L)$} $master -> stem tag]} {
         return [expr {$tag eq "SL" ? "${stem}L" : "${stem}R"}]
@@ -58,7 +94,7 @@ foreach inst [get_cells *] {
     set master [get_property $inst ref_name]
     if {[next_flavour $master] eq "" || [regexp {^(FILLER|DECAP|TAP|TIE)} $master]} continue
     set slack [cell_slack $inst]
-    if {$slack eq "" || $slack < $recover_setup_margin} continue
+    if {$slack eq "" || $slack < [margin_of $name]} continue
     lappend candidates [list $slack $name]
 }
 set candidates [lsort -real -decreasing -index 0 $candidates]
@@ -72,11 +108,12 @@ for {set round 1} {$round <= 2} {incr round} {
         set before [get_property $inst ref_name]
         set after [next_flavour $before]
         if {$after eq "" || [get_lib_cells -quiet */$after] eq ""} continue
+        set margin [margin_of $name]
         set slack [cell_slack $inst]
-        if {$slack eq "" || $slack < $recover_setup_margin} continue
+        if {$slack eq "" || $slack < $margin} continue
         if {[catch {replace_cell $inst $after}]} continue
         set slack [cell_slack $inst]
-        if {$slack ne "" && $slack < $recover_setup_margin} {
+        if {$slack ne "" && $slack < $margin} {
             replace_cell $inst $before
         } else {
             dict set swaps $name $after
@@ -89,5 +126,5 @@ dict for {name master} $swaps {
     puts $report "$name $master"
 }
 close $report
-puts "recover_power: [dict size $swaps] cells to a higher threshold, [dict size $clock_cells] clock cells left as they are"
+puts "recover_power: [dict size $swaps] cells to a higher threshold, [dict size $clock_cells] clock cells left as they are, [dict size $input_cells] cells on input paths"
 report_corners 6_eco_recovered

@@ -12,4 +12,16 @@ set reference_pins_def build/duckweed_opa/2_floorplan.def
 set cts_buffers {BUFx4f BUFx6f}
 
 # power recovery on the routed layout, after the routed-clock fixes
+# Flat timing counts a port's budget from a register inside a tile, which
+# the top sees only through the tile's view, and it read res_ready into
+# u_drain's entry gate 28.5 ps worse than the top's own timing (-18.2
+# against +10.3 ps, run lp_top3). Paths from the inputs keep 40 ps.
 set recover_setup_margin 10
+set recover_input_margin 40
+
+# routed-layout hold
+# The routed-clock fixes left the clk to aclk copies (u_regs.done_copy_q)
+# up to 5.7 ps short of hold at FF. A repair aiming at 0 also pads every end
+# that meets hold narrowly, which took 824 cells and put hold cells at 7.07%
+# of the cell area (run lp_top2), so only the ends that miss are repaired.
+set eco_hold_margin -0.5
