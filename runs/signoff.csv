@@ -81,3 +81,16 @@ opa_tile_grade2,setup_slack_ns,0.022258
 opa_tile_grade2,synth_cells,14972
 opa_tile_grade2,timed_endpoints,8630
 opa_tile_grade2,wire_length_um,82624
+opa_tile_lp,bench_cycles_per_update,2
+opa_tile_lp,cell_area_um2,2360.82
+opa_tile_lp,core_area_um2,3734.35
+opa_tile_lp,die_area_um2,4031.08
+opa_tile_lp,excepted_endpoints,0
+opa_tile_lp,exceptions,2
+opa_tile_lp,hold_slack_ns,0.005788
+opa_tile_lp,period_ns,0.904
+opa_tile_lp,power_mw,8.9005
+opa_tile_lp,setup_slack_ns,0.013334
+opa_tile_lp,synth_cells,14808
+opa_tile_lp,timed_endpoints,8608
+opa_tile_lp,wire_length_um,84377
