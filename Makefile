@@ -84,19 +84,22 @@ grade2-layout: opa_tile_grade2-final opa_tile_grade2-views duckweed_opa_grade2-f
 .PHONY: test model-test cases-check bench early equiv flow-check place layout views layout-signoff
 
 # the test command of CI
-# The released levels and the 1228.8 MHz grade run side by side, after
-# what both read has been built, and the checks that compare the two come
-# last. Each side's lines carry its name.
+# The released levels, the 1228.8 MHz grade and the low-power levels run
+# side by side, after what they read has been built, and the checks that
+# compare them with the released levels come last. Each side's lines carry
+# its name.
 test: test-shared
 	@set -o pipefail; \
 	{ $(MAKE) --no-print-directory test-released 2>&1 | sed -u 's/^/[released] /'; } & released=$$!; \
 	{ $(MAKE) --no-print-directory eco2-bench THREADS=4 2>&1 | sed -u 's/^/[eco2 bench] /'; } & bench=$$!; \
+	{ $(MAKE) --no-print-directory test-lp 2>&1 | sed -u 's/^/[lp] /'; } & lp=$$!; \
 	$(MAKE) --no-print-directory test-grade2 2>&1 | sed -u 's/^/[grade2] /'; grade2=$$?; \
 	wait $$released; released=$$?; \
 	wait $$bench; bench=$$?; \
-	echo "test: released levels exit $$released, grade 2 exit $$grade2, release 1.3.1 bench exit $$bench"; \
-	test $$released -eq 0 -a $$grade2 -eq 0 -a $$bench -eq 0
-	$(MAKE) --no-print-directory grade2-lef-compare released-sums
+	wait $$lp; lp=$$?; \
+	echo "test: released levels exit $$released, grade 2 exit $$grade2, release 1.3.1 bench exit $$bench, low-power levels exit $$lp"; \
+	test $$released -eq 0 -a $$grade2 -eq 0 -a $$bench -eq 0 -a $$lp -eq 0
+	$(MAKE) --no-print-directory grade2-lef-compare lp-lef-compare released-sums
 
 .PHONY: test-shared test-released test-grade2
 test-shared: eco1-src eco2-src opa_tile-views duckweed_opa-floorplan

@@ -154,9 +154,11 @@ lp-own-checks: lp-layout
 
 lp-checks: lp-lef-compare lp-own-checks
 
-# the CI lane of the revision
+# The CI lane of the revision. Its LEF comparison reads the released
+# levels' views, which the released lane builds, so make test runs it after
+# the lanes.
 .PHONY: test-lp
-test-lp: lp-layout lp-early lp-flow-check lp-equiv lp-bench lp-layout-signoff lp-checks
+test-lp: lp-layout lp-early lp-flow-check lp-equiv lp-bench lp-layout-signoff lp-own-checks
 
 # whole sign-off runs of the revision, the tile's first, since the top
 # counts each tile at that run's power

@@ -33,14 +33,19 @@ while {[llength $frontier]} {
     }
 }
 
-# Cells on paths from input ports, up to and with the registers that take
-# them, keep recover_input_margin where a level sets one.
-set input_cells [dict create]
-if {[info exists recover_input_margin]} {
+# Cells on paths from input ports and to output ports, with the registers
+# at their ends, keep recover_port_margin where a level sets one.
+set port_cells [dict create]
+if {[info exists recover_port_margin]} {
+    proc sequential {inst} {
+        set master [$inst getMaster]
+        return [expr {[$master isBlock] || [regexp {^(SDF|DFF|DHL|DLL|ICG)} [$master getName]]}]
+    }
+
+    # forward from the inputs
     set frontier {}
     foreach bterm [$block getBTerms] {
-        if {[$bterm getIoType] eq "INPUT" && ![dict exists $clock_cells [$bterm getName]]
-                && [$bterm getName] ni {clk aclk} && [$bterm getSigType] ne "CLOCK"} {
+        if {[$bterm getIoType] eq "INPUT" && [$bterm getName] ni {clk aclk} && [$bterm getSigType] ne "CLOCK"} {
             lappend frontier [$bterm getNet]
         }
     }
@@ -51,20 +56,43 @@ if {[info exists recover_input_margin]} {
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} continue
             set inst [$iterm getInst]
-            if {[dict exists $input_cells [$inst getName]]} continue
-            dict set input_cells [$inst getName] 1
-            set master [$inst getMaster]
-            if {[$master isBlock] || [regexp {^(SDF|DFF|DHL|DLL|ICG)} [$master getName]]} continue
+            if {[dict exists $port_cells [$inst getName]]} continue
+            dict set port_cells [$inst getName] 1
+            if {[sequential $inst]} continue
             foreach out [$inst getITerms] {
                 if {[$out isOutputSignal]} { lappend frontier [$out getNet] }
+            }
+        }
+    }
+
+    # back from the outputs
+    set frontier {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT"} {
+            lappend frontier [$bterm getNet]
+        }
+    }
+    set seen [dict create]
+    while {[llength $frontier]} {
+        set net [lindex $frontier end]
+        set frontier [lrange $frontier 0 end-1]
+        if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            dict set port_cells [$inst getName] 1
+            if {[sequential $inst]} continue
+            foreach in [$inst getITerms] {
+                if {[$in isInputSignal]} { lappend frontier [$in getNet] }
             }
         }
     }
 }
 
 proc margin_of {name} {
-    if {[dict exists $::input_cells $name]} {
-        return [expr {max($::recover_setup_margin, $::recover_input_margin)}]
+    if {[dict exists $::port_cells $name]} {
+        return [expr {max($::recover_setup_margin, $::recover_port_margin)}]
     }
     return $::recover_setup_margin
 }
@@ -126,5 +154,5 @@ dict for {name master} $swaps {
     puts $report "$name $master"
 }
 close $report
-puts "recover_power: [dict size $swaps] cells to a higher threshold, [dict size $clock_cells] clock cells left as they are, [dict size $input_cells] cells on input paths"
+puts "recover_power: [dict size $swaps] cells to a higher threshold, [dict size $clock_cells] clock cells left as they are, [dict size $port_cells] cells on port paths"
 report_corners 6_eco_recovered

@@ -13,11 +13,12 @@ set cts_buffers {BUFx4f BUFx6f}
 
 # power recovery on the routed layout, after the routed-clock fixes
 # Flat timing counts a port's budget from a register inside a tile, which
-# the top sees only through the tile's view, and it read res_ready into
+# the top sees only through the tile's view. It read res_ready into
 # u_drain's entry gate 28.5 ps worse than the top's own timing (-18.2
-# against +10.3 ps, run lp_top3). Paths from the inputs keep 40 ps.
+# against +10.3 ps, run lp_top3), and pb_q[542] to scan_out[10] about 11 ps
+# worse (run lp_top4), so paths from and to the ports keep 40 ps.
 set recover_setup_margin 10
-set recover_input_margin 40
+set recover_port_margin 40
 
 # routed-layout hold
 # The routed-clock fixes left the clk to aclk copies (u_regs.done_copy_q)
