@@ -55,6 +55,20 @@ duckweed_opa_grade2_eco2,setup_slack_ns,0.032284
 duckweed_opa_grade2_eco2,synth_cells,30433
 duckweed_opa_grade2_eco2,timed_endpoints,35992
 duckweed_opa_grade2_eco2,wire_length_um,351530
+duckweed_opa_lp,bench_cycles_per_update,2
+duckweed_opa_lp,cell_area_um2,5897.74
+duckweed_opa_lp,core_area_um2,73658.2
+duckweed_opa_lp,die_area_um2,76124
+duckweed_opa_lp,excepted_endpoints,6
+duckweed_opa_lp,exceptions,5
+duckweed_opa_lp,hold_slack_ns,0.00192
+duckweed_opa_lp,max_delays_ns,0.904
+duckweed_opa_lp,period_ns,0.904
+duckweed_opa_lp,power_mw,148.552
+duckweed_opa_lp,setup_slack_ns,0.013097
+duckweed_opa_lp,synth_cells,29619
+duckweed_opa_lp,timed_endpoints,35950
+duckweed_opa_lp,wire_length_um,351033
 opa_tile,bench_cycles_per_update,2
 opa_tile,cell_area_um2,2372.11
 opa_tile,core_area_um2,3734.35
