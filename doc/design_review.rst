@@ -680,3 +680,25 @@ every tile pin on one trunk).
        it, and has the top's IR check load the tiles with the higher run.
      - Power-only runs of opa_tile_lp on both workloads in the level's run
        record, and the top's IR check with the higher figure
+
+Results of the tests and runs above (run record "Release 1.4: building
+the low-power levels"). LP-1: the tile's sign-off timing passes every
+gating check, since its worst setup path at SS is a data path
+(+13.3 ps, dr_in_data[41] into dr_data_q[41]); on the flow's extracted
+timing the worst enable of the gates fed from inputs (x, y and drain) is
+the drain gate's at +24.2 ps. The exception and its budget are in the
+plan. LP-2: every clock cell stays LVT at both
+levels, as the first fix proposed for the trunk, after an RVT tile missed
+setup by 11.8 ps (runs lp_tile1 to lp_tile3); the clock check of the new
+top passes at SS and FF (insertion 495 ps SS, skew 58 ps, tile registers
++19.5 ps and +17.9 ps from the clk mean, SRAM leads 32.1 to 47.5 ps SS and
+17.2 to 29.4 ps FF, aclk -1.4 and +7.6 ps). LP-3: the hold levers left the
+budget; the new top's hold cells came to 7.07% in run lp_top2 and to
+6.96% after the routed layout's repair was held to failing ends (lp_top5),
+with the load port's registers 6.3 ps and 4.8 ps from the clk mean at SS
+and FF. LP-4 and LP-5: the run record's breakdown compares each lever with
+the plan; the tile's adders fell by 0.37 mW with their share of the
+recovery, and the load port by 0.63 mW. LP-6: the new tile's K = 8 run is
+0.07 mW above its K = 256 run (8.97 against 8.90 mW); the goal and the
+top's IR check use K = 256, and the top's 1.60% IR drop leaves room for
+the difference.

@@ -186,3 +186,12 @@ $(SIGNOFF_STAMPS)/duckweed_opa_lp.done: $(SIGNOFF_STAMPS)/duckweed_opa_lp $(SIGN
 lp-signoff: lp-layout lp-designs
 	$(MAKE) --no-print-directory $(SIGNOFF_STAMPS)/duckweed_opa_lp.done
 	$(MAKE) --no-print-directory lp-checks
+
+# pictures of the routed levels for the run record
+.PHONY: lp-pictures
+lp-pictures: lp-layout
+	LEFS="$(KIT_LEFS)" DEF=$(LP_TILE)/6_eco.def PNG=$(CURDIR)/runs/pictures/opa_tile_lp_route.png WIDTH=600 \
+	    QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_splash scripts/layout_picture.tcl
+	LEFS="$(KIT_LEFS) $(duckweed_opa_lp_MACRO_LEFS)" DEF=$(LP_TOP)/6_eco.def \
+	    PNG=$(CURDIR)/runs/pictures/duckweed_opa_lp_route.png WIDTH=1200 \
+	    QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_splash scripts/layout_picture.tcl

@@ -514,6 +514,146 @@ Empty cells were not measured.
      - 0
      - 2,372, 5,810, 5,813, 2,376, 5,854, 5,854
      - release_65c23d1.rst
+   * - lp_measure
+     - opa_tile, duckweed_opa_eco1
+     - release 1.1 power, power-only on both workload runs; breakdown by unit; lp_whatif swaps, lp_nearcount near-path use
+     -
+     -
+     -
+     -
+     -
+     - 2,372, 5,813
+     - lp_measure.rst
+   * - lp_tile1
+     - opa_tile_lp
+     - RVT first, tree BUFx4f and BUFx6f, router recovery option
+     - -11.8
+     -
+     - +1.8
+     - 0
+     - 0
+     -
+     - lowpower.rst
+   * - lp_tile2
+     - opa_tile_lp
+     - as lp_tile1, LVT scan flops and lockup latch free
+     - -1.9
+     -
+     - +0.3
+     - 0
+     - 0
+     -
+     - lowpower.rst
+   * - lp_tile3
+     - opa_tile_lp
+     - as lp_tile2, LVT delay cells only: stopped at the tree stage
+     -
+     -
+     - -76
+     -
+     -
+     -
+     - lowpower.rst
+   * - lp_tile4
+     - opa_tile_lp
+     - LVT first; router recovery option changed no cell
+     - +0.1
+     - 0
+     - +1.6
+     - 0
+     - 0
+     - 2,354
+     - lowpower.rst
+   * - lp_tile5
+     - opa_tile_lp
+     - own recovery, 5,916 cells raised; 8.81 mW; whole sign-off 0.36 ps short
+     - +0.1
+     - 0
+     - +2.5
+     - 0
+     - 0
+     - 2,357
+     - lowpower.rst
+   * - lp_tile6
+     - opa_tile_lp
+     - tree BUFx6f and BUFx8; 5,465 cells raised; 8.90 mW
+     - +8.9
+     - 0
+     - +4.4
+     - 0
+     - 0
+     - 2,361
+     - lowpower.rst
+   * - lp_top1
+     - duckweed_opa_lp
+     - with lp_tile5 tiles; 147.29 mW in a power-only run
+     - +9.8
+     - 0
+     - +9.7
+     - 0
+     - 0
+     -
+     - lowpower.rst
+   * - lp_top2
+     - duckweed_opa_lp
+     - with lp_tile6 tiles; routed-layout hold repair at 0 ps: hold cells 7.07%
+     - +9.6
+     - 0
+     - +9.7
+     - 0
+     - 0
+     -
+     - lowpower.rst
+   * - lp_top3
+     - duckweed_opa_lp
+     - hold repair at failing ends only; flat timing -18.2 ps at res_ready
+     - +9.6
+     - 0
+     - +3.4
+     - 0
+     - 0
+     -
+     - lowpower.rst
+   * - lp_top4
+     - duckweed_opa_lp
+     - 40 ps recovery margin on input paths; flat timing -0.7 ps at scan_out[10]
+     - +9.6
+     - 0
+     - +3.4
+     - 0
+     - 0
+     -
+     - lowpower.rst
+   * - lp_top5
+     - duckweed_opa_lp
+     - 40 ps recovery margin on output paths too; every own check passes
+     - +9.6
+     - 0
+     - +3.4
+     - 0
+     - 0
+     - 5,898
+     - lowpower.rst
+   * - lp_tile_record
+     - opa_tile_lp
+     - whole sign-off with --record: SIGNOFF PASS, 8.90 mW
+     - +13.3 (sign-off)
+     - 0
+     - +5.8 (sign-off)
+     - 0
+     - 0
+     - 2,361
+     - lowpower.rst, signoff/opa_tile_lp.txt
+   * - lp_top_record
+     - duckweed_opa_lp
+     - whole sign-off with --record: SIGNOFF PASS, 148.55 mW against 150.0
+     - +13.1 (sign-off)
+     - 0
+     - +1.9 (sign-off)
+     - 0
+     - 0
+     - 5,898
+     - lowpower.rst, signoff/duckweed_opa_lp.txt
 
 The hold figures before the clock tree come from the 50 ps neighbour lead
 on the tile's inputs and from the ports, and are left to hold repair after
@@ -738,3 +878,15 @@ None of these is a miss against a limit.
 * The top's spares are 0.76% of its cells, under the usual 1%, because
   most of its registers (the passing bus, the SRAM read registers, the
   load path's port registers) have no logic in front of them.
+* The low-power levels' power recovery spends setup slack down to its
+  margins (10 ps, and 40 ps on the top's port paths), so the top's flat
+  timing keeps +1.0 ps over the whole design at SS where release 1.1
+  kept +19.4 (lowpower.rst).
+* The low-power top's hold cells are 6.96% of its cell area, against the
+  7% limit, with smaller tree buffers under the same hold cells.
+* No proof shows the low-power top's ports equal to release 1.1's in every
+  cycle: the proof with free registers was undecided after 1,216 seconds,
+  and the tile's differs, as planned, at dr_out_data while dr_out_valid is
+  low (lowpower.rst).
+* The low-power tile's K = 8 run draws 0.07 mW more than its K = 256
+  run, which the goal and the top's IR check use.

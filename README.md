@@ -171,6 +171,38 @@ and netlist and gave SIGNOFF PASS in its plain and release runs.
 
 ![The grade-2 top's spares](runs/pictures/duckweed_opa_grade2_eco2_spares.png)
 
+### Release 1.4: low-power revision (built, not yet released)
+
+The low-power levels opa_tile_lp and duckweed_opa_lp keep release 1.1's
+function, pins, outlines and targets, and bring the engine under 150 mW on
+the sustained workload (specification, section "Low-power revision").
+They gate the FP32 adders' near-path registers, the tile's y and drain
+registers and the load port register, build smaller clock trees, and raise
+the threshold of cells with setup slack to spare on the routed layout.
+Figures are from the levels' first whole sign-off runs with --record
+(runs lp_tile_record and lp_top_record, `runs/lowpower.rst`) against
+release 1.1 (run release_323b6d3). Release 1.4 has not been made yet, so
+no package holds these levels.
+
+| Target | Limit | opa_tile_lp (1.1) | duckweed_opa_lp (1.1) | Source |
+|---|---|---|---|---|
+| Whole sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | sign-off |
+| Power, sustained workload (K = 8), tiles at their K = 256 run | at most 150.0 mW | | 148.55 mW (161.06) | sign-off power |
+| Power, K = 256 | reported | 8.90 mW (10.16) | 147.72 mW (160.24) | sign-off power |
+| Power, K = 8 | reported | 8.97 mW (10.15) | | power-only run |
+| Setup at SS, hold at FF | no negative slack | +13.3, +5.8 ps (+13.4, +8.6) | +13.1, +1.9 ps (+42.2, +1.0) | sign-off slack |
+| Flat timing, every neighbour path | met at SS and FF | | all 63 groups; whole design +1.0 ps setup, +3.4 ps hold | `make lp-checks` |
+| Same outline and pins as release 1.0 | no difference in the LEF | 0 of 815 pins | 0 of 1,888 pins | `make lp-lef-compare` |
+| Tile-to-tile pins on matching tracks | every net | | 1,970 of 1,970 | `make lp-checks` |
+| Insertion delay, skew | at most 646 ps, 120 ps | | 495 ps, 58 ps (431, 44) at SS | `make lp-checks` |
+| Hold-buffer area | under 7% of cell area | 4.75% (5.12%) | 6.96% (6.51%) | `make lp-checks` |
+| SLVT share | at most 32% of cells | 4.8% (9.3%) | 1.4% (2.1%) | `make lp-checks` |
+| IR drop, VDD | 1% tile, 2% top | 0.46% (0.52%) | 1.60% (1.64%) | sign-off ir |
+| Cells, routed | | 17,614 (17,634) | 44,307 (43,040) | sign-off placement |
+| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 15 of 20 | 30 of 30, 19 of 20 | sign-off mutants |
+
+![The routed low-power top, run lp_top5](runs/pictures/duckweed_opa_lp_route.png)
+
 The tile came out at 46% of its planned size (specification, section
 "Size"). The patched RTL synthesizes to fewer cells than the released RTL
 because synthesis maps the feeders' adders differently after any edit
@@ -224,20 +256,23 @@ it takes the 1228.8 MHz grade's tile and top through the same steps,
 followed by release 1.3.1's level (its ECO stage on the grade's top, its
 equivalence proofs against the patched and the unpatched RTL, its layout,
 timing and frozen checks, the mask list and the own checks), with that
-level's bench, coverage and mutants in a third lane. It then
+level's bench, coverage and mutants in a third lane. A fourth lane takes
+the low-power levels of release 1.4 through the same steps as the
+released levels. It then
 compares the grade's LEFs with the released levels' and the released
 levels' DEFs and netlists with the sums of run release_323b6d3, and the
 grade-2 levels' with those of their spare base (`runs/grade2_base.sha256`,
 written by `make grade2-base-sums`), and release 1.3.1's top with
-`runs/grade2_eco2.sha256` (written by `make eco2-sums`). An own
+`runs/grade2_eco2.sha256` (written by `make eco2-sums`), and the
+low-power levels' LEFs with release 1.0's. An own
 check that fails passes only while `signoff/pending` lists its key. Stages
 are keyed on the content of their inputs and their thread count, so only
 what changed is rebuilt. `THREADS` sets the thread count (6 by default, as
 CI uses); another count gives another layout.
 
 `make signoff` builds every level to GDS and its views and runs the whole
-sign-off of the tile, the top, the ECO top, the grade's tile and top and
-release 1.3.1's top, with the own checks.
+sign-off of the tile, the top, the ECO top, the grade's tile and top,
+release 1.3.1's top and the two low-power levels, with the own checks.
 `make grade2-spare-fix` runs a trial metal-only fix with one spare of the
 grade-2 tile and proves it with the frozen check and equivalence.
 `make handoff RUN=NAME` then writes the package for chip integration to
