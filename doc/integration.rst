@@ -963,6 +963,37 @@ BUFx4, and 8 aclk spare flops are left on the top. A next register bit
 there should tap this change's decodes (specification, section "Release
 1.3.1: command-space interrupt").
 
+Release 1.4: low-power revision
+-------------------------------
+
+Release 1.4 is the 1105.92 MHz block of release 1.1 at lower power: the
+levels opa_tile_lp and duckweed_opa_lp, with module and macro names
+opa_tile and duckweed_opa. It has not been released yet; the figures below
+are from the levels' first whole sign-off runs (run record "Release 1.4:
+building the low-power levels"). An integrator of release 1.1 changes the
+following and nothing at the pins:
+
+* Every mask: the cells, their thresholds and the wiring are new, in the
+  same outline, pin places and pin order (the LEF comparison against
+  release 1.0 gives 0 differences at both levels).
+* The views: GDS, LEF, Liberty at three corners, netlist, SPEF and power
+  report of the new levels, with the same SDC by mode as release 1.1.
+* Power and IR drop: 148.55 mW on the sustained workload (161.06 in
+  release 1.1), with the tiles at 8.90 mW each, and an IR drop at the bump
+  array of 1.60% on VDD and 1.46% on VSS (1.64% and 1.54%).
+* Clock insertion: the block's latest register sits 495 ps after its clk
+  pin at SS and 294 ps at FF (431 ps at SS in release 1.1), and the chip's
+  tree balances to that. aclk's registers stay within 20 ps of clk's.
+* Scan: the chains keep their order and lengths, but the capture logic
+  has new clock gates and registers that load only with valid data, so
+  the test patterns of release 1.1 must be made again from the new
+  netlist.
+
+The register map and the ID (0x4F504102) are those of release 1.1, and
+the design keeps every cycle at the ports as release 1.1 has it. The
+bench and the simulation checks of every gated register show that; a
+proof of it against release 1.1's RTL was tried and ended undecided.
+
 Hand-off package
 ----------------
 
