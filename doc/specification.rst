@@ -1931,7 +1931,7 @@ lp_nearcount). All three are in the same run record.
      - Expected (mW)
      - Cost
    * - clock tree of smaller buffers at every level (root BUFx8, others
-       BUFx4f and BUFx6f, in place of BUFx16f and BUFx12)
+       BUFx6f and BUFx8, in place of BUFx16f and BUFx12)
      - tree and gates 1.64 mW, 16% of the tile; the swap alone gives
        -0.53 to -0.65
      - -0.45
@@ -1957,8 +1957,8 @@ lp_nearcount). All three are in the same run record.
      - -0.10
      - one gate term from x_in_ctrl's valid and element bits
    * - power recovery on the routed layout: the next higher threshold
-       for every cell whose paths keep 10 ps of setup slack, registers
-       included
+       for every cell whose paths keep 10 ps of setup slack (40 ps on the
+       top's paths from and to its ports), registers included
      - logic and registers in LVT and SLVT; all-RVT bound -0.40 for the
        logic and registers
      - -0.15
@@ -2022,9 +2022,10 @@ wires and slews. Fewer hold cells, which the RVT registers could give, is
 left out of the budget: most hold cells sit on inputs whose hold is set
 against the clock's mean arrival, which the registers' flavour does not
 move (design review, LP-3). Levers
-held in reserve, in order: the tile's tree all BUFx4f (-0.1 a tile more
-in run lp_whatif), a denser tile placement for shorter wires, and the
-top's tree all BUFx4f.
+held in reserve, in order: a denser tile placement for shorter wires, and
+the top's tree all BUFx4f. BUFx4f in the tile's tree (-0.1 mW a tile more
+in run lp_whatif) was tried and left, because it took the tile's input
+paths to 0.1 ps of setup (run lp_tile5).
 
 Levers not taken, and why:
 
