@@ -91,7 +91,7 @@ grade2-layout: opa_tile_grade2-final opa_tile_grade2-views duckweed_opa_grade2-f
 test: test-shared
 	@set -o pipefail; \
 	{ $(MAKE) --no-print-directory test-released 2>&1 | sed -u 's/^/[released] /'; } & released=$$!; \
-	{ $(MAKE) --no-print-directory eco2-bench THREADS=4 2>&1 | sed -u 's/^/[eco2 bench] /'; } & bench=$$!; \
+	{ $(MAKE) --no-print-directory eco2-bench THREADS=2 2>&1 | sed -u 's/^/[eco2 bench] /'; } & bench=$$!; \
 	{ $(MAKE) --no-print-directory test-lp 2>&1 | sed -u 's/^/[lp] /'; } & lp=$$!; \
 	$(MAKE) --no-print-directory test-grade2 2>&1 | sed -u 's/^/[grade2] /'; grade2=$$?; \
 	wait $$released; released=$$?; \
@@ -222,10 +222,11 @@ GRADE2_BASE_SUMS = runs/grade2_base.sha256
 GRADE2_BASE_FILES = $(foreach level,$(GRADE2_TILE) $(GRADE2_TOP),$(level)/6_eco.def $(level)/6_eco.v)
 ECO2_SUMS = runs/grade2_eco2.sha256
 .PHONY: released-sums grade2-base-sums eco2-sums
-released-sums: layout eco1-layout grade2-layout eco2-eco
+released-sums: layout eco1-layout grade2-layout eco2-eco lp-layout
 	sha256sum --strict -c $(RELEASED_SUMS)
 	sha256sum --strict -c $(GRADE2_BASE_SUMS)
 	sha256sum --strict -c $(ECO2_SUMS)
+	sha256sum --strict -c $(LP_SUMS)
 
 grade2-base-sums: grade2-layout
 	sha256sum $(GRADE2_BASE_FILES) > $(GRADE2_BASE_SUMS)

@@ -92,9 +92,11 @@ LP_MISS = $(MISS) $(1)_lp --
 .PHONY: lp-designs lp-bench lp-layout-signoff lp-equiv lp-early lp-flow-check
 lp-designs: $(LP_DESIGNS)
 
+# The bench's thread count touches no layout, so CI's lane gives it fewer.
+LP_BENCH_THREADS ?= $(THREADS)
 lp-bench: lp-designs
-	signoff run signoff/duckweed_opa_lp.toml --only $(BENCH_CHECKS) --out build/signoff/duckweed_opa_lp.bench -j $(THREADS)
-	signoff run signoff/opa_tile_lp.toml --only $(BENCH_CHECKS) --out build/signoff/opa_tile_lp.bench -j $(THREADS)
+	signoff run signoff/duckweed_opa_lp.toml --only $(BENCH_CHECKS) --out build/signoff/duckweed_opa_lp.bench -j $(LP_BENCH_THREADS)
+	signoff run signoff/opa_tile_lp.toml --only $(BENCH_CHECKS) --out build/signoff/opa_tile_lp.bench -j $(LP_BENCH_THREADS)
 
 lp-layout-signoff: lp-layout lp-designs
 	signoff run signoff/opa_tile_lp.toml --only $(LAYOUT_CHECKS) --out build/signoff/opa_tile_lp.layout -j $(THREADS)
@@ -158,7 +160,15 @@ lp-checks: lp-lef-compare lp-own-checks
 # levels' views, which the released lane builds, so make test runs it after
 # the lanes.
 .PHONY: test-lp
-test-lp: lp-layout lp-early lp-flow-check lp-equiv lp-bench lp-layout-signoff lp-own-checks
+test-lp: lp-layout lp-early lp-flow-check lp-equiv lp-layout-signoff lp-own-checks
+	$(MAKE) --no-print-directory lp-bench LP_BENCH_THREADS=3
+
+# The levels' DEFs and netlists of the run that the release is made from,
+# which make released-sums compares with every build
+LP_SUMS = runs/lp.sha256
+.PHONY: lp-sums
+lp-sums: lp-layout
+	sha256sum $(LP_TILE)/6_eco.def $(LP_TILE)/6_eco.v $(LP_TOP)/6_eco.def $(LP_TOP)/6_eco.v > $(LP_SUMS)
 
 # whole sign-off runs of the revision, the tile's first, since the top
 # counts each tile at that run's power

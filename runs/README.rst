@@ -733,7 +733,10 @@ Their SHA-256 sums are in release_323b6d3.sha256, and `make released-sums`
 released levels against them. grade2_base.sha256, written by make
 grade2-base-sums from the layouts of run sp_layout3, holds the same sums
 for the grade-2 levels with spares, the base of a later metal-only fix,
-and make released-sums compares those too.
+and make released-sums compares those too. lp.sha256, written by make
+lp-sums from the layouts of runs lp_tile6 and lp_top5 (the CI dry run of
+commit 98cae46 built the same bytes), holds those of the low-power levels
+for release 1.4.
 
 After release 1.1, run synth_probe synthesized the top in a scratch folder
 with one input changed at a time, to find why the patched RTL gives fewer

@@ -8,47 +8,12 @@
 
 set block [ord::get_db_block]
 
-# clock network: buffers, inverters and gates from the clock ports
-set clock_cells [dict create]
-set frontier {}
-foreach bterm [$block getBTerms] {
-    if {[$bterm getSigType] eq "CLOCK" || [$bterm getName] in {clk aclk}} {
-        lappend frontier [$bterm getNet]
-    }
-}
-while {[llength $frontier]} {
-    set net [lindex $frontier end]
-    set frontier [lrange $frontier 0 end-1]
-    if {$net eq "NULL"} continue
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        set inst [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        if {[dict exists $clock_cells [$inst getName]]} continue
-        if {![regexp {^(BUF|INV|HB|ICG)} $master]} continue
-        dict set clock_cells [$inst getName] 1
-        foreach out [$inst getITerms] {
-            if {[$out isOutputSignal]} { lappend frontier [$out getNet] }
-        }
-    }
-}
-
-# Cells on paths from input ports and to output ports, with the registers
-# at their ends, keep recover_port_margin where a level sets one.
-set port_cells [dict create]
-if {[info exists recover_port_margin]} {
-    proc sequential {inst} {
-        set master [$inst getMaster]
-        return [expr {[$master isBlock] || [regexp {^(SDF|DFF|DHL|DLL|ICG)} [$master getName]]}]
-    }
-
-    # forward from the inputs
-    set frontier {}
-    foreach bterm [$block getBTerms] {
-        if {[$bterm getIoType] eq "INPUT" && [$bterm getName] ni {clk aclk} && [$bterm getSigType] ne "CLOCK"} {
-            lappend frontier [$bterm getNet]
-        }
-    }
+# Cells that the named nets reach forward, through cells for which
+# continue_through says 1, into dict_name; every cell reached is kept when
+# keep_all is set, else only those passed through.
+proc reach_forward {nets dict_name continue_through keep_all} {
+    upvar $dict_name found
+    set frontier $nets
     while {[llength $frontier]} {
         set net [lindex $frontier end]
         set frontier [lrange $frontier 0 end-1]
@@ -56,14 +21,50 @@ if {[info exists recover_port_margin]} {
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} continue
             set inst [$iterm getInst]
-            if {[dict exists $port_cells [$inst getName]]} continue
-            dict set port_cells [$inst getName] 1
-            if {[sequential $inst]} continue
+            if {[dict exists $found [$inst getName]]} continue
+            set through [$continue_through $inst]
+            if {$through || $keep_all} {
+                dict set found [$inst getName] 1
+            }
+            if {!$through} continue
             foreach out [$inst getITerms] {
                 if {[$out isOutputSignal]} { lappend frontier [$out getNet] }
             }
         }
     }
+}
+
+proc clock_cell {inst} {
+    return [regexp {^(BUF|INV|HB|ICG)} [[$inst getMaster] getName]]
+}
+
+proc logic_cell {inst} {
+    set master [$inst getMaster]
+    return [expr {![$master isBlock] && ![regexp {^(SDF|DFF|DHL|DLL|ICG)} [$master getName]]}]
+}
+
+# clock network: buffers, inverters and gates from the clock ports
+set clock_cells [dict create]
+set clock_nets {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] eq "CLOCK" || [$bterm getName] in {clk aclk}} {
+        lappend clock_nets [$bterm getNet]
+    }
+}
+reach_forward $clock_nets clock_cells clock_cell 0
+
+# Cells on paths from input ports and to output ports, with the registers
+# at their ends, keep recover_port_margin where a level sets one.
+set port_cells [dict create]
+if {[info exists recover_port_margin]} {
+    # forward from the inputs
+    set input_nets {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] eq "INPUT" && [$bterm getName] ni {clk aclk} && [$bterm getSigType] ne "CLOCK"} {
+            lappend input_nets [$bterm getNet]
+        }
+    }
+    reach_forward $input_nets port_cells logic_cell 1
 
     # back from the outputs
     set frontier {}
@@ -82,7 +83,7 @@ if {[info exists recover_port_margin]} {
             if {![$iterm isOutputSignal]} continue
             set inst [$iterm getInst]
             dict set port_cells [$inst getName] 1
-            if {[sequential $inst]} continue
+            if {![logic_cell $inst]} continue
             foreach in [$inst getITerms] {
                 if {[$in isInputSignal]} { lappend frontier [$in getNet] }
             }
