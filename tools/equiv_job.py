@@ -16,6 +16,9 @@ def main():
     parser.add_argument("--lib", action="append", required=True)
     parser.add_argument("--threads", default="4")
     parser.add_argument("--wall", default="1800")
+    parser.add_argument("--reset", action="append", default=[],
+                        help="PORT=VALUE: compare with free registers, both sides from this reset on")
+    parser.add_argument("--reset-cycles", default="16")
     args = parser.parse_args()
 
     constants = ", ".join(f"{name}: {value}" for name, value in
@@ -27,7 +30,7 @@ def main():
         f"verilog_design1_top: '{args.top}'",
         f"verilog_design2_top: '{args.top}'",
         f"liberty_files: {quoted(args.lib)}",
-        "mode: replace",
+        "mode: reset" if args.reset else "mode: replace",
         "golden_x: free",
         "coarse_cells: true",
         f"clock: {quoted(args.clock)}",
@@ -37,6 +40,11 @@ def main():
         "report_json: report.json",
         "log_file: equiv.log",
     ]
+    # Against another RTL, whose registers differ by design, nothing is
+    # paired: both sides start from the reset and only the ports count.
+    if args.reset:
+        resets = ", ".join(f"{name}: {value}" for name, value in (item.split("=", 1) for item in args.reset))
+        lines += ["registers: free", f"reset: {{{resets}}}", f"reset_cycles: {args.reset_cycles}"]
     # several clocks: the pulse guard is off, and crossings are signed off elsewhere
     if len(args.clock) > 1:
         lines.append("control_rule: off")

@@ -56,6 +56,26 @@ $(notdir $(2))-equiv: $(2)/$(3).odb
 	    grep -m1 Verdict run.log || tail -5 run.log; exit $$$$status
 endef
 
+# $(call rtl_proof,NAME,OUT,TOP,GOLDEN_RTL,NETLISTS,CLOCKS,CONSTANTS,RESETS)
+# A netlist (several are joined) against another level's RTL with free
+# registers, both sides from the reset on, so that only the ports count.
+# The run ends with the checker's exit: 0 equal, 1 a difference, 2 no answer.
+define rtl_proof
+.PHONY: $(1)
+$(1):
+	rm -rf $(2)
+	mkdir -p $(2)/in
+	cat $(5) > $(2)/in/joined.v
+	$$(PYTHON) scripts/netlist_drop_ports.py $(2)/in/joined.v $(2)/in/net.v --top $(3) --port scan_out
+	$(SYNTH_EXE) ref --top $(3) $$(foreach lib,$$(EQUIV_LIBS) $$(SRAM_LIB),--lib $$(lib)) --remove-port scan_out \
+	    -o $(2)/in/ref.v --findings $(2)/in/findings.txt $(4) > $(2)/ref.log 2>&1 || { tail -20 $(2)/ref.log; exit 1; }
+	$$(PYTHON) tools/equiv_job.py --top $(3) $$(foreach clock,$(6),--clock $$(clock)) \
+	    $$(foreach constant,$(7),--constant $$(constant)) $$(foreach reset,$(8),--reset $$(reset)) \
+	    $$(foreach lib,$$(EQUIV_LIBS) $$(SRAM_LIB),--lib $$(abspath $$(lib))) --threads 4 > $(2)/job.yaml
+	cd $$$$(readlink -f $(2)) && $(EQUIV_EXE) --config job.yaml > run.log 2>&1; status=$$$$?; \
+	    grep -m1 Verdict run.log || tail -5 run.log; exit $$$$status
+endef
+
 # Passes where the last equivalence run whose log is given ended with a
 # difference (exit 1), and not where it gave no answer (exit 2)
 EQUIV_UNEQUAL = grep -q "Verdict: NOT-EQUIVALENT (exit 1)"
