@@ -205,3 +205,11 @@ lp-pictures: lp-layout
 	LEFS="$(KIT_LEFS) $(duckweed_opa_lp_MACRO_LEFS)" DEF=$(LP_TOP)/6_eco.def \
 	    PNG=$(CURDIR)/runs/pictures/duckweed_opa_lp_route.png WIDTH=1200 \
 	    QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_splash scripts/layout_picture.tcl
+
+# Attempts to prove each level equal to release 1.1's RTL at its ports (not
+# in CI). The tile differs by design at dr_out_data while dr_out_valid is
+# low; the top's proof is long and has ended without an answer.
+$(eval $(call rtl_proof,lp-rtl-proof-tile,build/lp_proof/tile,opa_tile,$(addprefix $(ECO1)/src/,$(TILE_RTL)),$(LP_TILE)/1_synth.v,clk,scan_en=0,rst_n=0))
+$(eval $(call rtl_proof,lp-rtl-proof-top,build/lp_proof/top,duckweed_opa,$(ECO1_RTL),$(LP_TOP)/1_synth.v $(LP_TILE)/1_synth.v,clk aclk,scan_en=0 test_mode=0,rst_n=0 aresetn=0))
+lp-rtl-proof-tile: $(ECO1)/src/patched $(LP_TILE)/1_synth.v
+lp-rtl-proof-top: $(ECO1)/src/patched $(LP_TOP)/1_synth.v $(LP_TILE)/1_synth.v
