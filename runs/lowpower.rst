@@ -473,12 +473,13 @@ Equivalence
 * Each level's routed netlist is equal to its patched RTL (sign-off's
   equiv in both whole runs; make lp-equiv in CI).
 * opa_tile_lp's synthesized netlist against release 1.1's tile RTL, with
-  registers free and both sides reset (run lp_rtl_equiv, job in
-  /var/cache outside the repository): not equivalent, at dr_out_data[0].
+  registers free and both sides from a 16-cycle reset on (make
+  lp-rtl-proof-tile, run lp_rtl_proof): not equivalent, at dr_out_data[0].
   This is the planned difference: the drain register holds its last word
   while dr_out_valid is low, which no register reads.
 * duckweed_opa_lp's synthesized netlist with the new tile against release
-  1.1's whole RTL, the same way: undecided. The search for a relation
+  1.1's whole RTL, the same way (the job that make lp-rtl-proof-top writes,
+  run by hand before the target existed): undecided. The search for a relation
   between the registers used up its share at 1,216 of 1,800 seconds
   (exit 2). No proof that the block's ports match release 1.1's in every
   cycle exists; the bench, the simulation checks of each gated register
