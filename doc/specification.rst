@@ -2146,6 +2146,13 @@ sums use, since another count gives another layout. A CI dry run is timed
 as soon as the lane exists. If it passes 30 minutes, the bench lanes' -j
 is lowered first, since it does not touch a layout.
 
+The first dry run with the lane took 1,928 s, and one with the bench
+lanes at 2 and 3 threads 1,923 s. The released levels' lane is the
+longest, as before, and the new lane slows it by about three minutes by
+sharing the cores, which fewer bench threads did not change. CI stays
+at about 32 minutes; the next move would be to take the released lane's
+ECO top into another lane.
+
 Test plan
 ---------
 
