@@ -888,8 +888,8 @@ None of these is a miss against a limit.
 * The low-power top's hold cells are 6.96% of its cell area, against the
   7% limit, with smaller tree buffers under the same hold cells.
 * No proof shows the low-power top's ports equal to release 1.1's in every
-  cycle: the proof with free registers was undecided after 1,216 seconds,
-  and the tile's differs, as planned, at dr_out_data while dr_out_valid is
-  low (lowpower.rst).
+  cycle: the proof with free registers was undecided twice (its search
+  ended at 1,216 and 1,349 seconds), and the tile's differs, as planned,
+  at dr_out_data while dr_out_valid is low (lowpower.rst).
 * The low-power tile's K = 8 run draws 0.07 mW more than its K = 256
   run, which the goal and the top's IR check use.

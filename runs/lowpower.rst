@@ -478,12 +478,15 @@ Equivalence
   This is the planned difference: the drain register holds its last word
   while dr_out_valid is low, which no register reads.
 * duckweed_opa_lp's synthesized netlist with the new tile against release
-  1.1's whole RTL, the same way (the job that make lp-rtl-proof-top writes,
-  run by hand before the target existed): undecided. The search for a relation
-  between the registers used up its share at 1,216 of 1,800 seconds
-  (exit 2). No proof that the block's ports match release 1.1's in every
-  cycle exists; the bench, the simulation checks of each gated register
-  and the netlist simulation at random start states are what stand for it.
+  1.1's whole RTL, the same way (make lp-rtl-proof-top, run
+  lp_rtl_proof, and the same job run by hand before the target existed):
+  undecided both times. The search for a relation between the registers
+  used up its share at 1,349 of 1,800 seconds (exit 2), and the checker
+  notes that the reset leaves the data registers unset, so the ports may
+  agree only for some start values of those registers. No proof that the
+  block's ports match release 1.1's in every cycle exists; the bench, the
+  simulation checks of each gated register and the netlist simulation at
+  random start states are what stand for it.
 
 Mutant survivors
 ----------------
