@@ -213,3 +213,35 @@ $(eval $(call rtl_proof,lp-rtl-proof-tile,build/lp_proof/tile,opa_tile,$(addpref
 $(eval $(call rtl_proof,lp-rtl-proof-top,build/lp_proof/top,duckweed_opa,$(ECO1_RTL),$(LP_TOP)/1_synth.v $(LP_TILE)/1_synth.v,clk aclk,scan_en=0 test_mode=0,rst_n=0 aresetn=0))
 lp-rtl-proof-tile: $(ECO1)/src/patched $(LP_TILE)/1_synth.v
 lp-rtl-proof-top: $(ECO1)/src/patched $(LP_TOP)/1_synth.v $(LP_TILE)/1_synth.v
+
+# Hand-off of the revision, one folder a level, files under the level's
+# name; the constraints are the 1105.92 MHz levels'.
+lp_handoff_files = gds/$(1)_lp.gds=build/$(1)_lp/7_final.gds \
+    lef/$(1)_lp.lef=build/$(1)_lp/views/$(1).lef \
+    $(foreach corner,$(VIEW_CORNERS),lib/$(1)_lp_$(corner).lib=build/$(1)_lp/views/$(1)_$(corner).lib) \
+    netlist/$(1)_lp.v=build/$(1)_lp/6_eco.v \
+    $(foreach corner,$(FINAL_CORNERS),spef/$(1)_lp_$(corner).spef=build/$(1)_lp/spef/$(1)_$(corner).spef) \
+    $(foreach mode,func shift,sdc/$(1)_lp.$(mode).sdc=constraints/$(1).$(mode).sdc) \
+    reports/signoff/report.json=build/signoff/$(1)_lp/report.json \
+    reports/signoff/summary.txt=build/signoff/$(1)_lp.summary.txt \
+    reports/signoff/power.log=build/signoff/$(1)_lp/power/power.log \
+    $(foreach report,hold_buffers slvt_share lef_compare,reports/$(report).txt=build/$(1)_lp/reports/$(report).txt)
+
+opa_tile_lp_HANDOFF = $(call lp_handoff_files,opa_tile)
+duckweed_opa_lp_HANDOFF = $(call lp_handoff_files,duckweed_opa) \
+    reports/pin_alignment.txt=$(LP_TOP)/reports/pin_alignment.txt reports/flat_timing.txt=build/flat_lp/flat_timing.txt \
+    $(foreach corner,slow fast,reports/clock_skew_$(corner).txt=$(LP_TOP)/reports/clock_skew_$(corner).txt) \
+    $(foreach file,VDD.log VSS.log VDD.voltage.csv VSS.voltage.csv,reports/signoff/ir/$(file)=build/signoff/duckweed_opa_lp/ir/$(file)) \
+    reports/signoff/ir/sources.toml=signoff/duckweed_opa.sources.toml \
+    $(foreach file,$(wildcard model/*.py tests/cases/*.hex),$(file)=$(file))
+
+LP_HANDOFF_LEVELS = $(addprefix handoff-,$(LP_LEVELS))
+.PHONY: handoff-lp $(LP_HANDOFF_LEVELS)
+handoff-lp: $(LP_HANDOFF_LEVELS)
+
+$(LP_HANDOFF_LEVELS): handoff-%: lp-layout duckweed_opa_lp-views $(SIGNOFF_STAMPS)/duckweed_opa_lp.done lp-checks cases-check
+	sha256sum --quiet -c build/$*/spef/$($*_MODULE).netlist.sha256
+	rm -rf $(HANDOFF)/$*
+	@$(foreach file,$($*_HANDOFF),install -D -m 644 $(call handoff_source,$(file)) \
+	    $(HANDOFF)/$*/$(call handoff_path,$(file));) true
+	$(HANDOFF_MANIFEST) --folder $(HANDOFF)/$* --run '$(RUN)' $(foreach file,$($*_HANDOFF),$(call handoff_path,$(file)))
