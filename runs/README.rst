@@ -654,6 +654,16 @@ Empty cells were not measured.
      - 0
      - 5,898
      - lowpower.rst, signoff/duckweed_opa_lp.txt
+   * - lp_handoff_trial
+     - both low-power levels
+     - make handoff-lp: whole sign-off runs without --record, record checks compared: SIGNOFF PASS at both; manifests of 16 and 66 files
+     - +13.3, +13.1 (sign-off)
+     - 0
+     - +5.8, +1.9 (sign-off)
+     - 0
+     - 0
+     - 2,361, 5,898
+     - lowpower.rst
 
 The hold figures before the clock tree come from the 50 ps neighbour lead
 on the tile's inputs and from the ports, and are left to hold repair after

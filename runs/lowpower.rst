@@ -273,6 +273,13 @@ by 0.07 mW (design review, LP-6). The top's IR check loads each tile with
 the K = 256 run, and 1.60% leaves 0.4% of the 2%, against 0.6 mW more on
 the eight tiles at K = 8.
 
+Run lp_handoff_trial (make handoff-lp, commit 7151da0, 39 minutes)
+made both levels' whole sign-off runs again without --record, so that the
+record check compared them with the recorded figures: SIGNOFF PASS at
+both (28 and 30 checks passed). It then ran the own checks and wrote the
+two hand-off folders with passing manifests (16 and 66 files). It is a
+trial of the package and not release 1.4.
+
 Own checks on the new levels (make lp-checks, on lp_top5): pin alignment
 1,970 of 1,970 nets, the LEF comparison against release 1.0's views with 0
 differences in 815 and 1,888 signal pins, flat timing over all 63 groups
