@@ -303,6 +303,16 @@ top_handoff_files = $(call handoff_files,duckweed_opa,$(1)) \
 handoff_path = $(word 1,$(subst =, ,$(1)))
 handoff_source = $(word 2,$(subst =, ,$(1)))
 
+# Recipe of a level's folder in a handoff-% pattern rule: the netlist that
+# the SPEF was extracted from, then the files and the manifest.
+define handoff_folder
+sha256sum --quiet -c build/$*/spef/$($*_MODULE).netlist.sha256
+rm -rf $(HANDOFF)/$*
+@$(foreach file,$($*_HANDOFF),install -D -m 644 $(call handoff_source,$(file)) \
+    $(HANDOFF)/$*/$(call handoff_path,$(file));) true
+$(HANDOFF_MANIFEST) --folder $(HANDOFF)/$* --run '$(RUN)' $(foreach file,$($*_HANDOFF),$(call handoff_path,$(file)))
+endef
+
 opa_tile_HANDOFF = $(call handoff_files,opa_tile,opa_tile)
 duckweed_opa_HANDOFF = $(call top_handoff_files,duckweed_opa,flat)
 # Release 1.1 is the ECO top with the tile of release 1.0, whose views come along.
@@ -324,11 +334,7 @@ handoff: $(HANDOFF_LEVELS) handoff-duckweed_opa_eco1 handoff-grade2 handoff-duck
 # stamps their reports to the layout. A file that cannot be copied stops
 # nothing here, so that the manifest's check names every missing one.
 $(HANDOFF_LEVELS): handoff-%: layout duckweed_opa-views $(SIGNOFF_STAMPS)/duckweed_opa.done $(HANDOFF_CHECKS) cases-check
-	sha256sum --quiet -c build/$*/spef/$*.netlist.sha256
-	rm -rf $(HANDOFF)/$*
-	@$(foreach file,$($*_HANDOFF),install -D -m 644 $(call handoff_source,$(file)) \
-	    $(HANDOFF)/$*/$(call handoff_path,$(file));) true
-	$(HANDOFF_MANIFEST) --folder $(HANDOFF)/$* --run '$(RUN)' $(foreach file,$($*_HANDOFF),$(call handoff_path,$(file)))
+	$(handoff_folder)
 
 handoff-duckweed_opa_eco1: eco1-layout eco1-views $(SIGNOFF_STAMPS)/duckweed_opa_eco1.done eco1-checks cases-check
 	sha256sum --quiet -c $(ECO1)/spef/duckweed_opa.netlist.sha256
@@ -657,11 +663,7 @@ handoff-grade2: $(GRADE2_HANDOFF_LEVELS)
 
 $(GRADE2_HANDOFF_LEVELS): handoff-%: grade2-layout duckweed_opa_grade2-views $(SIGNOFF_STAMPS)/duckweed_opa_grade2.done \
     grade2-checks cases-check
-	sha256sum --quiet -c build/$*/spef/$($*_MODULE).netlist.sha256
-	rm -rf $(HANDOFF)/$*
-	@$(foreach file,$($*_HANDOFF),install -D -m 644 $(call handoff_source,$(file)) \
-	    $(HANDOFF)/$*/$(call handoff_path,$(file));) true
-	$(HANDOFF_MANIFEST) --folder $(HANDOFF)/$* --run '$(RUN)' $(foreach file,$($*_HANDOFF),$(call handoff_path,$(file)))
+	$(handoff_folder)
 
 # A trial metal-only fix on the grade-2 tile's spare base: one spare
 # inverter inverts drain_active_q's next state (the patch in eco/). The

@@ -240,8 +240,4 @@ LP_HANDOFF_LEVELS = $(addprefix handoff-,$(LP_LEVELS))
 handoff-lp: $(LP_HANDOFF_LEVELS)
 
 $(LP_HANDOFF_LEVELS): handoff-%: lp-layout duckweed_opa_lp-views $(SIGNOFF_STAMPS)/duckweed_opa_lp.done lp-checks cases-check
-	sha256sum --quiet -c build/$*/spef/$($*_MODULE).netlist.sha256
-	rm -rf $(HANDOFF)/$*
-	@$(foreach file,$($*_HANDOFF),install -D -m 644 $(call handoff_source,$(file)) \
-	    $(HANDOFF)/$*/$(call handoff_path,$(file));) true
-	$(HANDOFF_MANIFEST) --folder $(HANDOFF)/$* --run '$(RUN)' $(foreach file,$($*_HANDOFF),$(call handoff_path,$(file)))
+	$(handoff_folder)
