@@ -233,6 +233,15 @@ release 1.3), hold slack and neighbour-lead margin. One trial metal-only
 fix, a spare inverter in the tile, passes the frozen check and
 equivalence (`make grade2-spare-fix`, `runs/spares.rst`).
 
+The low-power levels of release 1.4 are signed off but not released:
+SIGNOFF PASS in their first whole runs with --record (runs lp_tile_record
+at commit 5e8bee0 and lp_top_record at commit 840c62c, both again in run
+lp_handoff_trial at commit 7151da0), 148.55 mW against the 150.0 mW goal,
+every own check passing and nothing in `signoff/pending`. Open: the
+release run itself, and the weak points in `runs/README.rst` (thin flat
+setup margin after power recovery, hold cells at 6.96% of 7%, no proof of
+the ports against release 1.1's RTL).
+
 Release 1.3.1's weak points are in `runs/README.rst`: the spares it
 leaves near the register block, and the branch of a tapped net starting
 at the net's nearest pin, not its nearest wire.
