@@ -330,8 +330,11 @@ queue and handshake (the Duckweed-OPA specification, section "Minimum
 lengths").
 
 * Both clocks must run while either reset is asserted.
-* Both resets must be asserted after power-up. After that either can be
-  asserted alone, and the two can be asserted and released in any order.
+* Both resets must be asserted after power-up, and the AXI master, the
+  load source, the result sink and the interrupt controller must ignore the
+  block's handshake outputs and irq until the second rising edge of each
+  clock. After that either can be asserted alone, and the two can be
+  asserted and released in any order.
 * aresetn drops any AXI transfer in progress, so the AXI master should be
   reset with it or treat it as the end of every outstanding transfer.
 * The operand buffers keep their contents through both resets, and the

@@ -138,7 +138,8 @@ else on this page holds for all of them.
 
 The register block is an AXI4-Lite slave with a 4 KB window. Address bits 1:0
 are ignored, and a write changes only the bytes whose strobe is set (CMD_GO
-and IRQ_STATUS act on any write whose strobe of byte 0 is set). Unmapped
+and IRQ_STATUS act on any write whose strobe of byte 0 is set, and a write
+to them with that strobe clear has no effect and answers OKAY). Unmapped
 addresses read as 0 and answer SLVERR, and a write to them has no effect and
 answers SLVERR. Writes to read-only fields are ignored.
 
@@ -213,7 +214,8 @@ STATUS fields:
      - The clk domain is in reset
    * - RESULT_TILES
      - Finished tiles held in the drain buffers whose last beat has not been
-       transferred (0 to 32)
+       transferred (0 to 32). A tile leaves the count at the clk edge after
+       its last beat is taken.
    * - DONE_COUNT
      - Commands completed since the clk domain's reset, modulo 256. A command
        is complete when its last update has been accumulated and, with DRAIN,
@@ -221,9 +223,11 @@ STATUS fields:
 
 Out of reset STATUS reads 0, except CLK_RESET while the clk domain is in reset.
 
-irq is 1 while (IRQ_STATUS & CTRL) is not zero. IRQ_STATUS.DONE is set when
-DONE_COUNT changes, and IRQ_STATUS.ERROR when a CMD_GO write is refused. A set
-event wins over a clear written in the same cycle.
+irq is 1 while (IRQ_STATUS & CTRL) is not zero. IRQ_STATUS.DONE is set at
+the first aclk edge after DONE_COUNT changes, and IRQ_STATUS.ERROR at the
+edge at which a refused CMD_GO write acts. irq changes at the same edge as
+DONE, ERROR and CTRL. A set event wins over a clear written in the same
+cycle.
 
 IRQ_STATUS.RESULT is not stored. It reads 1 while STATUS.RESULT_TILES is not
 zero and ignores writes, so a RESULT interrupt stays up until the waiting
@@ -288,9 +292,10 @@ Load port
 ---------
 
 A beat with ld_wr_x writes the x vector to x entry ld_addr, and one with
-ld_wr_y the y vector to y entry ld_addr. The port accepts a beat every cycle
-while no command reads the buffers, and at least one every other cycle while
-one does.
+ld_wr_y the y vector to y entry ld_addr. The source may lower ld_valid, or
+change the beat, before the beat is taken. The port accepts a beat every
+cycle while no command reads the buffers, and at least one in every two
+consecutive cycles while one does.
 Beats are written in the order they are accepted.
 
 A beat accepted at least 8 clk cycles before the AW handshake of a CMD_GO
@@ -334,6 +339,9 @@ running. That covers the synchronizer, the registered reset of the tiles and
 the flush of every pipeline, queue and handshake. The two resets can be
 asserted and released in any order and at any time relative to each other.
 
+After power-up the handshake outputs and irq are undefined until the second
+rising edge of their clock with the reset asserted.
+
 .. list-table::
    :header-rows: 1
    :widths: 20 40 40
@@ -373,6 +381,10 @@ cycle that follows is taken.
 Requests that meet
 ------------------
 
+A write acts at the aclk edge at which its bvalid rises, and a read returns
+the state just before the aclk edge at which its rvalid rises. The same
+cycle, in this table and under Registers and Commands, means that edge.
+
 .. list-table::
    :header-rows: 1
    :widths: 40 60
@@ -384,7 +396,7 @@ Requests that meet
    * - Write and read channels both valid
      - Both are served; their order is free, with the rule above.
    * - AW and W arrive in different cycles, in either order
-     - The write takes effect when both have been taken.
+     - The write acts once both have been taken, at the edge given above.
    * - Load beat to an entry that a queued or running command reads
      - See "Load port": defined only when the beat is at least 8 cycles
        ahead of the CMD_GO write.
